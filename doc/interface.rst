@@ -1,0 +1,656 @@
+=============================
+Oder-BTQ ports and registers
+=============================
+
+Oder-BTQ meets the front end on its west edge (metadata write, prediction and
+redirect), the ROB on its east edge (retire) and the core's APB on its north
+edge. Everything except the APB and the reset pins is synchronous to ``clk``.
+T stands for ``NUM_TABLES`` (5 to 7, planned 6), and widths are given for any
+T with the value for 6 in parentheses. Every port is a scalar or a packed
+vector. Cycle t means the ``clk`` cycle that ends with the rising edge at which
+a transfer is sampled. How the block works inside, and the rules by which
+training changes the tables, are in Oder-BTQ specification.
+
+Ports
+=====
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1176 ps.
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Core-domain reset, active low, synchronized inside. Held low at least
+       40 ns.
+   * - ``apb_clk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``.
+   * - ``apb_rst_n``
+     - in
+     - 1
+     - none
+     - APB-domain reset, active low, synchronized inside. Held low at least
+       40 ns.
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - Scan shift enable. 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - none
+     - Static in test. Resets bypass their synchronizers when high.
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - Scan chain inputs, one per chain.
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - Scan chain outputs, one per chain. Low in the RTL before stitching.
+
+Metadata write
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``md_valid``
+     - in
+     - 1
+     - ``clk``
+     - A block's metadata is offered.
+   * - ``md_ready``
+     - out
+     - 1
+     - ``clk``
+     - The queue takes a write in this cycle.
+   * - ``md_id``
+     - out
+     - 8
+     - ``clk``
+     - ID that a write accepted in this cycle receives, {phase, index[6:0]}.
+   * - ``md_pc``
+     - in
+     - 43
+     - ``clk``
+     - Block PC bits 47 to 5. Vector bit 0 is PC bit 5.
+   * - ``md_mask``
+     - in
+     - 16
+     - ``clk``
+     - Branch-slot mask from prediction, bit s for halfword slot s.
+   * - ``md_hist``
+     - in
+     - 12
+     - ``clk``
+     - History pointer, returned by a redirect.
+   * - ``md_group``
+     - in
+     - 40
+     - ``clk``
+     - Four slot groups, group g at [10g+9:10g].
+   * - ``md_idx``
+     - in
+     - 9T (54)
+     - ``clk``
+     - Row index of table t at [9(t-1)+8 : 9(t-1)].
+   * - ``md_tag``
+     - in
+     - 11T (66)
+     - ``clk``
+     - Tag of table t at [11(t-1)+10 : 11(t-1)].
+   * - ``md_uzero``
+     - in
+     - 4T (24)
+     - ``clk``
+     - Bit 4(t-1)+g is set when table t's entry for group g had a useful
+       field of 0 at prediction.
+
+Prediction
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``pred_valid``
+     - in
+     - 1
+     - ``clk``
+     - Prediction read of one row in every table.
+   * - ``pred_idx``
+     - in
+     - 9T (54)
+     - ``clk``
+     - Index of table t at [9(t-1)+8 : 9(t-1)], bank in bit 8 and row in
+       bits 7 to 0.
+   * - ``pred_base_idx``
+     - in
+     - 8
+     - ``clk``
+     - Base index {bank, row} = {PC bit 6, PC bits 13 to 7}.
+   * - ``pred_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - Rows are valid, three cycles after ``pred_valid``.
+   * - ``pred_row``
+     - out
+     - 64T (384)
+     - ``clk``
+     - Row of table t at [64(t-1)+63 : 64(t-1)].
+   * - ``pred_base_row``
+     - out
+     - 64
+     - ``clk``
+     - The whole base row, both halves.
+
+Redirect
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``rdr_valid``
+     - in
+     - 1
+     - ``clk``
+     - Redirect at the block named by ``rdr_id``.
+   * - ``rdr_id``
+     - in
+     - 8
+     - ``clk``
+     - ID of the redirecting block.
+   * - ``rdr_rsp_valid``
+     - out
+     - 1
+     - ``clk``
+     - Read-back response, three cycles after a live or released redirect.
+   * - ``rdr_rsp_live``
+     - out
+     - 1
+     - ``clk``
+     - 1 when the named entry was live, 0 when it was released.
+   * - ``rdr_rsp_pc``
+     - out
+     - 43
+     - ``clk``
+     - PC bits 47 to 5 of the named entry (0 when not live).
+   * - ``rdr_rsp_hist``
+     - out
+     - 12
+     - ``clk``
+     - History pointer of the named entry (0 when not live).
+
+Retire
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``ret_valid``
+     - in
+     - 2
+     - ``clk``
+     - Record 0 and record 1 are present. Record 1 is younger, and
+       ``ret_valid[1]`` is only set with ``ret_valid[0]``.
+   * - ``ret_ready``
+     - out
+     - 1
+     - ``clk``
+     - The present records transfer in this cycle.
+   * - ``ret_id``
+     - in
+     - 16
+     - ``clk``
+     - ID of record r at [8r+7:8r].
+   * - ``ret_slot``
+     - in
+     - 8
+     - ``clk``
+     - Halfword slot of record r at [4r+3:4r].
+   * - ``ret_branch``
+     - in
+     - 2
+     - ``clk``
+     - Record r reports a retired branch in its slot.
+   * - ``ret_taken``
+     - in
+     - 2
+     - ``clk``
+     - Outcome of that branch.
+   * - ``ret_mispredict``
+     - in
+     - 2
+     - ``clk``
+     - That branch was mispredicted.
+   * - ``ret_end``
+     - in
+     - 2
+     - ``clk``
+     - Record r closes its block.
+
+APB
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 12 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``apb_clk``
+     - Slave select.
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``apb_clk``
+     - Access phase.
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``apb_clk``
+     - 1 for a write.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``apb_clk``
+     - Byte address. Bits 1 and 0 are zero and ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``apb_clk``
+     - Write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``apb_clk``
+     - Read data, valid with ``apb_pready``.
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``apb_clk``
+     - The access completes in this cycle.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``apb_clk``
+     - The access failed and had no effect. Valid with ``apb_pready``.
+
+Field encodings
+===============
+
+A slot group g covers slots 4g to 4g+3. Its 10-bit field in ``md_group`` is
+{provider[2:0], alternate[2:0], counter[2:0], alternate direction}. Provider
+and alternate are 0 for the base table and t for tagged table t, and never
+exceed T. The counter is the provider's counter at prediction, the signed
+3-bit value for a tagged provider and {0, counter[1:0]} for the base table.
+The alternate direction is the alternate's prediction, 1 for taken.
+
+A ``pred_row`` slice is the 64-bit bank row unchanged. Entry k (0 to 3) is at
+[16k+15:16k] as {tag[10:0], counter[2:0], useful[1:0]}, the counter signed
+from -4 to +3 and predicting taken at 0 or more. ``pred_base_row`` holds the
+counter of half h and slot s at [32h+2s+1 : 32h+2s], predicting taken at 2 or
+more. Fetch forms ``pred_base_idx`` from the block PC as bank = PC bit 6 and
+row = PC bits 13 to 7, and selects the half with PC bit 5. Training derives
+the same index and half from ``md_pc``, so both always agree. For example the
+block at PC 0x0040_1234_A6E0 uses base index 0xCD and half 1.
+
+Transfers and latencies
+=======================
+
+Metadata write
+--------------
+
+A write transfers in a cycle where ``md_valid`` and ``md_ready`` are both high,
+and receives the ID that ``md_id`` shows in that cycle. IDs follow each other
+modulo 256, starting from 0 after the core reset. After a live redirect the
+next ID is ``rdr_id`` + 1, and after a released redirect it is the ID of the
+oldest entry that was live before it.
+
+``md_ready`` is low in these cases:
+
+- while the core domain is in reset, and until every lane has finished
+  clearing after it,
+- while 128 entries are live, counting writes already accepted,
+- while a write waits for an upper-PC entry,
+- in the cycle after any cycle with ``rdr_valid`` high.
+
+Outside these cases ``md_ready`` is high, with two allowances. It may be low
+while 127 entries are live, and it may rise up to two cycles after a case
+ends. When a write needs a new upper-PC entry while all 16 are held,
+``md_ready`` falls within two cycles of that write's acceptance, and at most
+two writes are accepted behind it. They wait in order and none is lost. An
+upper-PC entry is free at the latest four cycles after the last live entry
+pointing to it is released or squashed.
+
+Prediction
+----------
+
+A prediction issued in cycle t gets ``pred_rsp_valid`` and its rows in cycle
+t+3, exactly. Predictions can be issued in every cycle. The block answers every
+prediction issued from the cycle in which ``md_ready`` first rises after the
+core reset, whatever ``md_ready`` does later. Fetch issues no prediction before
+``md_ready`` first rises, and a prediction during reset or clearing gets no
+response. The rows hold their last value while ``pred_rsp_valid`` is low.
+
+Fetch predicts only blocks that it will write, so while ``md_ready`` stays low
+it stops predicting within a few cycles. Training relies on this to make
+progress when predictions would otherwise take a bank in every cycle.
+
+A prediction reads the banks, not the pending updates. The row it returns is
+the row after some prefix, in block order, of the updates to that row, and the
+prefix never shrinks from one prediction of a row to the next. When no
+prediction is issued for 2,000 cycles after the last closing record, every
+update has been written, and from then on predictions return exactly the
+contents given by the update rules of Oder-BTQ specification.
+
+Redirect
+--------
+
+A redirect in cycle t is judged against the queue as it stood at the start of
+cycle t. Writes accepted before t count as written, and the write of cycle t
+does not. With d = (``rdr_id`` - head) mod 256, where head is the ID of the
+oldest live entry (or the next ID when none is live), and count the number of
+live entries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Class
+     - Condition
+     - Outcome
+   * - live
+     - d < count
+     - Every live entry younger than ``rdr_id`` is squashed, and the named
+       entry stays live. ``rdr_rsp_valid`` in t+3 with ``rdr_rsp_live`` = 1
+       and the entry's PC and history pointer.
+   * - unwritten
+     - count <= d < 128
+     - Ignored. Nothing is squashed, no response comes, and ``RDR_IGNORED``
+       counts one. A squashed entry counts as unwritten.
+   * - released
+     - d >= 128
+     - Every live entry is squashed. ``rdr_rsp_valid`` in t+3 with
+       ``rdr_rsp_live`` = 0 and PC and history pointer 0.
+
+For example, with head 0xFE and five live entries (0xFE, 0xFF, 0x00, 0x01 and
+0x02), a redirect to 0x01 squashes 0x02 and returns 0x01's PC, a redirect to
+0x05 is ignored, and a redirect to 0xF0 squashes all five and returns
+``rdr_rsp_live`` = 0.
+
+``rdr_rsp_pc`` and ``rdr_rsp_hist`` are meaningful only with
+``rdr_rsp_valid``. Redirects may come in consecutive cycles, and each is judged
+after the one before and answered three cycles after itself. The front end
+sends no redirect before ``md_ready`` first rises after the core reset.
+
+Retire
+------
+
+In every cycle where ``ret_ready`` is high, the records flagged by
+``ret_valid`` transfer. The block applies the records in order, record 0 before
+record 1 and earlier cycles before later ones, and never drops one that it has
+taken. It lowers ``ret_ready`` while records that it has taken cannot be
+applied yet and raises it again when they have been.
+
+- A record with ``ret_branch`` set reports a retired branch in ``ret_slot``
+  with ``ret_taken`` and ``ret_mispredict``. A later record for the same slot
+  of the same block replaces it. A slot outside ``md_mask`` is trained like any
+  other.
+- A record with ``ret_end`` set closes its block, and may also report a
+  branch. A block completes only on its closing record, and is then released
+  and trained.
+- The ROB sends exactly one closing record for every written block that was
+  not squashed, in order. A block without a retired branch gets one with
+  ``ret_branch`` low.
+
+``ret_ready`` may rise before clearing ends, while the queue is still empty.
+``ret_valid`` never sets bit 1 without bit 0.
+
+APB
+---
+
+The slave follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR``. It
+holds ``apb_pready`` low while the access crosses to the core domain and its
+answer comes back, which takes about two ``apb_clk`` cycles and four ``clk``
+cycles, so an access usually completes in the third to fifth ``apb_clk`` cycle
+of its access phase. A master must not count on a fixed number of wait states.
+A write takes effect in the core domain before its access completes, and a read
+returns the register as it was when the request reached the core domain.
+
+An access fails with ``apb_pslverr`` high, no effect and read data 0 when it
+addresses an unmapped offset, writes a read-only register, or arrives while
+the core domain is in reset or clearing.
+
+Registers
+=========
+
+The registers lie in the core domain and are reached over APB. Offsets are
+byte offsets. Every bit not listed reads 0 and ignores writes. Counters are 32
+bits, wrap, and are cleared by the core reset only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 17 8 14 52
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - RW
+     - 0x0000_0007
+     - Bit 0 ``TRAIN_EN``, bit 1 ``ALLOC_EN``, bit 2 ``AGE_EN``.
+   * - 0x004
+     - ``AGING_PERIOD``
+     - RW
+     - 0x0001_0000
+     - Bits 16 to 0, trained blocks between sweeps. A write of less than
+       4,096 stores 4,096.
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - Bit 0 ``CLEARING`` (reads 0 whenever a read can succeed), bits 15 to 8
+       live entries (0 to 128), bits 20 to 16 upper-PC entries held (0 to 16),
+       bit 24 ``SWEEP`` (a sweep is being issued).
+   * - 0x00C
+     - ``ID``
+     - RO
+     - 0x0BD7_000T
+     - Bits 3 to 0 ``NUM_TABLES``, bits 31 to 16 0x0BD7.
+   * - 0x010
+     - ``TRAINED``
+     - RO
+     - 0
+     - Blocks trained with ``TRAIN_EN`` set.
+   * - 0x014
+     - ``ALLOCS``
+     - RO
+     - 0
+     - Allocations written.
+   * - 0x018
+     - ``ALLOC_DROP``
+     - RO
+     - 0
+     - Allocation attempts dropped because the useful field was not 0.
+   * - 0x01C
+     - ``UPD_TAGMISS``
+     - RO
+     - 0
+     - Entry updates dropped on a tag mismatch.
+   * - 0x020
+     - ``SWEEPS``
+     - RO
+     - 0
+     - Aging sweeps issued.
+   * - 0x024
+     - ``RDR_IGNORED``
+     - RO
+     - 0
+     - Redirects to unwritten entries.
+   * - 0x028
+     - ``RET_SKIPPED``
+     - RO
+     - 0
+     - Entries closed by a younger closing record.
+   * - 0x02C
+     - ``RET_STRAY``
+     - RO
+     - 0
+     - Records that named an entry that was not live.
+   * - 0x030
+     - ``DROPPED_BLOCKS``
+     - RO
+     - 0
+     - Blocks completed while ``TRAIN_EN`` was clear.
+
+``AGING_PERIOD`` keeps only bits 16 to 0 of a write before the floor applies,
+so a write of 0x2_0000 stores 4,096. A change of ``CTRL`` or ``AGING_PERIOD``
+applies to blocks that ``btq_train`` decodes after the write reached the core
+domain. For an exact comparison with the reference model, the testbench changes
+them only while no block is being trained. A counter read returns every event
+up to the cycle in which the read reached the core domain. ``SWEEPS`` counts a
+sweep once all its requests have been issued, and the other event counters
+count each event as it is applied.
+
+Ordering at shared resources
+============================
+
+Where two requests meet on one row, entry or port, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - A prediction and an update to the same row in one cycle
+     - The prediction wins the bank and returns the bank's row, which does not
+       hold the update if its bank write has not been issued. The update is
+       applied later, unchanged. The prefix rule under Prediction holds.
+   * - Back-to-back updates to one row, also while its read is held off by
+       predictions
+     - Both are applied exactly once and in block order. The second sees the
+       first, and the row is read from the bank once.
+   * - A redirect and a metadata write in one cycle
+     - The redirect is applied first. For a live or released redirect the
+       write is younger and squashed, never becomes live, and its ID is
+       reused. For an ignored redirect the write stands. ``md_ready`` is low
+       in the next cycle either way.
+   * - A redirect that names an entry being read ahead or paired
+     - The named entry stays live with the records it has received, and waits
+       for its closing record. Younger entries in the read-ahead are dropped
+       untrained.
+   * - A redirect that names an entry already released
+     - Every live entry is squashed, the response comes with
+       ``rdr_rsp_live`` = 0, and the released block still trains.
+   * - A redirect and a retire record in one cycle
+     - The redirect is applied first and the records after it. A record for an
+       entry that the redirect squashed is stray. A closing record for the
+       named entry itself closes it, and the response still has
+       ``rdr_rsp_live`` = 1.
+   * - Two records of different blocks in one cycle
+     - Record 0 is applied before record 1. Record 0 may close its block and
+       record 1 then belongs to a younger one. If record 1 closes a block while
+       older ones are open, they are closed first, oldest first, and count in
+       ``RET_SKIPPED``.
+   * - A record for an entry not yet read ahead
+     - The record is taken and held, and ``ret_ready`` stays low until the
+       read-ahead reaches the entry, one entry per cycle from the head, less
+       the cycles taken by redirect read-backs.
+   * - A branch retired outside the slot mask
+     - Recorded and trained like any other, with the provider and alternate
+       of its slot group.
+   * - A record naming an entry that is not live (released, squashed or
+       unwritten)
+     - Dropped with no effect, and ``RET_STRAY`` counts one.
+   * - A write that needs a new upper-PC entry while all 16 are held
+     - The write has its ID and waits, ``md_ready`` falls, and writes behind
+       it wait in order, as under Metadata write. It continues once a release
+       or squash frees an entry. A redirect may squash it, and then it needs
+       no entry.
+   * - Aging and updates to the same row
+     - Every block trained before the sweep changes the row before it is
+       aged, and every block after the sweep changes it afterwards. The
+       contents depend on the block sequence only.
+   * - An APB access while the core domain is in reset or clearing
+     - It completes with ``apb_pslverr``, read data 0 and no effect.
+
+Resets
+======
+
+Each domain enters reset two or three cycles of its own clock after its pin
+falls and leaves it two or three cycles after the pin rises. No port accepts a
+transfer while its domain is in reset, and the domain's outputs are 0 then.
+
+A core reset alone (``rst_n`` low, ``apb_rst_n`` high) empties the queue and
+the upper-PC table, restarts IDs at 0, resets the LFSR to 0xACE1, the aging
+count to 0 and every register to its reset value, and drops every prediction
+and redirect response in flight. After it the lanes clear their tables for 256
+cycles, and ``md_ready`` rises after that. An APB access in flight is abandoned
+on both sides and completes with ``apb_pslverr``, and it is never replayed.
+Every APB access during the reset or the clearing completes the same way, so
+an access that starts in the first ``apb_clk`` cycle after the core reset ends
+fails. A prediction, redirect or write in the first ``clk`` cycle after it ends
+is ignored, and a record that transfers then is stray.
+
+An APB reset alone (``apb_rst_n`` low, ``rst_n`` high) leaves every core-domain
+state, register and counter as it is, and core traffic goes on. An access in
+flight is abandoned. A write that the core side had already taken stays done,
+and one that it had not taken is dropped and never applied later. An access
+that starts in the first ``apb_clk`` cycle after the APB reset ends completes
+normally, possibly with more wait states.

@@ -1,0 +1,757 @@
+// Runs of tb_oder_btq, selected by +test=NAME
+
+localparam int WORKLOAD_WARMUP = 2000;
+
+task automatic run_test();
+  case (test_name)
+    "workload": test_workload();
+    "core_reset": test_core_reset();
+    "apb_reset": test_apb_reset();
+    "ordering": test_ordering();
+    "queue": test_queue();
+    "redirect": test_redirect();
+    "registers": test_registers();
+    "random": test_random();
+    default: error($sformatf("unknown run %s", test_name));
+  endcase
+endtask
+
+// Block builders for the directed runs
+function automatic btq_block simple_block(bit [47:0] address, bit [15:0] mask = 0);
+  btq_block block = new();
+  block.pc = address[47:5];
+  block.mask = mask;
+  block.hist = 12'(address[16:5] ^ 12'h5A5);
+  for (int t = 1; t <= TABLES; t++) begin
+    block.idx[t] = 9'(address[13:5] + 9'(t));
+    block.tag[t] = 11'(address[26:16] ^ 11'(t));
+  end
+  return block;
+endfunction
+
+// A block whose group g is provided by table prov at one row and tag in every table
+function automatic btq_block table_block(bit [47:0] address, int g, int prov, bit [8:0] idx, bit [10:0] tag, int ctr = 0,
+                               bit altdir = 0, bit [27:0] uzero = 0);
+  btq_block block = simple_block(address);
+  for (int t = 1; t <= TABLES; t++) begin
+    block.idx[t] = idx;
+    block.tag[t] = tag;
+  end
+  block.set_group(g, prov, 0, ctr, int'(altdir));
+  block.uzero = uzero;
+  return block;
+endfunction
+
+function automatic btq_record record(bit [7:0] id, int slot, bit branch, bit taken, bit mispredict, bit close);
+  btq_record item = new(id, slot, branch, taken, mispredict, close);
+  return item;
+endfunction
+
+task automatic push_steps(btq_step steps [$]);
+  foreach (steps[i]) script.push_back(steps[i]);
+endtask
+
+task automatic wait_script(string where);
+  int waited = 0;
+  while (script.size() > 0 || ret_script.size() > 0) begin
+    @(cycle_end);
+    waited++;
+    if (waited == 10000) begin
+      error($sformatf("%s: scripted traffic stalled with md_ready %b ret_ready %b, %0d live", where, s_md_ready,
+                      s_ret_ready, sb.live_count()));
+      finish();
+    end
+  end
+endtask
+
+// Allocate group g of row idx with tag in a tagged table; returns the table the LFSR picked
+task automatic allocate_entry(bit [47:0] address, int g, bit [8:0] idx, bit [10:0] tag, output int table_picked);
+  bit [7:0] id;
+  btq_block block = table_block(address, g, 0, idx, tag, 0, 0, 28'hFFF_FFFF);
+  write_block(block, id);
+  wait_cycles(RECORD_GAP);
+  close_block(id, 4 * g + 1, 1, 1, 1);
+  table_picked = sb.last_alloc_table;
+endtask
+
+// Stream of writes with records closing each block a few cycles behind
+task automatic stream_blocks(btq_block blocks [$], int lag, string where);
+  btq_step steps [$];
+  bit [7:0] first = sb.tail;
+  for (int i = 0; i < blocks.size() + lag; i++) begin
+    btq_step step = new();
+    if (i < blocks.size()) step.write = blocks[i];
+    if (i >= lag) step.records.push_back(record(8'(first + 8'(i - lag)), 15, 0, 0, 0, 1));
+    steps.push_back(step);
+  end
+  push_steps(steps);
+  wait_script(where);
+endtask
+
+// Read SWEEPS back to back until it moves on
+task automatic wait_sweep(output bit [31:0] sweeps);
+  bit [31:0] first;
+  csr_read(CSR_SWEEPS, first);
+  sweeps = first;
+  for (int poll = 0; poll < 2000 && sweeps == first; poll++) csr_read(CSR_SWEEPS, sweeps);
+  if (sweeps == first) error("workload: no aging sweep started");
+endtask
+
+// Workload: the closed-loop front end, with aging sweeps inside the measured window
+task automatic test_workload();
+  bit [31:0] trained_start;
+  bit [31:0] trained_end;
+  bit [31:0] sweeps_start;
+  bit [31:0] sweeps_end;
+  longint cycle_start;
+  longint cycle_end_window;
+  longint writes_start;
+  longint mispredicts_start;
+  longint md_stall_start;
+  longint ret_stall_start;
+  longint write_idle_start;
+  longint redirects_start;
+  int waited = 0;
+  boot();
+  csr_write(CSR_AGING_PERIOD, 1000);
+  csr_expect(CSR_AGING_PERIOD, 4096, "AGING_PERIOD after a write below the floor");
+  workload_on = 1;
+  fetch_on = 1;
+  wait_cycles(WORKLOAD_WARMUP);
+
+  // The window runs from the start of one sweep to the start of the second sweep after it, so that it holds
+  // whole aging periods: every block of the period and the sweep that the period ends with.
+  wait_sweep(sweeps_start);
+  cycle_start = cycle;
+  csr_read(CSR_TRAINED, trained_start);
+  writes_start = writes_seen;
+  mispredicts_start = mispredicted_blocks;
+  md_stall_start = md_stall_cycles;
+  ret_stall_start = ret_stall_cycles;
+  write_idle_start = write_idle_cycles;
+  redirects_start = redirects_seen;
+  begin
+    bit [31:0] status;
+    longint sweep_start = cycle;
+    csr_read(CSR_STATUS, status);
+    while (status[24] && cycle - sweep_start < 10000) csr_read(CSR_STATUS, status);
+    $display("workload: STATUS showed the sweep active for about %0d cycles after SWEEPS moved on", cycle - sweep_start);
+  end
+  wait_sweep(sweeps_end);
+  wait_sweep(sweeps_end);
+  cycle_end_window = cycle;
+  csr_read(CSR_TRAINED, trained_end);
+
+  $display("FIGURE trained_blocks %0d", trained_end - trained_start);
+  $display("FIGURE train_cycles %0d", cycle_end_window - cycle_start);
+  $display("workload window: %0.4f blocks a cycle, %0d sweeps, %0d writes, %0d mispredicted blocks",
+           real'(trained_end - trained_start) / real'(cycle_end_window - cycle_start), sweeps_end - sweeps_start,
+           writes_seen - writes_start, mispredicted_blocks - mispredicts_start);
+  $display("workload window: %0d redirects, %0d cycles with a write refused, %0d with no write, %0d with ret_ready low",
+           redirects_seen - redirects_start, md_stall_cycles - md_stall_start, write_idle_cycles - write_idle_start,
+           ret_stall_cycles - ret_stall_start);
+
+  fetch_on = 0;
+  while (!workload_idle()) begin
+    @(cycle_end);
+    waited++;
+    if (waited == 20000) begin
+      error("workload never drained");
+      break;
+    end
+  end
+  quiesce("workload end");
+  check_tables("workload");
+  $display("FIGURE cycles %0d", cycle);
+endtask
+
+// Random traffic with quiet points that compare registers and place the rarer redirects and enable changes
+task automatic test_random();
+  int segments = 8;
+  boot();
+  if (seed % 2 == 1) csr_write(CSR_AGING_PERIOD, 4096);
+  else random_upper_pool = 4;
+  random_on = 1;
+  pred_mode = PRED_RANDOM;
+  for (int segment = 0; segment < segments; segment++) begin
+    int action;
+    bit [2:0] ctrl;
+    action = prng.below(6);
+    traffic_hold = 0;
+    wait_cycles(1200);
+    quiesce($sformatf("random segment %0d", segment));
+    if (sb.ctrl[1:0] != 2'b11) csr_write(CSR_CTRL, {29'd0, sb.ctrl[2], 2'b11});
+    ctrl = sb.ctrl;
+    case (action)
+      0: run_step(redirect_step(8'(sb.head - 8'd1 - 8'(prng.below(20)))));
+      1: run_step(redirect_step(8'(sb.tail + 8'(prng.below(QUEUE_DEPTH - sb.live_count())))));
+      2: csr_write(CSR_CTRL, {29'd0, ctrl[2], ctrl[1], !ctrl[0]});
+      3: csr_write(CSR_CTRL, {29'd0, ctrl[2], !ctrl[1], ctrl[0]});
+      4: run_step(redirect_step(8'(sb.head + 8'(prng.below(sb.live_count() + 1)))));
+      default: ;
+    endcase
+  end
+  csr_write(CSR_CTRL, {29'd0, sb.ctrl[2], 2'b11});
+  traffic_hold = 0;
+  wait_cycles(800);
+  drain_random("random end");
+  check_tables("random");
+endtask
+
+// Core reset alone: predictions through clearing, APB refused in reset and clearing, access in flight abandoned
+task automatic clearing_accesses();
+  csr_refused(0, CSR_CTRL, 0, 1, "in the first APB cycle after the core reset ended");
+  csr_refused(1, CSR_AGING_PERIOD, 32'h0000_5555, 0, "while the core clears its tables");
+  while (!core_seen_ready && cycle - release_cycle < CLEAR_CYCLES - 40)
+    csr_refused(0, CSR_STATUS, 0, 0, "while the core clears its tables");
+endtask
+
+// A write and a stray record wait from the first cycle after the reset; the write must wait for md_ready
+task automatic release_core();
+  btq_step write = write_step(simple_block(48'h0000_4000_0020));
+  btq_step stray = records_step(record(8'h40, 3, 1, 1, 0, 1));
+  write.wait_ready = 0;
+  write.early = 1;
+  stray.early = 1;
+  @(negedge apb_clk);
+  rst_n = 1'b1;
+  script.push_back(write);
+  ret_script.push_back(stray);
+  clearing_accesses();
+  wait_core_ready();
+  $display("core ready %0d cycles after the reset ended", ready_cycle - release_cycle);
+  wait_script("first write after reset");
+  if (write.cycle != ready_cycle) error($sformatf("first write accepted in cycle %0d, md_ready rose in %0d", write.cycle, ready_cycle));
+  wait_cycles(RECORD_GAP);
+  close_block(write.write_id);
+endtask
+
+task automatic test_core_reset();
+  bit [31:0] data;
+  bit slverr;
+  bit completed;
+
+  // boot with predictions every cycle from reset through clearing
+  pred_mode = PRED_RANDOM;
+  pred_early = 1;
+  rst_n = 1'b0;
+  apb_rst_n = 1'b0;
+  repeat (12) @(negedge apb_clk);
+  apb_rst_n = 1'b1;
+  repeat (2) @(negedge apb_clk);
+  csr_refused(0, CSR_ID, 0, 0, "while the core is in reset");
+  release_core();
+  check_registers("after the first reset");
+
+  // mid-traffic reset with a write arriving as the reset falls
+  random_on = 1;
+  wait_cycles(2500);
+  @(negedge apb_clk);
+  fork
+    apb_transfer(1, CSR_AGING_PERIOD, 32'h0000_7000, 1, data, slverr, completed);
+    begin
+      #1.5;
+      rst_n = 1'b0;
+    end
+  join
+  if (!completed || !slverr) error($sformatf("write in flight at a core reset: completed %0b PSLVERR %0b", completed, slverr));
+  csr_refused(0, CSR_STATUS, 0, 0, "while the core is in reset");
+  csr_refused(1, CSR_CTRL, 0, 0, "while the core is in reset");
+  wait_cycles(10);
+  traffic_hold = 1;
+  release_core();
+  csr_expect(CSR_AGING_PERIOD, 65536, "AGING_PERIOD after a core reset abandoned a write to it");
+  csr_expect(CSR_CTRL, 7, "CTRL after a core reset abandoned a write to it");
+  check_registers("after a mid-traffic core reset");
+  traffic_hold = 0;
+
+  // mid-traffic reset with a write well under way
+  wait_cycles(2500);
+  fork
+    apb_transfer(1, CSR_CTRL, 32'h0000_0001, 0, data, slverr, completed);
+    begin
+      repeat (2) @(negedge apb_clk);
+      #2.0;
+      rst_n = 1'b0;
+    end
+  join
+  if (!completed) error("write under way at a core reset never completed");
+  wait_cycles(30);
+  traffic_hold = 1;
+  release_core();
+  csr_expect(CSR_CTRL, 7, "CTRL after a core reset during a write to it");
+  check_registers("after a second mid-traffic core reset");
+  traffic_hold = 0;
+  wait_cycles(2500);
+  drain_random("core reset end");
+  check_tables("core reset");
+endtask
+
+// APB reset alone: the core keeps running, an access in flight is abandoned and never replayed
+task automatic test_apb_reset();
+  bit [31:0] data;
+  bit slverr;
+  bit completed;
+  boot();
+  random_on = 1;
+  pred_mode = PRED_RANDOM;
+  csr_write(CSR_AGING_PERIOD, 32'h9000);
+  wait_cycles(1500);
+
+  @(negedge apb_clk);
+  fork
+    apb_transfer(1, CSR_AGING_PERIOD, 32'hA000, 1, data, slverr, completed);
+    begin
+      @(negedge apb_clk);
+      #1.0;
+      apb_rst_n = 1'b0;
+    end
+  join
+  repeat (6) @(negedge apb_clk);
+  apb_rst_n = 1'b1;
+  apb_transfer(0, CSR_AGING_PERIOD, 0, 1, data, slverr, completed);
+  if (!completed || slverr) error($sformatf("first access after an APB reset: completed %0b PSLVERR %0b", completed, slverr));
+  else if (data == 32'hA000) void'(sb.csr_write(CSR_AGING_PERIOD, 32'hA000));
+  else if (data != 32'h9000) error($sformatf("AGING_PERIOD reads %h after an APB reset, expected 9000 or a000", data));
+  csr_write(CSR_AGING_PERIOD, 32'h6000);
+  csr_expect(CSR_AGING_PERIOD, 32'h6000, "AGING_PERIOD written after an APB reset");
+  wait_cycles(300);
+  csr_expect(CSR_AGING_PERIOD, 32'h6000, "AGING_PERIOD later (an abandoned write must not be replayed)");
+
+  // APB reset with a read in flight, then idle, each followed by an access in the first cycle
+  traffic_hold = 0;
+  wait_cycles(1000);
+  @(negedge apb_clk);
+  fork
+    apb_transfer(0, CSR_STATUS, 0, 1, data, slverr, completed);
+    begin
+      repeat (2) @(negedge apb_clk);
+      #1.0;
+      apb_rst_n = 1'b0;
+    end
+  join
+  repeat (4) @(negedge apb_clk);
+  apb_rst_n = 1'b1;
+  apb_transfer(1, CSR_CTRL, 32'h7, 1, data, slverr, completed);
+  if (!completed || slverr) error("write in the first cycle after an APB reset failed");
+  wait_cycles(1000);
+  @(negedge apb_clk);
+  apb_rst_n = 1'b0;
+  repeat (3) @(negedge apb_clk);
+  apb_rst_n = 1'b1;
+  quiesce("after APB resets");
+  traffic_hold = 0;
+  wait_cycles(1000);
+  drain_random("APB reset end");
+  check_tables("APB reset");
+endtask
+
+// Ordering cases where requests meet on one row, entry or port
+task automatic test_ordering();
+  int table_picked;
+  bit [7:0] id;
+  bit [7:0] first;
+  btq_block blocks [$];
+  btq_step steps [$];
+  btq_step step;
+  bit [47:0] address = 48'h0000_4000_0840;
+  bit [8:0] row = 9'h0A5;
+  bit [10:0] tag = 11'h2B3;
+  boot();
+
+  // R2: a mispredicted branch outside the mask after a not-taken masked branch allocates for its group
+  begin
+    btq_block block = simple_block(48'h0000_4000_1000, 16'h0004);
+    block.uzero = 28'hFFF_FFFF;
+    write_block(block, id);
+  end
+  wait_cycles(RECORD_GAP);
+  steps.delete();
+  steps.push_back(records_step(record(id, 2, 1, 0, 0, 0)));
+  steps.push_back(records_step(record(id, 6, 1, 1, 1, 1)));
+  run_steps(steps);
+  if (sb.allocs != 1) error("the branch outside the mask did not allocate in the model");
+
+  // Prediction and update to one row in one cycle, and back-to-back updates to one row (R1)
+  allocate_entry(address, 1, row, tag, table_picked);
+  $display("ordering: group 1 of row %h allocated in table %0d", row, table_picked);
+  pred_fixed_idx = row;
+  pred_fixed_base = {address[6], address[13:7]};
+  pred_bank_share = 100;
+  pred_mode = PRED_ROW;
+  blocks.delete();
+  for (int i = 0; i < 48; i++) begin
+    btq_block block = table_block(address + 48'(32 * (i % 2)), 1, table_picked, row, tag, i % 8, i % 3 == 0);
+    block.set_group(0, 0, 0, 0, 0);
+    blocks.push_back(block);
+  end
+  first = sb.tail;
+  steps.delete();
+  foreach (blocks[i]) steps.push_back(write_step(blocks[i]));
+  steps.push_back(idle_step(RECORD_GAP));
+  for (int i = 0; i < 48; i += 2) begin
+    step = new();
+    step.records.push_back(record(8'(first + 8'(i)), 5, 1, i % 5 != 0, 0, 0));
+    step.records.push_back(record(8'(first + 8'(i)), 1, 1, i % 3 != 0, 0, 1));
+    steps.push_back(step);
+    steps.push_back(records_step(record(8'(first + 8'(i + 1)), 6, 1, i % 4 == 0, 0, 1),
+                                 record(8'(first + 8'(i + 1)), 15, 0, 0, 0, 0)));
+  end
+  push_steps(steps);
+  wait_cycles(300);
+  pred_bank = row[8];
+  pred_bank_share = 90;
+  pred_mode = PRED_BANK;
+  wait_cycles(300);
+  pred_mode = PRED_RANDOM;
+  wait_script("back-to-back updates");
+  quiesce("back-to-back updates");
+
+  // Redirect and write in one cycle: a live redirect squashes the write, an ignored one keeps it
+  blocks.delete();
+  for (int i = 0; i < 6; i++) blocks.push_back(simple_block(48'h0000_4000_2000 + 48'(32 * i)));
+  first = sb.tail;
+  steps.delete();
+  foreach (blocks[i]) steps.push_back(write_step(blocks[i]));
+  step = write_step(simple_block(48'h0000_4000_3000));
+  step.redirect = 1;
+  step.redirect_id = 8'(first + 8'd2);
+  steps.push_back(step);
+  steps.push_back(write_step(simple_block(48'h0000_4000_3020)));
+  step = write_step(simple_block(48'h0000_4000_3040));
+  step.redirect = 1;
+  step.redirect_id = 8'(first + 8'd40);
+  steps.push_back(step);
+  run_steps(steps);
+  if (sb.tail != 8'(first + 8'd5)) error("redirect and write in one cycle: queue tail not as specified");
+
+  // Redirect naming an entry being read ahead or paired, with records in the same cycle
+  ret_script.push_back(records_step(record(8'(sb.tail - 8'd1), 15, 0, 0, 0, 1)));
+  wait_script("closing the redirected entries");
+  blocks.delete();
+  for (int i = 0; i < 10; i++) blocks.push_back(simple_block(48'h0000_4000_4000 + 48'(32 * i), 16'h0101));
+  first = sb.tail;
+  foreach (blocks[i]) write_block(blocks[i], id);
+  wait_cycles(RECORD_GAP + 8);
+  steps.delete();
+  step = records_step(record(first, 0, 1, 0, 0, 0));
+  step.redirect = 1;
+  step.redirect_id = 8'(first + 8'd1);
+  steps.push_back(step);
+  steps.push_back(records_step(record(8'(first + 8'd1), 0, 1, 1, 1, 0)));
+  step = records_step(record(8'(first + 8'd1), 8, 1, 1, 0, 0), record(8'(first + 8'd2), 8, 1, 0, 0, 1));
+  step.redirect = 1;
+  step.redirect_id = 8'(first + 8'd1);
+  steps.push_back(step);
+  steps.push_back(records_step(record(first, 15, 0, 0, 0, 1), record(8'(first + 8'd1), 15, 0, 0, 0, 1)));
+  run_steps(steps);
+  if (sb.live_count() != 0) error("paired redirect case left entries live in the model");
+
+  // Records of non-live entries: released, squashed in the same cycle, unwritten
+  blocks.delete();
+  for (int i = 0; i < 4; i++) blocks.push_back(simple_block(48'h0000_4000_5000 + 48'(32 * i)));
+  foreach (blocks[i]) write_block(blocks[i], id);
+  first = sb.head;
+  wait_cycles(RECORD_GAP);
+  steps.delete();
+  steps.push_back(records_step(record(first, 15, 0, 0, 0, 1), record(first, 3, 1, 1, 0, 0)));
+  steps.push_back(records_step(record(first, 4, 1, 0, 1, 1)));
+  step = records_step(record(8'(first + 8'd3), 2, 1, 1, 0, 0), record(8'(first + 8'd1), 5, 1, 1, 0, 0));
+  step.redirect = 1;
+  step.redirect_id = 8'(first + 8'd1);
+  steps.push_back(step);
+  steps.push_back(records_step(record(8'(first + 8'd60), 5, 1, 1, 0, 1)));
+  steps.push_back(records_step(record(8'(first + 8'd1), 15, 0, 0, 0, 1)));
+  run_steps(steps);
+  quiesce("stray records");
+
+  // A record for an entry not yet read ahead, and a closing record that skips older entries
+  blocks.delete();
+  for (int i = 0; i < 90; i++) blocks.push_back(simple_block(48'h0000_4000_6000 + 48'(32 * i), 16'h8001));
+  first = sb.tail;
+  steps.delete();
+  foreach (blocks[i]) steps.push_back(write_step(blocks[i]));
+  steps.push_back(idle_step(RECORD_GAP));
+  steps.push_back(records_step(record(8'(first + 8'd80), 0, 1, 1, 1, 0)));
+  steps.push_back(records_step(record(8'(first + 8'd80), 15, 1, 0, 0, 0), record(8'(first + 8'd84), 0, 1, 1, 0, 1)));
+  for (int i = 85; i < 90; i++) steps.push_back(records_step(record(8'(first + 8'(i)), 15, 0, 0, 0, 1)));
+  run_steps(steps);
+  quiesce("skipped entries");
+
+  // Sixteen upper-PC entries held, then a write that needs a seventeenth
+  first = sb.tail;
+  for (int i = 0; i < 16; i++) write_block(simple_block({16'h0100 + 16'(i), 32'h0000_0400}), id);
+  write_block(simple_block(48'h0100_0000_0420), id);
+  if (sb.upper_held() != 16) error("upper-PC test setup: model does not hold 16 entries");
+  step = write_step(simple_block(48'h0200_0000_0000));
+  steps.delete();
+  steps.push_back(step);
+  step = write_step(simple_block(48'h0100_0003_0440));
+  step.wait_ready = 0;
+  steps.push_back(step);
+  push_steps(steps);
+  wait_cycles(80);
+  begin
+    bit [31:0] status;
+    csr_read(CSR_STATUS, status);
+    if (status[20:16] != 5'd16 || status[15:8] < 8'd17 || status[15:8] > 8'd19)
+      error($sformatf("STATUS %h with every upper-PC entry held, expected 16 held and 17 to 19 live", status));
+  end
+  ret_script.push_back(records_step(record(first, 15, 0, 0, 0, 1), record(8'(first + 8'd1), 15, 0, 0, 0, 1)));
+  wait_script("upper-PC release");
+  for (int i = 2; i < 19; i++) ret_script.push_back(records_step(record(8'(first + 8'(i)), 15, 0, 0, 0, 1)));
+  wait_script("upper-PC drain");
+  quiesce("upper-PC table");
+
+  pred_mode = PRED_OFF;
+  check_tables("ordering");
+endtask
+
+// R3 and R4: branch-free runs fill the queue; short blocks close two records a cycle across block boundaries
+task automatic test_queue();
+  btq_step steps [$];
+  btq_step step;
+  btq_record records [$];
+  bit [7:0] first;
+  boot();
+  pred_mode = PRED_RANDOM;
+
+  // 200 branch-free blocks with the ROB silent until the queue is full
+  first = sb.tail;
+  steps.delete();
+  for (int i = 0; i < 200; i++) steps.push_back(write_step(simple_block(48'h0000_4000_8000 + 48'(32 * i))));
+  push_steps(steps);
+  while (sb.live_count() < QUEUE_DEPTH) @(cycle_end);
+  wait_cycles(60);
+  if (sb.live_count() != QUEUE_DEPTH) error("queue filled past 128 entries");
+  csr_expect(CSR_STATUS, sb.status(), "STATUS with a full queue");
+  for (int i = 0; i < 200; i += 2)
+    ret_script.push_back(records_step(record(8'(first + 8'(i)), 15, 0, 0, 0, 1), record(8'(first + 8'(i + 1)), 15, 0, 0, 0, 1)));
+  wait_script("full queue");
+  quiesce("full queue");
+
+  // short blocks, empty masks, records packed two a cycle regardless of block boundaries
+  first = sb.tail;
+  steps.delete();
+  records.delete();
+  for (int i = 0; i < 100; i++) begin
+    int branches = prng.below(3);
+    bit [15:0] mask = i % 3 == 0 ? 16'h0000 : 16'(prng.next());
+    steps.push_back(write_step(simple_block(48'h0000_4000_A000 + 48'(32 * i), mask)));
+    for (int b = 0; b < branches; b++) begin
+      int slot = 2 + 6 * b + prng.below(4);
+      records.push_back(record(8'(first + 8'(i)), slot, 1, prng.chance(500), prng.chance(100),
+                               b == branches - 1 && prng.chance(500)));
+    end
+    if (branches == 0 || !records[records.size() - 1].close) records.push_back(record(8'(first + 8'(i)), 15, 0, 0, 0, 1));
+  end
+  push_steps(steps);
+  wait_cycles(RECORD_GAP + 2);
+  while (records.size() > 0) begin
+    btq_record first_record = records.pop_front();
+    ret_script.push_back(records_step(first_record, records.size() > 0 ? records.pop_front() : null));
+  end
+  wait_script("short blocks");
+  quiesce("short blocks");
+
+  // the same with writes and records overlapping, queue nearly empty throughout
+  first = sb.tail;
+  steps.delete();
+  for (int i = 0; i < 300; i++) begin
+    step = write_step(simple_block(48'h0000_4000_C000 + 48'(32 * (i % 64))));
+    if (i >= 6) step.records.push_back(record(8'(first + 8'(i - 6)), 15, 0, 0, 0, 1));
+    steps.push_back(step);
+  end
+  for (int i = 294; i < 300; i++) steps.push_back(records_step(record(8'(first + 8'(i)), 15, 0, 0, 0, 1)));
+  push_steps(steps);
+  wait_script("streamed blocks");
+  quiesce("streamed blocks");
+  pred_mode = PRED_OFF;
+  check_tables("queue");
+endtask
+
+// R5 and R6: redirects to the head, to released, unwritten and just-written entries, back to back
+task automatic test_redirect();
+  bit [7:0] id;
+  bit [7:0] first;
+  btq_step steps [$];
+  btq_step step;
+  boot();
+  pred_mode = PRED_RANDOM;
+
+  for (int i = 0; i < 20; i++) write_block(simple_block(48'h0000_4000_1000 + 48'(32 * i)), id);
+  run_step(redirect_step(sb.head));
+  if (sb.live_count() != 1) error("redirect to the head: model did not keep exactly the head");
+  for (int i = 0; i < 10; i++) write_block(simple_block(48'h0000_4000_2000 + 48'(32 * i)), id);
+
+  // back to back, older second and younger second
+  first = sb.head;
+  steps.delete();
+  steps.push_back(redirect_step(8'(first + 8'd8)));
+  steps.push_back(redirect_step(8'(first + 8'd4)));
+  run_steps(steps);
+  steps.delete();
+  steps.push_back(redirect_step(8'(first + 8'd2)));
+  steps.push_back(redirect_step(8'(first + 8'd3)));
+  steps.push_back(redirect_step(8'(first + 8'd2)));
+  run_steps(steps);
+
+  // a write then a redirect to it in the next cycle
+  steps.delete();
+  steps.push_back(write_step(simple_block(48'h0000_4000_3000)));
+  steps.push_back(redirect_step(8'(first + 8'd3)));
+  run_steps(steps);
+
+  // unwritten: the next ID and one far ahead
+  run_step(redirect_step(sb.tail));
+  run_step(redirect_step(8'(sb.tail + 8'd100)));
+
+  // released: the entry just closed, and one closed long ago
+  wait_cycles(RECORD_GAP);
+  close_block(sb.head);
+  close_block(sb.head);
+  quiesce("before released redirects");
+  run_step(redirect_step(8'(sb.head - 8'd1)));
+  for (int i = 0; i < 6; i++) write_block(simple_block(48'h0000_4000_4000 + 48'(32 * i)), id);
+  run_step(redirect_step(8'(sb.head - 8'd100)));
+
+  // wrap the IDs past 256 so that phase bits decide
+  begin
+    btq_block blocks [$];
+    for (int i = 0; i < 300; i++) blocks.push_back(simple_block(48'h0000_4000_6000 + 48'(32 * (i % 40))));
+    stream_blocks(blocks, 8, "wrapping IDs");
+  end
+  for (int i = 0; i < 12; i++) write_block(simple_block(48'h0000_4000_7000 + 48'(32 * i)), id);
+  first = sb.head;
+  steps.delete();
+  steps.push_back(redirect_step(8'(first + 8'd128)));
+  steps.push_back(redirect_step(8'(first + 8'd127)));
+  run_steps(steps);
+  for (int i = 0; i < 12; i++) write_block(simple_block(48'h0000_4000_7400 + 48'(32 * i)), id);
+  run_step(redirect_step(8'(sb.head + 8'd11)));
+  run_step(redirect_step(8'(sb.head + 8'd12)));
+  run_step(redirect_step(8'(sb.head + 8'd127)));
+  wait_cycles(RECORD_GAP);
+  for (int i = 0; i < 12; i++) ret_script.push_back(records_step(record(8'(sb.head + 8'(i)), 15, 0, 0, 0, 1)));
+  wait_script("redirect drain");
+  quiesce("redirects");
+  pred_mode = PRED_OFF;
+  check_tables("redirect");
+endtask
+
+// Register map, enables and aging, with updates to one row on both sides of a sweep
+task automatic test_registers();
+  bit [31:0] data;
+  bit slverr;
+  bit completed;
+  int table_picked;
+  int second_table;
+  int slots [$];
+  bit [7:0] id;
+  btq_block blocks [$];
+  bit [47:0] address = 48'h0000_4000_0C20;
+  bit [8:0] row = 9'h13C;
+  bit [10:0] tag = 11'h4D2;
+  bit [31:0] periods [7];
+  bit [11:0] unmapped [6];
+  periods = '{32'd0, 32'd1, 32'd4095, 32'd4096, 32'd4097, 32'd131071, 32'd65536};
+  unmapped = '{12'h034, 12'h038, 12'h03C, 12'h100, 12'h800, 12'hFFC};
+  boot();
+
+  // reset values, read-only and unmapped addresses
+  check_registers("reset values");
+  csr_expect(CSR_ID, 32'h0BD7_0000 | TABLES, "ID");
+  for (int i = 0; i < 7; i++) begin
+    csr_write(CSR_AGING_PERIOD, periods[i]);
+    csr_expect(CSR_AGING_PERIOD, periods[i] < 4096 ? 32'd4096 : periods[i], "AGING_PERIOD");
+  end
+  csr_write(CSR_CTRL, 32'hFFFF_FFF8);
+  csr_expect(CSR_CTRL, 32'h0, "CTRL after writing only unused bits");
+  csr_write(CSR_CTRL, 32'h7);
+  for (int addr = 'h8; addr <= 'h30; addr += 4) csr_write(12'(addr), 32'hFFFF_FFFF);
+  for (int i = 0; i < 6; i++) begin
+    csr_write(unmapped[i], 32'h1234_5678);
+    csr_read(unmapped[i], data);
+  end
+  check_registers("after refused writes");
+
+  // TRAIN_EN low: blocks are dropped without any update
+  pred_mode = PRED_RANDOM;
+  csr_write(CSR_CTRL, 32'h6);
+  for (int i = 0; i < 12; i++) write_block(simple_block(48'h0000_4000_0100 + 48'(32 * i)), id);
+  wait_cycles(RECORD_GAP);
+  for (int i = 11; i >= 0; i--) ret_script.push_back(records_step(record(8'(sb.tail - 8'(i) - 8'd1), 3, 1, 1, 1, 1)));
+  wait_script("training disabled");
+  quiesce("training disabled");
+
+  // ALLOC_EN low: mispredictions allocate nothing and leave the LFSR alone
+  csr_write(CSR_CTRL, 32'h5);
+  for (int i = 0; i < 8; i++) begin
+    btq_block block = table_block(48'h0000_4000_0200 + 48'(32 * i), 0, 0, 9'(i), 11'(i), 0, 0, 28'hFFF_FFFF);
+    write_block(block, id);
+    wait_cycles(RECORD_GAP);
+    close_block(id, 1, 1, 1, 1);
+  end
+  quiesce("allocation disabled");
+  csr_write(CSR_CTRL, 32'h7);
+  for (int i = 0; i < 8; i++) begin
+    int g = i % 4;
+    allocate_entry(48'h0000_4000_0300 + 48'(32 * i), g, 9'(i), 11'(i + 1), table_picked);
+  end
+  quiesce("allocation enabled");
+
+  // Aging at the floor period. Entry 2 of the row is raised by the last block before the sweep and entry 3 by the
+  // first block after it; each ends at useful 0 or 1 depending on which side of the sweep its update lands.
+  allocate_entry(address, 2, row, tag, table_picked);
+  allocate_entry(address, 3, row, tag, second_table);
+  csr_write(CSR_AGING_PERIOD, 4096);
+  blocks.delete();
+  slots.delete();
+  while (sb.age_count + blocks.size() < 4095) begin
+    blocks.push_back(simple_block(48'h0000_4000_E000 + 48'(32 * (blocks.size() % 64))));
+    slots.push_back(-1);
+  end
+  for (int i = 0; i < 6; i++) begin
+    btq_block block = table_block(address, 2, table_picked, row, tag, 0, 0);
+    block.set_group(3, second_table, 0, 0, 0);
+    blocks.push_back(block);
+    slots.push_back(i == 0 ? 9 : i == 1 ? 13 : -1);
+  end
+  pred_fixed_idx = row;
+  pred_fixed_base = {address[6], address[13:7]};
+  pred_bank_share = 80;
+  pred_mode = PRED_ROW;
+  stream_closing(blocks, slots, "aging updates");
+  quiesce("first sweep");
+  if (sb.sweeps != 1) error($sformatf("aging test: model shows %0d sweeps, expected 1", sb.sweeps));
+  if (sb.tagged_rows[table_picked][row][16 * 2 +: 2] != 2'd0 || sb.tagged_rows[second_table][row][16 * 3 +: 2] != 2'd1)
+    error("aging test: the model's useful fields around the sweep are not as planned");
+
+  // AGE_EN low: no sweep however many blocks train
+  csr_write(CSR_CTRL, 32'h3);
+  blocks.delete();
+  for (int i = 0; i < 4200; i++) blocks.push_back(simple_block(48'h0000_4000_E000 + 48'(32 * (i % 64))));
+  pred_mode = PRED_RANDOM;
+  stream_blocks(blocks, 6, "aging disabled");
+  quiesce("aging disabled");
+  pred_mode = PRED_OFF;
+  check_tables("registers");
+endtask
+
+// Blocks streamed one a cycle, each closed a few cycles later by a taken branch in its slot (or a plain record at -1)
+task automatic stream_closing(btq_block blocks [$], int slots [$], string where);
+  btq_step steps [$];
+  bit [7:0] first = sb.tail;
+  int lag = 6;
+  for (int i = 0; i < blocks.size() + lag; i++) begin
+    btq_step step = new();
+    if (i < blocks.size()) step.write = blocks[i];
+    if (i >= lag) begin
+      int slot = slots[i - lag];
+      step.records.push_back(record(8'(first + 8'(i - lag)), slot < 0 ? 15 : slot, slot >= 0, slot >= 0, 0, 1));
+    end
+    steps.push_back(step);
+  end
+  push_steps(steps);
+  wait_script(where);
+endtask

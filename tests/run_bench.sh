@@ -1,0 +1,85 @@
+#!/bin/bash
+# Build the testbench in Verilator and run every run of it; call from anywhere, results under build/bench
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 2
+out=build/bench
+period_ns=1.176
+jobs=2
+
+runs=(
+  "+test=workload"
+  "+test=core_reset"
+  "+test=apb_reset"
+  "+test=ordering"
+  "+test=queue"
+  "+test=redirect"
+  "+test=redirect +test_mode=1"
+  "+test=registers"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+)
+
+# Sources
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "FLOW_HOME is not set, so the clock gate cell model cannot be found"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+bench_files=(tb/btq_prng.sv tb/btq_block.sv tb/btq_record.sv tb/btq_step.sv tb/btq_scoreboard.sv tb/btq_program.sv
+             tb/tb_oder_btq.sv)
+missing=0
+for file in "$cell_model" sim/models/fakeram_256x64.v sim/models/fakeram7_128x64.v sim/models/fakeregfile_128x64.v \
+            rtl/oder_btq.sv "${bench_files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "missing source: $file"
+    missing=1
+  fi
+done
+if [ "$missing" -ne 0 ] || ! command -v verilator > /dev/null; then
+  command -v verilator > /dev/null || echo "verilator is not on PATH"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+
+# Build
+mkdir -p "$out"
+build_log=$out/build.log
+start=$(date +%s.%N)
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+     --top-module tb_oder_btq --Mdir "$out/obj_dir" -j "$jobs" -o tb_oder_btq \
+     -v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}" > "$build_log" 2>&1; then
+  grep -E "%Error" "$build_log" | head -20
+  echo "build failed, see $build_log"
+  echo "0 passed, ${#runs[@]} failed"
+  exit 1
+fi
+printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+
+# Runs
+passed=0
+failed=0
+total_start=$(date +%s.%N)
+for run in "${runs[@]}"; do
+  name=$(echo "${run//+/}" | tr ' ' ',')
+  log=$out/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  timeout 300 "$out/obj_dir/tb_oder_btq" $run "+period_ns=$period_ns" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  last=$(grep -v "^- " "$log" | grep -v "^\s*$" | tail -n 1)
+  figures=$(grep "^FIGURE" "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
+  if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1))
+    printf "PASS %-22s %6.2f s  %s\n" "$name" "$seconds" "$figures"
+  else
+    failed=$((failed + 1))
+    printf "FAIL %-22s %6.2f s  exit %d, last line: %s (see %s)\n" "$name" "$seconds" "$status" "$last" "$log"
+  fi
+done
+printf "runs %.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

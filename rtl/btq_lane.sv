@@ -39,6 +39,7 @@ module btq_lane #(
   localparam int PAYLOAD_W = BASE != 0 ? IDX_W + 33 : IDX_W + 31;
 
   logic [8:0]            clear_count;
+  logic                  pred_open;
   logic                  clear_write;
 
   logic                  pred_in_valid;
@@ -98,11 +99,21 @@ module btq_lane #(
   assign clear_write = !clear_count[8] && (BASE == 0 || !clear_count[7]);
 
   // Prediction input register
+  // Predictions are taken from the cycle after clearing ends, which is the cycle
+  // in which md_ready first rises, since the queue registers clear_done into it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pred_open <= 1'b0;
+    end else begin
+      pred_open <= clear_done;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pred_in_valid <= 1'b0;
     end else begin
-      pred_in_valid <= pred_valid && clear_done;
+      pred_in_valid <= pred_valid && pred_open;
     end
   end
 

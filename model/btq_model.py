@@ -103,7 +103,7 @@ class Block:
 
 
 class BtqModel:
-    def __init__(self, num_tables=6):
+    def __init__(self, num_tables=7):
         self.num_tables = num_tables
         self.reset()
 

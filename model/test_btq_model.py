@@ -12,7 +12,7 @@ from btq_model import (
     make_tagged_entry, tagged_entry,
 )
 
-TABLES = 6
+TABLES = 7
 
 
 def block(pc=0x40 >> 5, mask=0, hist=0, fields=None, idx=None, tag=None, uzero=0):
@@ -359,7 +359,7 @@ def test_read_only_and_unmapped_writes_fail(addr):
 def test_register_reset_values():
     model = BtqModel(TABLES)
     assert model.csr_read(CSR_CTRL) == (7, 0)
-    assert model.csr_read(CSR_ID) == (0x0BD70006, 0)
+    assert model.csr_read(CSR_ID) == (0x0BD70000 | TABLES, 0)
     assert model.csr_read(CSR_STATUS) == (0, 0)
     assert model.csr_read(0x034) == (0, 1)
 
@@ -460,7 +460,7 @@ def test_scoreboard_follows_model(tmp_path):
                             str(tb / "btq_block.sv"), str(tb / "btq_scoreboard.sv"), str(tb / "btq_model_check.sv")],
                            capture_output=True, text=True)
     assert build.returncode == 0, build.stdout[-3000:] + build.stderr[-3000:]
-    run = subprocess.run([str(tmp_path / "obj" / "check"), f"+trace={tmp_path / 'trace.txt'}"],
+    run = subprocess.run([str(tmp_path / "obj" / "check"), f"+trace={tmp_path / 'trace.txt'}", f"+tables={TABLES}"],
                          capture_output=True, text=True, timeout=300)
     seen = [line for line in run.stdout.splitlines() if not line.startswith("- ")]
     for number, (want, got) in enumerate(zip(expected, seen)):

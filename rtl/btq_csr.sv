@@ -3,7 +3,7 @@
 // the same cycle from the held request. Event counters take the units' pulses through a short
 // pipeline, with the lanes' per-cycle counts registered and summed before they are added.
 module btq_csr #(
-  parameter int NUM_TABLES = 6
+  parameter int NUM_TABLES = 7
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

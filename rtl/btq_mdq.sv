@@ -4,7 +4,7 @@
 // is written. A redirect is classified one cycle after its pin, squashes the younger entries and
 // reads its own entry back, so its response leaves three cycles after the pin.
 module btq_mdq #(
-  parameter int NUM_TABLES = 6
+  parameter int NUM_TABLES = 7
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -3,7 +3,7 @@
 // four-entry read-ahead buffer. A closing record closes its entry and every older open entry; the
 // closed entries leave the buffer from the head, one a cycle, as blocks for btq_train.
 module btq_retire #(
-  parameter int NUM_TABLES = 6
+  parameter int NUM_TABLES = 7
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -5,7 +5,7 @@
 // aging period, every tagged lane receives AGE requests for all 512 rows before the next block
 // issues. Requests leave from registers because they fan out to every lane.
 module btq_train #(
-  parameter int NUM_TABLES = 6,
+  parameter int NUM_TABLES = 7,
   parameter int LANE_QUEUE_DEPTH = 6
 ) (
   input  logic                      clk,

@@ -1,6 +1,6 @@
 // Oder-BTQ: branch-predictor training queue and tagged tables of one core
 module oder_btq #(
-  parameter int NUM_TABLES = 6
+  parameter int NUM_TABLES = 7
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -12,7 +12,7 @@ module btq_model_check;
       $display("no +trace=FILE given");
       $finish;
     end
-    if (!$value$plusargs("tables=%d", tables)) tables = 6;
+    if (!$value$plusargs("tables=%d", tables)) tables = 7;
     sb = new(tables);
     fd = $fopen(path, "r");
     if (fd == 0) begin

@@ -2,7 +2,7 @@
 
 // Self-checking testbench of oder_btq; the scoreboard follows model/btq_model.py
 module tb_oder_btq;
-  localparam int TABLES = 6;
+  localparam int TABLES = 7;
   localparam int QUEUE_DEPTH = 128;
   localparam int CLEAR_CYCLES = 256;
   localparam int CLEAR_SLACK = 16;

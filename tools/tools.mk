@@ -1,0 +1,46 @@
+# The team's tools and the rules that run them
+
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+SYNTH_EFFORT ?= high
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
+
+# Synthesis
+$(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
+	rm -rf $(FLOW_DIR)/synth
+	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
+	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(FLOW_DIR)/logs/synth.log
+
+# Layout stages, one script and one database each
+$(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
+	rm -f $@
+	mkdir -p $(FLOW_DIR)/logs
+	$(PNR) -exit flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log
+
+# Landing checks on the placed design
+.PHONY: flow-checks equivalence
+
+flow-checks: $(FLOW_DIR)/place.odb
+	$(PNR) -exit flow/checks.tcl 2>&1 | tee $(FLOW_DIR)/logs/checks.log
+
+# Equivalence of the flow's last netlist with the RTL, with scan held off and its outputs removed.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder, with its inputs one level below.
+EQUIV_DIR = $(FLOW_DIR)/eqcheck
+EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7_LIBS)/asap7sc7p5t_$(kind))) \
+  $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_LIBS)/$(macro).lib)
+
+equivalence: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/synth.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top oder_btq -G NUM_TABLES=$(NUM_TABLES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
+	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --stages $(FLOW_DIR)/synth/stages \
+	  --folder $(EQUIV_DIR) $(addprefix --lib ,$(EQUIV_LIBS))
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee $(CURDIR)/$(FLOW_DIR)/logs/eqcheck.log
+

@@ -1,0 +1,68 @@
+# Floorplan: outline, rows, tracks, macros and pins
+set corners {SS}
+source flow/open.tcl
+
+read_verilog $flow_dir/synth/synth.v
+link_design oder_btq
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell area, with each flop counted as the scan flop that replaces it
+set cell_area 0.0
+set macro_area 0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> size flavour]} {
+    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# Die twice as tall as wide, core at the target utilization
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set mx $core_margin_x
+set my $core_margin_y
+set a $aspect_ratio
+set b [expr {2 * $my + 2 * $a * $mx}]
+set c [expr {4 * $mx * $my - $core_area}]
+set die_width [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set site_width 0.054
+set row_height 0.27
+set core_width [expr {round(($die_width - 2 * $mx) / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $mx}]
+set core_height [expr {round(($a * $die_width - 2 * $my) / $row_height) * $row_height}]
+set die_height [expr {$core_height + 2 * $my}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $mx $my [expr {$mx + $core_width}] [expr {$my + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+
+source flow/macros.tcl
+
+# Keep-outs: rows stop a halo short of every macro, no row piece is left too short to tap, and a
+# blockage over each halo keeps global placement out of it too
+cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max([$box xMin] - $macro_halo_x * $dbu, [$core xMin]) / double($dbu)}] \
+    [expr {max([$box yMin] - $macro_halo_y * $dbu, [$core yMin]) / double($dbu)}] \
+    [expr {min([$box xMax] + $macro_halo_x * $dbu, [$core xMax]) / double($dbu)}] \
+    [expr {min([$box yMax] + $macro_halo_y * $dbu, [$core yMax]) / double($dbu)}]]
+}
+
+source flow/pins.tcl
+
+write_db $flow_dir/floorplan.odb

@@ -3,9 +3,12 @@ Oder-BTQ design review
 ======================
 
 Each row is a case that failed when worked step by step through an earlier
-version of the specification, with the fix that the specification now carries
-and the test or run that covers it. Testbench runs are named by their
-``test=`` plusarg.
+version of the specification, or that the project's own model checking and
+runs turned up, with the fix that the design now carries and the test, model
+or run record that covers it. R1 to R12 come from the review of the plan, and
+R13 and R14 from a second review of the specification. F1 to F5 are the
+project's own findings. Testbench runs are named by their plusargs, and runs
+by their number in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +29,10 @@ and the test or run that covers it. Testbench runs are named by their
      - Buffer slots are reading, dirty or clean. A request that finds its row
        reading waits at the lane input, and no row is read twice into the
        buffer.
-     - Lane Murphi model with predictions holding reads off. ``test=order``,
-       with neighbouring blocks on one base row under full prediction traffic
-       and tables compared with the reference model.
+     - Lane Murphi model, which fails in three cycles with the rule removed
+       (``lane_read_held_off``). ``test=ordering``, with updates to one row
+       under predictions in its bank and tables compared with the reference
+       model.
    * - R2
      - Entry 40 has only slot 2 in its mask. Slot 2 retires not taken and the
        block is released as complete. Slot 6, a branch the predictor did not
@@ -37,7 +41,7 @@ and the test or run that covers it. Testbench runs are named by their
      - high
      - A block completes only on its closing record (``ret_end``). Branches
        outside the mask are trained.
-     - ``test=retire``, with a mispredicted branch outside the mask after a
+     - ``test=ordering``, with a mispredicted branch outside the mask after a
        not-taken masked one. Entry Murphi model.
    * - R3
      - The head block retires only not-taken branches and the next 127 blocks
@@ -47,8 +51,8 @@ and the test or run that covers it. Testbench runs are named by their
      - The ROB sends exactly one closing record per block that was not
        squashed, with ``ret_branch`` low for a block without a branch, so the
        head always closes.
-     - ``test=queue_fill``, with long runs of branch-free blocks. Entry
-       Murphi model for deadlock.
+     - ``test=queue``, with 200 branch-free blocks and the ROB silent until the
+       queue is full. Entry Murphi model for deadlock.
    * - R4
      - The read-ahead holds entries 30 to 33, all branch-free, and the ROB
        presents a record for entry 36. The older entries wait for a record that
@@ -57,34 +61,37 @@ and the test or run that covers it. Testbench runs are named by their
      - A closing record closes older open entries in order. A record for an
        entry not yet read ahead holds ``ret_ready`` low only until the
        read-ahead reaches it.
-     - ``test=retire``, with short blocks, empty masks and two records per
-       cycle across block boundaries. ``test=random``.
+     - ``test=queue``, with short blocks, empty masks and two records per
+       cycle across block boundaries. ``test=ordering``.
+       ``test=random +seed=1`` and ``+seed=2``.
    * - R5
      - With 7-bit IDs, a redirect that names a released entry whose slot has
        been reused squashes nothing, keeps 127 wrong-path entries and returns
        the new block's PC.
      - high
      - IDs are 8 bits with a phase bit. A redirect to a released entry
-       squashes every live entry and returns ``rdr_rsp_live`` low. One to an
+       squashes every open entry and returns ``rdr_rsp_live`` low. One to an
        unwritten entry is ignored and counted.
-     - ``test=redirect``, with redirects to the head, to released and to
-       unwritten entries, and back to back.
+     - ``test=redirect`` and ``test=redirect +test_mode=1``, with redirects to
+       the head, to released and unwritten entries, back to back and across
+       the ID wrap.
    * - R6
      - The redirect read-back had two cycles, but registering ``rdr_id``, the
        register-file read and the registered output take three.
      - medium
      - The read-back returns in three cycles, like a prediction.
-     - ``test=redirect``, with an assertion on the latency.
+     - The testbench checks the three-cycle latency of every response in
+       every run. ``test=redirect``.
    * - R7
      - The APB handshake is left with request and acknowledge both set after an
        odd number of accesses. A core reset alone clears only the core side,
        which then sees a request and replays the last write during clearing.
        An APB reset alone creates a request that was never issued.
      - high
-     - Each domain's reset is synchronized into the other and resets that side
-       of the handshake. An access in flight at either reset is abandoned on
-       both sides and never replayed.
-     - ``test=reset_core`` and ``test=reset_apb``, each reset alone in
+     - A four-phase handshake whose core side is reset by both domains'
+       resets. An access in flight at either reset is abandoned on both sides
+       and never replayed.
+     - ``test=core_reset`` and ``test=apb_reset``, each reset alone in
        mid-traffic with an access in flight and an access in the first cycle
        after the reset ends.
    * - R8
@@ -94,8 +101,9 @@ and the test or run that covers it. Testbench runs are named by their
      - medium
      - Clearing owns both banks for exactly 256 cycles, and predictions
        during it get no response.
-     - ``test=clear_predict``, predicting in every cycle through clearing and
-       checking the first response and the first APB access after it.
+     - ``test=core_reset``, predicting in every cycle from reset through
+       clearing and checking the first response, the first write and the
+       first APB access after it.
    * - R9
      - A sweep stops training for 550 to 1,000 cycles. With no floor on the
        aging period, a short period pulls the rate P / (P/r + S) below 2/3 (at
@@ -104,46 +112,99 @@ and the test or run that covers it. Testbench runs are named by their
      - ``AGING_PERIOD`` resets to 65,536 with a floor of 4,096. The workload
        programs the floor so that sweeps fall in its measured window. Sweeps
        alternate banks so that S stays near 512 cycles.
-     - ``test=workload`` against the training-rate goal.
+     - ``test=workload`` against the training-rate goal. Run 004 measured
+       sweeps of about 515 cycles and a rate of 0.7241. ``test=registers``
+       for the floor and a sweep between updates of one row.
    * - R10
      - A 15 um lane channel puts a tagged tile at 516 of 630 um2 (82%) and the
        base tile at 444 of 324 um2 (137%) once the SRAM inputs' hold buffers
        are counted, while the north region sits at 28%.
      - high
-     - Channels are at least 22 um wide (near 55%) and take the width the
-       core leaves, 27.2 um. The base tile stands on top of its column and its
-       channel opens upward.
-     - Run record of the first placement, with the local density of each
-       channel and the congestion map.
+     - Channels are 22 um wide, for a density near 55%. They widen only if the
+       strip east of the field would be too narrow for tapped rows.
+     - Run 003, with the density of each channel after detailed placement
+       (48.8% to 54.4%).
    * - R11
      - The clock trunk ended at the centre of the table field, over macros, and
        the north logic hung below it, so the north-east port registers saw 390
        to 420 ps of insertion against 350 ps.
      - high
-     - The root sits at the pin and splits into a north branch and a field
-       trunk in the channels. The budget is set by the farthest sink.
-     - Run record of the clock-tree run, with insertion and skew over every
+     - The tree starts at the pin, the SRAM clock pins hang on the register
+       tree, and the budget is set by the farthest sink.
+     - Clock tree run, in progress. It measures insertion and skew over every
        sink, SRAM clock pins included, at every corner.
    * - R12
      - The table field draws about 26 mW of macro power in about 111 by 148 um.
        On a grid fed every 50 um the 3% limit is reached near 1.8 W/mm2, and
        with the lanes the field is near 2.2 W/mm2, about 3.7%.
      - medium
-     - M8 and M9 are denser over the field, feed points are every 48 um along
+     - M8 is denser over the table macros, feed points are every 48 um along
        each M9 strap, and static IR on the first floorplan sets the density.
-     - Run record of the IR estimate on the first floorplan, and the sign-off
-       power and IR check on the first routed layout.
+     - IR estimate on the first floorplan, in progress, with no figure yet.
+       The sign-off power and IR check on the first routed layout, not yet
+       run.
    * - R13
-     - Predictions accepted during clearing never get a response, so a front
-       end that predicts right after reset waits for rows that never come.
+     - Predictions made during clearing never get a response, so a front end
+       that predicts right after reset waits for rows that never come.
      - high
-     - ``md_ready`` stays low until every lane has finished clearing, and
-       fetch issues no prediction before ``md_ready`` first rises.
-     - ``test=clear_predict``.
+     - Fixed at commit a9c5065. ``md_ready`` stays low until clearing ends,
+       fetch predicts nothing before it first rises, and the lanes take
+       predictions from exactly that cycle. Before the fix a prediction one
+       cycle before ``md_ready`` rose got a row.
+     - ``test=core_reset``, which found the off-by-one, and the testbench's
+       clearing checks in every run.
    * - R14
      - Fetch and training had no agreed base-table index, so training could
        move counters that fetch never reads.
      - high
-     - Bank = PC bit 6, row = PC bits 13 to 7 and half = PC bit 5, stated for
-       both fetch and training.
-     - Unit test of the reference model and ``test=workload``.
+     - Held as specified. The specification already gives bank = PC bit 6,
+       row = PC bits 13 to 7 and half = PC bit 5 for both fetch and training.
+     - Unit test of the reference model (PC 0x40 maps to bank 1, row 0).
+       ``test=workload``, with tables compared.
+   * - F1
+     - The entry model took a record for ID 0 before the read-ahead reached
+       it. A released redirect squashed the block, fetch wrote a new block
+       with ID 0, and the held record paired with the new block.
+     - high
+     - A redirect drops every waiting record whose entry it squashes.
+     - Entry Murphi model (``entry_record_held_across_redirect``).
+       ``test=ordering``, with records waiting for an entry that a redirect
+       squashes.
+   * - F2
+     - With two closing records left out by the ROB, a branch record for the
+       third entry waited for the read-ahead while the buffer held the two
+       open blocks, and the queue hung.
+     - medium
+     - While the record at the front waits for an entry beyond a full buffer
+       of open entries, the oldest buffered entry is closed as skipped, one
+       per cycle.
+     - Entry Murphi model with omitted closing records
+       (``entry_record_beyond_read_ahead``). ``test=ordering``, with a record
+       for an entry 80 beyond the head.
+   * - F3
+     - Three back-to-back requests to one row. A dirty row's bank write and the
+       next merge into that slot fell in one cycle, the write carried the old
+       row, and the slot was marked clean, so the merged update was lost.
+     - high
+     - A written row becomes clean only when no merge changed it in the same
+       cycle.
+     - Lane Murphi model (``lane_write_and_merge_same_cycle``).
+       ``test=ordering``, with back-to-back updates to one row, and the table
+       comparison in every run.
+   * - F4
+     - The testbench's front end formed table 1's bank bit from PC bit 13,
+       history and a constant, and it stayed at 0. Predictions and training
+       met in one bank, and the training rate was 0.6618 against 0.66667.
+     - high
+     - The fetch unit must spread each tagged bank bit, for example with PC
+       bit 6, which Oder-BTQ ports and registers states as an integration
+       requirement. Larger buffers gained little and were not taken.
+     - Run 004 (0.7243 with six tables, 0.7241 with seven).
+       ``test=workload``.
+   * - F5
+     - Each table adds about 4,500 cells, not 3,300, so six tables synthesize
+       to 42,326 cells, 12% under the planned 48,000.
+     - medium
+     - ``NUM_TABLES`` is 7 from commit bdb1fd0 (46,833 cells, 2.4% under), and
+       the block carries 20 macros instead of 18.
+     - Run 001. The sign-off size check.

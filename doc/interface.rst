@@ -5,11 +5,11 @@ Oder-BTQ ports and registers
 Oder-BTQ meets the front end on its west edge (metadata write, prediction and
 redirect), the ROB on its east edge (retire) and the core's APB on its north
 edge. Everything except the APB and the reset pins is synchronous to ``clk``.
-T stands for ``NUM_TABLES`` (5 to 7, planned 6), and widths are given for any
-T with the value for 6 in parentheses. Every port is a scalar or a packed
-vector. Cycle t means the ``clk`` cycle that ends with the rising edge at which
-a transfer is sampled. How the block works inside, and the rules by which
-training changes the tables, are in Oder-BTQ specification.
+T stands for ``NUM_TABLES`` (5 to 7, and 7 as built), and widths are given
+for any T with the value for 7 in parentheses. Every port is a scalar or a
+packed vector. Cycle t means the ``clk`` cycle that ends with the rising edge
+at which a transfer is sampled. How the block works inside, and the rules by
+which training changes the tables, are in Oder-BTQ specification.
 
 Ports
 =====
@@ -35,8 +35,8 @@ Clocks, resets and test
      - in
      - 1
      - none
-     - Core-domain reset, active low, synchronized inside. Held low at least
-       40 ns.
+     - Core-domain reset, active low, synchronized inside. Held low for at
+       least three ``clk`` cycles.
    * - ``apb_clk``
      - in
      - 1
@@ -46,8 +46,8 @@ Clocks, resets and test
      - in
      - 1
      - none
-     - APB-domain reset, active low, synchronized inside. Held low at least
-       40 ns.
+     - APB-domain reset, active low, synchronized inside. Held low for at
+       least three ``apb_clk`` cycles (30 ns).
    * - ``scan_en``
      - in
      - 1
@@ -118,17 +118,17 @@ Metadata write
      - Four slot groups, group g at [10g+9:10g].
    * - ``md_idx``
      - in
-     - 9T (54)
+     - 9T (63)
      - ``clk``
      - Row index of table t at [9(t-1)+8 : 9(t-1)].
    * - ``md_tag``
      - in
-     - 11T (66)
+     - 11T (77)
      - ``clk``
      - Tag of table t at [11(t-1)+10 : 11(t-1)].
    * - ``md_uzero``
      - in
-     - 4T (24)
+     - 4T (28)
      - ``clk``
      - Bit 4(t-1)+g is set when table t's entry for group g had a useful
        field of 0 at prediction.
@@ -152,7 +152,7 @@ Prediction
      - Prediction read of one row in every table.
    * - ``pred_idx``
      - in
-     - 9T (54)
+     - 9T (63)
      - ``clk``
      - Index of table t at [9(t-1)+8 : 9(t-1)], bank in bit 8 and row in
        bits 7 to 0.
@@ -168,7 +168,7 @@ Prediction
      - Rows are valid, three cycles after ``pred_valid``.
    * - ``pred_row``
      - out
-     - 64T (384)
+     - 64T (448)
      - ``clk``
      - Row of table t at [64(t-1)+63 : 64(t-1)].
    * - ``pred_base_row``
@@ -356,23 +356,26 @@ A write transfers in a cycle where ``md_valid`` and ``md_ready`` are both high,
 and receives the ID that ``md_id`` shows in that cycle. IDs follow each other
 modulo 256, starting from 0 after the core reset. After a live redirect the
 next ID is ``rdr_id`` + 1, and after a released redirect it is the ID of the
-oldest entry that was live before it.
+oldest entry that was open before it.
 
-``md_ready`` is low in these cases:
+An entry is open from its write until its closing record arrives or a
+redirect squashes it. It occupies the queue from its write until training
+takes the block, which is a few cycles after its closing record, or later
+while training is stalled. ``md_ready`` is low in these cases:
 
 - while the core domain is in reset, and until every lane has finished
   clearing after it,
-- while 128 entries are live, counting writes already accepted,
+- while 128 entries occupy the queue, counting writes already accepted,
 - while a write waits for an upper-PC entry,
 - in the cycle after any cycle with ``rdr_valid`` high.
 
-Outside these cases ``md_ready`` is high, with two allowances. It may be low
-while 127 entries are live, and it may rise up to two cycles after a case
-ends. When a write needs a new upper-PC entry while all 16 are held,
-``md_ready`` falls within two cycles of that write's acceptance, and at most
-two writes are accepted behind it. They wait in order and none is lost. An
-upper-PC entry is free at the latest four cycles after the last live entry
-pointing to it is released or squashed.
+Outside these cases ``md_ready`` is high, with three allowances. It may be low
+while 127 entries occupy the queue, and it may rise up to two cycles after a
+case ends. An upper-PC entry becomes free up to 16 cycles after the last entry
+pointing to it is released or squashed. When a write needs a new upper-PC
+entry while all 16 are held, ``md_ready`` falls in the second cycle after that
+write's acceptance, and at most one write is accepted behind it. Both wait in
+order and none is lost.
 
 Prediction
 ----------
@@ -382,7 +385,8 @@ t+3, exactly. Predictions can be issued in every cycle. The block answers every
 prediction issued from the cycle in which ``md_ready`` first rises after the
 core reset, whatever ``md_ready`` does later. Fetch issues no prediction before
 ``md_ready`` first rises, and a prediction during reset or clearing gets no
-response. The rows hold their last value while ``pred_rsp_valid`` is low.
+response. The rows hold their last value while ``pred_rsp_valid`` is low, and
+are 0 in reset.
 
 Fetch predicts only blocks that it will write, so while ``md_ready`` stays low
 it stops predicting within a few cycles. Training relies on this to make
@@ -400,9 +404,9 @@ Redirect
 
 A redirect in cycle t is judged against the queue as it stood at the start of
 cycle t. Writes accepted before t count as written, and the write of cycle t
-does not. With d = (``rdr_id`` - head) mod 256, where head is the ID of the
-oldest live entry (or the next ID when none is live), and count the number of
-live entries:
+does not. With d = (``rdr_id`` - oldest) mod 256, where oldest is the ID of the
+oldest open entry (or the next ID when none is open), and count the number of
+open entries:
 
 .. list-table::
    :header-rows: 1
@@ -413,21 +417,23 @@ live entries:
      - Outcome
    * - live
      - d < count
-     - Every live entry younger than ``rdr_id`` is squashed, and the named
-       entry stays live. ``rdr_rsp_valid`` in t+3 with ``rdr_rsp_live`` = 1
-       and the entry's PC and history pointer.
+     - Every entry younger than ``rdr_id`` is squashed, and the named entry
+       stays open. ``rdr_rsp_valid`` in t+3 with ``rdr_rsp_live`` = 1 and the
+       entry's PC and history pointer.
    * - unwritten
      - count <= d < 128
      - Ignored. Nothing is squashed, no response comes, and ``RDR_IGNORED``
        counts one. A squashed entry counts as unwritten.
    * - released
      - d >= 128
-     - Every live entry is squashed. ``rdr_rsp_valid`` in t+3 with
-       ``rdr_rsp_live`` = 0 and PC and history pointer 0.
+     - Every open entry is squashed. ``rdr_rsp_valid`` in t+3 with
+       ``rdr_rsp_live`` = 0 and PC and history pointer 0. An entry that is
+       closed but not yet taken by training counts as released, and it still
+       trains.
 
-For example, with head 0xFE and five live entries (0xFE, 0xFF, 0x00, 0x01 and
-0x02), a redirect to 0x01 squashes 0x02 and returns 0x01's PC, a redirect to
-0x05 is ignored, and a redirect to 0xF0 squashes all five and returns
+For example, with five open entries (0xFE, 0xFF, 0x00, 0x01 and 0x02), a
+redirect to 0x01 squashes 0x02 and returns 0x01's PC, a redirect to 0x05 is
+ignored, and a redirect to 0xF0 squashes all five and returns
 ``rdr_rsp_live`` = 0.
 
 ``rdr_rsp_pc`` and ``rdr_rsp_hist`` are meaningful only with
@@ -440,20 +446,28 @@ Retire
 
 In every cycle where ``ret_ready`` is high, the records flagged by
 ``ret_valid`` transfer. The block applies the records in order, record 0 before
-record 1 and earlier cycles before later ones, and never drops one that it has
-taken. It lowers ``ret_ready`` while records that it has taken cannot be
-applied yet and raises it again when they have been.
+record 1 and earlier cycles before later ones. It lowers ``ret_ready`` while
+records that it has taken wait for their entry, up to four of them, and raises
+it again when they have been applied.
 
 - A record with ``ret_branch`` set reports a retired branch in ``ret_slot``
-  with ``ret_taken`` and ``ret_mispredict``. A later record for the same slot
-  of the same block replaces it. A slot outside ``md_mask`` is trained like any
-  other.
+  with ``ret_taken`` and ``ret_mispredict``. A later branch record for the
+  same slot of the same block replaces it. A slot outside ``md_mask`` is
+  trained like any other.
 - A record with ``ret_end`` set closes its block, and may also report a
   branch. A block completes only on its closing record, and is then released
   and trained.
 - The ROB sends exactly one closing record for every written block that was
   not squashed, in order. A block without a retired branch gets one with
   ``ret_branch`` low.
+
+A record is judged one cycle after it transfers, together with a redirect of
+the same cycle and after it. A record that names an entry that is not open
+then (released, squashed or unwritten) is dropped and counted in
+``RET_STRAY``. A record that transfers in the same cycle as its entry's write
+is stray too, so the ROB must not send it before the cycle after. A record
+that was taken while its entry was open and waits for it is dropped without
+being counted when a later redirect squashes the entry.
 
 ``ret_ready`` may rise before clearing ends, while the queue is still empty.
 ``ret_valid`` never sets bit 1 without bit 0.
@@ -462,23 +476,33 @@ APB
 ---
 
 The slave follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR``. It
-holds ``apb_pready`` low while the access crosses to the core domain and its
-answer comes back, which takes about two ``apb_clk`` cycles and four ``clk``
-cycles, so an access usually completes in the third to fifth ``apb_clk`` cycle
-of its access phase. A master must not count on a fixed number of wait states.
+registers its inputs, so it sees each phase one ``apb_clk`` cycle late, and
+ignores ``apb_paddr`` bits 1 and 0. It holds ``apb_pready`` low while the
+access crosses to the core domain and its answer comes back through two
+synchronizers, so an access usually completes in the sixth or seventh cycle
+of its access phase. An access refused
+because the core domain is in reset or clearing completes in the third cycle
+of its access phase. Before it starts the next access, the slave waits until
+the acknowledge of the last one has returned to zero, so an access that
+follows at once may see more wait states. A master must not count on a fixed
+number of wait states.
+
 A write takes effect in the core domain before its access completes, and a read
 returns the register as it was when the request reached the core domain.
-
-An access fails with ``apb_pslverr`` high, no effect and read data 0 when it
+``apb_prdata`` is 0 while ``apb_pready`` is low, and with a write or a failed
+access. An access fails with ``apb_pslverr`` high and no effect when it
 addresses an unmapped offset, writes a read-only register, or arrives while
-the core domain is in reset or clearing.
+the core domain is in reset or clearing. The slave learns that clearing has
+ended two or three ``apb_clk`` cycles after ``md_ready`` first rises, and
+refuses accesses until then.
 
 Registers
 =========
 
 The registers lie in the core domain and are reached over APB. Offsets are
-byte offsets. Every bit not listed reads 0 and ignores writes. Counters are 32
-bits, wrap, and are cleared by the core reset only.
+byte offsets, and offsets from 0x034 to 0xFFC are unmapped. Every bit not
+listed reads 0 and ignores writes. Counters are 32 bits, wrap, and are
+cleared by the core reset only.
 
 .. list-table::
    :header-rows: 1
@@ -503,14 +527,14 @@ bits, wrap, and are cleared by the core reset only.
    * - 0x008
      - ``STATUS``
      - RO
-     - 0x0000_0000
+     -
      - Bit 0 ``CLEARING`` (reads 0 whenever a read can succeed), bits 15 to 8
-       live entries (0 to 128), bits 20 to 16 upper-PC entries held (0 to 16),
-       bit 24 ``SWEEP`` (a sweep is being issued).
+       entries written and not yet closed (0 to 128), bits 20 to 16 upper-PC
+       entries held (0 to 16), bit 24 ``SWEEP`` (a sweep is being issued).
    * - 0x00C
      - ``ID``
      - RO
-     - 0x0BD7_000T
+     - 0x0BD7_0007
      - Bits 3 to 0 ``NUM_TABLES``, bits 31 to 16 0x0BD7.
    * - 0x010
      - ``TRAINED``
@@ -546,12 +570,13 @@ bits, wrap, and are cleared by the core reset only.
      - ``RET_SKIPPED``
      - RO
      - 0
-     - Entries closed by a younger closing record.
+     - Entries closed by a younger closing record, or closed as skipped
+       because a record waited beyond a full read-ahead buffer.
    * - 0x02C
      - ``RET_STRAY``
      - RO
      - 0
-     - Records that named an entry that was not live.
+     - Records that named an entry that was not open when they were judged.
    * - 0x030
      - ``DROPPED_BLOCKS``
      - RO
@@ -562,10 +587,11 @@ bits, wrap, and are cleared by the core reset only.
 so a write of 0x2_0000 stores 4,096. A change of ``CTRL`` or ``AGING_PERIOD``
 applies to blocks that ``btq_train`` decodes after the write reached the core
 domain. For an exact comparison with the reference model, the testbench changes
-them only while no block is being trained. A counter read returns every event
-up to the cycle in which the read reached the core domain. ``SWEEPS`` counts a
-sweep once all its requests have been issued, and the other event counters
-count each event as it is applied.
+them only while no block is being trained. A counter read returns the events
+up to two or three cycles before the read reached the core domain, because
+each event passes registers on its way to the counter. ``SWEEPS`` counts a
+sweep when the request for its last row is issued, and ``RET_SKIPPED`` counts
+an entry when training takes it.
 
 Ordering at shared resources
 ============================
@@ -588,15 +614,16 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        first, and the row is read from the bank once.
    * - A redirect and a metadata write in one cycle
      - The redirect is applied first. For a live or released redirect the
-       write is younger and squashed, never becomes live, and its ID is
+       write is younger and squashed, never becomes open, and its ID is
        reused. For an ignored redirect the write stands. ``md_ready`` is low
        in the next cycle either way.
    * - A redirect that names an entry being read ahead or paired
-     - The named entry stays live with the records it has received, and waits
+     - The named entry stays open with the records it has received, and waits
        for its closing record. Younger entries in the read-ahead are dropped
-       untrained.
+       untrained, and records waiting for them are dropped without being
+       counted.
    * - A redirect that names an entry already released
-     - Every live entry is squashed, the response comes with
+     - Every open entry is squashed, the response comes with
        ``rdr_rsp_live`` = 0, and the released block still trains.
    * - A redirect and a retire record in one cycle
      - The redirect is applied first and the records after it. A record for an
@@ -609,18 +636,22 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        older ones are open, they are closed first, oldest first, and count in
        ``RET_SKIPPED``.
    * - A record for an entry not yet read ahead
-     - The record is taken and held, and ``ret_ready`` stays low until the
+     - The record is taken and waits, and ``ret_ready`` stays low until the
        read-ahead reaches the entry, one entry per cycle from the head, less
-       the cycles taken by redirect read-backs.
+       the cycles taken by redirect read-backs. When the four entries already
+       read ahead are all open and the record does not close its block, the
+       oldest of them is closed as skipped, one per cycle, until the read-ahead
+       reaches the record's entry. That can happen only when the ROB has left
+       out closing records.
    * - A branch retired outside the slot mask
      - Recorded and trained like any other, with the provider and alternate
        of its slot group.
-   * - A record naming an entry that is not live (released, squashed or
+   * - A record naming an entry that is not open (released, squashed or
        unwritten)
      - Dropped with no effect, and ``RET_STRAY`` counts one.
    * - A write that needs a new upper-PC entry while all 16 are held
-     - The write has its ID and waits, ``md_ready`` falls, and writes behind
-       it wait in order, as under Metadata write. It continues once a release
+     - The write has its ID and waits, ``md_ready`` falls, and a write behind
+       it waits in order, as under Metadata write. It continues once a release
        or squash frees an entry. A redirect may squash it, and then it needs
        no entry.
    * - Aging and updates to the same row
@@ -633,24 +664,50 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
 Resets
 ======
 
-Each domain enters reset two or three cycles of its own clock after its pin
-falls and leaves it two or three cycles after the pin rises. No port accepts a
-transfer while its domain is in reset, and the domain's outputs are 0 then.
+Each domain enters reset two edges of its own clock after its pin falls and
+leaves it two or three cycles after the pin rises, and its outputs are 0 two
+or three cycles after the pin falls. Each pin must stay low for at least three
+cycles of its own clock. With ``test_mode`` high the pins act on the next
+edge. No port accepts a transfer while its domain is in reset.
 
 A core reset alone (``rst_n`` low, ``apb_rst_n`` high) empties the queue and
 the upper-PC table, restarts IDs at 0, resets the LFSR to 0xACE1, the aging
 count to 0 and every register to its reset value, and drops every prediction
-and redirect response in flight. After it the lanes clear their tables for 256
-cycles, and ``md_ready`` rises after that. An APB access in flight is abandoned
-on both sides and completes with ``apb_pslverr``, and it is never replayed.
-Every APB access during the reset or the clearing completes the same way, so
-an access that starts in the first ``apb_clk`` cycle after the core reset ends
-fails. A prediction, redirect or write in the first ``clk`` cycle after it ends
-is ignored, and a record that transfers then is stray.
+and redirect response in flight. After it the lanes clear their tables in the
+first 256 cycles out of reset, and ``md_ready`` first rises two cycles after
+the last clearing write. An APB access in flight is abandoned on both sides and
+completes with ``apb_pslverr``, and it is never replayed. The exception is an
+access that the core side had already performed before the reset. It may
+complete without an error, and a write that it made is undone by the reset.
+Every APB access during the reset or the clearing completes with
+``apb_pslverr``, so an access that starts in the first ``apb_clk`` cycle after
+the core reset ends fails. In the first ``clk`` cycle after the core reset
+ends, a prediction gets no response and a write is not accepted. ``ret_ready``
+rises one cycle later, and a record that transfers during clearing is stray.
 
 An APB reset alone (``apb_rst_n`` low, ``rst_n`` high) leaves every core-domain
 state, register and counter as it is, and core traffic goes on. An access in
-flight is abandoned. A write that the core side had already taken stays done,
-and one that it had not taken is dropped and never applied later. An access
+flight is abandoned. A write that the core side had already performed stays
+done, and one that it had not is dropped and never applied later. An access
 that starts in the first ``apb_clk`` cycle after the APB reset ends completes
 normally, possibly with more wait states.
+
+Integration requirements
+========================
+
+The block relies on the core for the following.
+
+- The fetch unit's hash must spread the bank bit of every tagged index (bit 8
+  of each ``pred_idx`` and ``md_idx`` slice) evenly over neighbouring blocks,
+  for example by including PC bit 6. With a bank bit that stays constant for a
+  table, predictions and training meet in one bank of that table's lane. In
+  run 004 a bank bit formed from PC bit 13 stayed at 0 for table 1 and the
+  training rate fell to 0.6618, under the goal of 0.66667. With PC bit 6 in
+  the bank bit the rate was 0.7243 with six tables and 0.7241 with seven.
+- Fetch predicts only blocks that it will write, and issues no prediction,
+  write or redirect before ``md_ready`` first rises after the core reset.
+- The ROB sends one closing record for every written block that was not
+  squashed, in order, and no record before the cycle after its entry's write.
+- The core's grid feeds every M9 supply strap of the block at least every
+  48 um along its length, as the IR analysis in Oder-BTQ specification,
+  section Power grid, assumes.

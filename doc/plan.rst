@@ -6,8 +6,9 @@ Oder-BTQ keeps the branch-predictor metadata of one core's fetch blocks from
 prediction until the blocks retire, and then trains the predictor's tables with
 the outcome. The block also owns those tables, so the front end reads its
 predictions here. It has a base table of two-bit counters and ``NUM_TABLES``
-tagged tables (5 to 7, planned 6). It is built flat in ASAP7 at 850 MHz
-(1176 ps) with 18 SRAM macros for six tables and about 48,000 standard cells.
+tagged tables. The parameter may be 5 to 7, and the block is built with 7. It
+is implemented flat in ASAP7 at 850 MHz (1176 ps) with 20 SRAM macros, and its
+RTL synthesizes to 46,833 cells (run 001).
 
 A fetch block is 32 bytes, or 16 halfword slots, because the core's
 instructions come in two widths and a branch can sit at any halfword. The
@@ -36,28 +37,28 @@ synchronizers appear only inside their wrappers.
        one credit register between ``btq_train`` and each lane.
    * - ``btq_mdq``
      - Metadata queue of 128 entries in four two-port macros, the 16-entry
-       upper-PC table, head, tail and read-ahead pointers, redirect squash
-       and read-back.
+       upper-PC table, the tail, write and read-ahead pointers, redirect
+       squash and read-back.
    * - ``btq_retire``
-     - Pairs up to two retire records per cycle with their entries, collects
-       each block's outcome and hands the block to training on its closing
-       record.
+     - Pairs up to two retire records per cycle with their entries in a
+       four-entry read-ahead buffer, keeps the head pointers, and hands each
+       block to training once its closing record has arrived.
    * - ``btq_train``
      - Decodes one completed block per cycle into at most one request for
        each lane, picks allocation tables with a 16-bit LFSR and issues the
        aging sweeps.
    * - ``btq_lane``
      - One per table (``NUM_TABLES`` tagged lanes and one base lane). Gives
-       its two banks to predictions or to its own reads and writes, merges
-       updates, writes rows back and clears its banks after reset.
+       its two banks to clearing, predictions or its own reads and writes,
+       and clears its banks after reset.
    * - ``btq_pub``
      - The pending-update buffer inside each lane. Four rows in flight,
        compared and merged in one cycle.
    * - ``btq_csr``
      - Control, status and event-count registers in the core domain.
    * - ``btq_apb``
-     - APB slave in the ``apb_clk`` domain and its half of the handshake into
-       ``btq_csr``.
+     - APB slave in the ``apb_clk`` domain and both halves of the handshake
+       into ``btq_csr``.
    * - ``btq_sram_tagged``, ``btq_sram_base``, ``btq_sram_queue``
      - Wrappers of ``fakeram_256x64``, ``fakeram7_128x64`` and
        ``fakeregfile_128x64``.
@@ -67,15 +68,16 @@ synchronizers appear only inside their wrappers.
 
 The lanes are ``u_lane_base`` and ``gen_tag[t].u_lane`` for t = 1 to
 ``NUM_TABLES``. Inside a lane the macros are ``u_bank0/u_macro`` and
-``u_bank1/u_macro``, and the queue macros are ``u_mdq/u_word[0..3]/u_macro``.
-The floorplan and constraints find them by these names.
+``u_bank1/u_macro`` in the generate block ``gen_bank``, and the queue macros
+are ``u_mdq/u_word[0..3]/u_macro``. The floorplan and constraints find them by
+these names.
 
 Memories and entry formats
 ==========================
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 22 10 48
+   :widths: 20 22 12 46
 
    * - Use
      - Macro
@@ -88,7 +90,7 @@ Memories and entry formats
        port, both on ``clk``. The write mask is tied high.
    * - Tagged tables
      - ``fakeram_256x64``
-     - 2 per table
+     - 2 per table, 14
      - Two banks a table. A bank has 256 rows of four 16-bit entries and one
        port.
    * - Base table
@@ -97,84 +99,91 @@ Memories and entry formats
      - Two banks. A bank has 128 rows of thirty-two 2-bit counters and one
        port.
 
+The requirements count 18 SRAMs, which was the figure for the planned six
+tables. With seven tables the block has 20.
+
 The table macros have no write mask, so every update is a read-modify-write of
 a whole 64-bit row. A read on a single-port bank returns the word one cycle
-after the address, and read data in a write cycle is never used.
+after the address, and read data in a write cycle is never used. The register
+file returns the old word when one address is read and written in one cycle.
 
 Queue entry
 -----------
 
 One queue entry holds everything that training and a redirect need. Its width
-is 83 + 24 x ``NUM_TABLES`` bits, so 203, 227 or 251 bits for 5, 6 or 7
-tables. The rest of the 256 bits is written as zero. Macro k holds entry bits
-[64k+63:64k].
+is 83 + 24T bits for T = ``NUM_TABLES``, so 251 bits with seven tables (203
+and 227 with five and six). The rest of the 256 bits is written as zero.
+Macro k holds entry bits [64k+63:64k].
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 46 30 24
 
    * - Field
-     - 5 tables
-     - 6 tables
-     - 7 tables
+     - Bits
+     - Seven tables
    * - PC bits 15 to 5 (``pc_low``)
-     - [10:0]
      - [10:0]
      - [10:0]
    * - Upper-PC pointer
      - [14:11]
      - [14:11]
-     - [14:11]
    * - Branch-slot mask
-     - [30:15]
      - [30:15]
      - [30:15]
    * - History pointer
      - [42:31]
      - [42:31]
-     - [42:31]
    * - Four slot groups of 10 bits
      - [82:43]
      - [82:43]
-     - [82:43]
-   * - Row index (9) and tag (11) of each tagged table
-     - [182:83]
-     - [202:83]
-     - [222:83]
+   * - Row index of every tagged table, 9 bits each
+     - [83+9T-1 : 83]
+     - [145:83]
+   * - Tag of every tagged table, 11 bits each
+     - [83+20T-1 : 83+9T]
+     - [222:146]
    * - Useful-was-zero bits, four per tagged table
-     - [202:183]
-     - [226:203]
+     - [83+24T-1 : 83+20T]
      - [250:223]
    * - Zero
-     - [255:203]
-     - [255:227]
+     - [255 : 83+24T]
      - [255:251]
 
 Group g occupies bits [43+10g+9 : 43+10g] as {provider[2:0], alternate[2:0],
-counter[2:0], alternate direction}. Table t (1 to ``NUM_TABLES``) has its row
-index at [83+20(t-1)+8 : 83+20(t-1)] and its tag in the next 11 bits. The
-useful-was-zero bit of table t and group g is bit 83 + 20T + 4(t-1) + g, with
-T = ``NUM_TABLES``. The fields that a redirect returns (``pc_low``, the
+counter[2:0], alternate direction}. The index, tag and useful-was-zero fields
+keep the order of ``md_idx``, ``md_tag`` and ``md_uzero``, so table t has its
+row index at [83+9(t-1)+8 : 83+9(t-1)], its tag at
+[83+9T+11(t-1)+10 : 83+9T+11(t-1)], and its useful-was-zero bit for group g at
+83 + 20T + 4(t-1) + g. The fields that a redirect returns (``pc_low``, the
 pointer and the history pointer) all lie in macro 0.
 
 Upper-PC table
 --------------
 
 PC bits 47 to 16 change rarely between neighbouring blocks, so the queue keeps
-them once in a 16-entry flop table and each entry holds a 4-bit pointer. A
-table entry is held while some live queue entry points to it, and free
-otherwise. A write whose upper bits match a held entry points to it. Otherwise
-it takes the free entry with the lowest index.
+them once in a 16-entry flop table and each queue entry holds a 4-bit pointer.
+A write whose upper bits match a held entry points to it. Otherwise it takes
+the free entry with the lowest index.
+
+A table entry is held while some entry that is written and not yet released to
+training points to it. The queue does not count users. It rebuilds the held
+set by a scan of the entry pointers, 16 queue entries a cycle, so a full scan
+takes eight cycles. A pointer taken while a scan runs may sit in a group that
+the scan has passed, so every pointer taken since the start of the previous
+scan counts as held as well. The held set therefore always contains every entry
+in use, and a released or squashed entry frees its upper-PC entry up to 16
+cycles late.
 
 Tagged entries and rows
 -----------------------
 
 A tagged entry is 16 bits wide, with tag[10:0] in bits [15:5], a signed 3-bit
-counter in bits [4:2] and a 2-bit useful field in bits [1:0]. The counter runs from -4 to
-+3 and predicts taken when it is at least 0. Entry k of a row is row bits
-[16k+15:16k] and serves slots 4k to 4k+3 of the block, which we call slot
-group k. One row therefore covers a whole block. The 9-bit tagged index from
-fetch is bank in bit 8 and row in bits 7 to 0.
+counter in bits [4:2] and a 2-bit useful field in bits [1:0]. The counter runs
+from -4 to +3 and predicts taken when it is at least 0. Entry k of a row is
+row bits [16k+15:16k] and serves slots 4k to 4k+3 of the block, which we call
+slot group k. One row therefore covers a whole block. The 9-bit tagged index
+from fetch is bank in bit 8 and row in bits 7 to 0.
 
 Base rows and the base index
 ----------------------------
@@ -203,7 +212,7 @@ Cycles are ``clk`` cycles. A transfer in cycle t means that its valid (and
 ready, where there is one) are high at the rising edge that ends cycle t.
 Every input is registered next to its pin and every output leaves from a
 register. The one exception is the ``md_ready`` flop, which takes
-``rdr_valid`` straight from its pin.
+``md_valid`` and ``rdr_valid`` straight from their pins.
 
 Prediction
 ----------
@@ -214,25 +223,29 @@ the address of the bank named by the index, and the macro captures it at the
 end of the cycle. In t+2 the macro reads, and the lane registers the row of
 that bank. In t+3 the row register drives ``pred_row`` (or ``pred_base_row``)
 and ``pred_rsp_valid`` is high. The rows hold their last value while
-``pred_rsp_valid`` is low.
+``pred_rsp_valid`` is low, and they are zero in reset.
 
 The fetch pipeline allows four cycles from index to row. We use three and keep
 the fourth as margin. It was meant for a transport stage in case the rows had
 to travel far, but the lanes stand against the west edge, so no such stage is
 needed and the latency is fixed at 3.
 
-A prediction always wins its bank, except while the lane clears its banks
-after reset. It reads the bank, never the pending-update buffer, so an update
-whose bank write has not been issued is not visible to it. Because each bank
-write carries every update merged into that row so far, a prediction always
-returns the row after some prefix of its updates in block order, and that
-prefix never shrinks.
+A prediction always wins its bank, except while the lane clears its banks after
+reset. A lane raises its clearing-done flag in the cycle after its last
+clearing write and takes predictions from the cycle after that. That is the
+cycle in which ``md_ready`` first rises, because the queue registers the lanes'
+flag into ``md_ready``. A prediction reads the bank, never the pending-update
+buffer, so an update whose bank write has not been issued is not visible to it.
+Because each bank write carries every update merged into that row so far, a
+prediction always returns the row after some prefix of its updates in block
+order, and that prefix never shrinks.
 
 Fetch predicts only blocks that it will write, so predictions stop soon after
 ``md_ready`` falls. Training relies on this. A workload in which every
 prediction targets the bank that training needs would otherwise starve the
 lane. With predictions paused the lane gets the bank back, the queue drains,
-and ``md_ready`` rises again.
+and ``md_ready`` rises again. The fetch unit must also spread the bank bit of
+each tagged index (see Throughput).
 
 Metadata write
 --------------
@@ -242,30 +255,38 @@ Fetch writes one block per cycle over ``md_valid`` and ``md_ready``, and
 7-bit queue index and a phase bit that flips at each wrap, so that the age of
 two IDs compares exactly.
 
-A write accepted in cycle t sits in the input register in t+1, where its
-PC bits 47 to 16 are compared with all 16 upper-PC entries and the matching or
-lowest free entry is chosen. In t+2 the four macros are written. The live
-count includes writes in flight from the cycle they are accepted, so
-``md_ready`` accounts for them.
+A write accepted in cycle t sits in the input register in t+1. In that cycle
+its PC bits 47 to 16 are compared with all 16 upper-PC entries, the matching
+or lowest free entry is chosen, and the four macros are written. The queue
+counts a write as occupying its entry from the cycle it is accepted.
 
-When a write needs a new upper-PC entry and all 16 are held, it waits in the
-pipeline, ``md_ready`` falls, and writes accepted behind it wait in order. The
-write continues once a release or a squash frees an entry.
+When a write needs a new upper-PC entry and all 16 are held, it stays in the
+input register and ``md_ready`` falls. A write accepted in the next cycle,
+before ``md_ready`` has fallen, waits behind it in a skid register. Both
+continue in order once a release or a squash frees an entry, so no write is
+lost.
 
 ``md_ready`` is low while the core domain is in reset or clearing, while 128
-entries are live, while a write waits for an upper-PC entry and in the cycle
-after any redirect. The redirect case is why the ``md_ready`` flop sees
-``rdr_valid`` at the pin. The first write on the new path is then in the
-second cycle after the redirect or later.
+entries occupy the queue (written and not yet released to training), while a
+write waits for an upper-PC entry and in the cycle after any redirect. The
+redirect case is why the ``md_ready`` flop sees ``rdr_valid`` at the pin. The
+first write on the new path is then in the second cycle after the redirect or
+later. The full check is kept short on purpose. It adds the write of the cycle
+last and uses the tail from before a squash, so ``md_ready`` may stay low one
+or two cycles longer than the exact rule, and it is already low at 127
+entries when a write is accepted.
 
 Redirect and read-back
 ----------------------
 
-``rdr_valid`` with ``rdr_id`` in cycle t is judged against the queue as it
-stood at the start of cycle t. With d = (``rdr_id`` - head) mod 256 and
-``count`` the number of live entries, the named entry is live when d <
-count, unwritten when count <= d < 128, and released when d >= 128. A
-squashed entry counts as unwritten.
+An entry is open from its write until its closing record arrives, unless a
+redirect squashes it first. ``rdr_valid`` with ``rdr_id`` in cycle t is
+registered, and in t+1 it is judged against the queue as it stood at the start
+of cycle t. With d = (``rdr_id`` - oldest) mod 256, where oldest is the ID of
+the oldest open entry, and ``count`` the number of open entries, the named
+entry is live when d < count, unwritten when count <= d < 128, and released
+when d >= 128. A squashed entry counts as unwritten, and an entry that is
+closed but not yet taken by training counts as released.
 
 For a live entry every younger entry is squashed, the tail moves to
 ``rdr_id`` + 1, and the named entry itself stays live. Its full PC and
@@ -274,21 +295,17 @@ history pointer come back on ``rdr_rsp_pc`` and ``rdr_rsp_hist`` with
 prediction. In t+1 the registered ``rdr_id`` addresses the queue's read port,
 with priority over the retire read-ahead. In t+2 the word of macro 0 comes out
 and its pointer selects the upper-PC entry. In t+3 the response register
-drives the outputs. When a closing record releases the named entry in the
-same cycle t, every write still in the pipeline is younger than the entry and
-is squashed, so no write can take its upper-PC entry before t+3 and the lookup
-in t+2 is still right.
+drives the outputs. An entry that still sits in the input or skid register is
+not in the macros yet, so the read-back then takes its fields from that
+register.
 
-A redirect may name a write accepted one or two cycles earlier whose word is
-not yet in the macros, or a write that waits for an upper-PC entry. The
-read-back then takes the fields from the write pipeline, because the register
-file returns the old word when one address is read and written in one cycle.
-
-For a released entry every live entry is squashed, the tail moves to the head,
-and ``rdr_rsp_valid`` comes in t+3 with ``rdr_rsp_live`` low. A redirect to an
-unwritten entry is ignored and counted in ``RDR_IGNORED``. A write accepted in
-the cycle of a live or released redirect is younger than the redirect, so it
-is squashed too. A write in the cycle of an ignored redirect stands.
+For a released entry every open entry is squashed, the tail moves to the
+oldest open entry, and ``rdr_rsp_valid`` comes in t+3 with ``rdr_rsp_live``
+low. Closed entries that training has not yet taken stay and train. A redirect
+to an unwritten entry is ignored and counted in ``RDR_IGNORED``. A write
+accepted in the cycle of a live or released redirect is younger than the
+redirect, so it is squashed too. A write in the cycle of an ignored redirect
+stands.
 
 Retire pairing and closing records
 ----------------------------------
@@ -303,24 +320,39 @@ record for every written block that a redirect did not squash, in order, and a
 block without a branch gets a closing record with ``ret_branch`` low. This is
 what keeps the head moving when the queue is full of straight-line code.
 
-``btq_mdq`` reads entries ahead from the head, one per cycle, into a small
-buffer for ``btq_retire``. The read-ahead stops for a cycle whenever a
-redirect takes the read port. Records are applied in order. A branch record
-sets the slot's retired, taken and mispredicted bits in the block's outcome,
-and a later record for the same slot overwrites them. The slot mask came from
-prediction, so a branch that the predictor did not know can retire outside the
-mask. It is recorded and trained like any other.
+Records are registered at the pins and judged in the next cycle, in the same
+cycle as a redirect that came with them, and after it. A record that names an
+entry that is not open then is dropped and counted in ``RET_STRAY``. This
+covers a record for an entry that the redirect squashes and a record for the
+entry written in the record's own pin cycle.
 
-A record whose entry is live but not yet in the read-ahead buffer is taken and
-held, and ``ret_ready`` stays low until the read-ahead reaches the entry. A
-block completes only on its closing record. It is then released from the
-queue, the head advances, and the block queues for ``btq_train``. Until then a
-redirect can still name it. A closing record that names an entry younger than
-the head closes every older open entry first, oldest first. Each of those is
-trained with the records it has received and counts in ``RET_SKIPPED``. A
-record that names an entry that is not live is dropped and counted in
-``RET_STRAY``. In a cycle with a redirect and records, the redirect is applied
-first, so a record for an entry that it squashes is stray.
+``btq_mdq`` reads entries ahead from the head, one per cycle, into the
+four-entry buffer of ``btq_retire``. The read-ahead stops for a cycle whenever
+a redirect takes the read port. Records are applied in order. A branch record
+sets the slot's retired, taken and mispredicted bits in the block's outcome,
+and a later branch record for the same slot overwrites them. The slot mask
+came from prediction, so a branch that the predictor did not know can retire
+outside the mask. It is recorded and trained like any other.
+
+A record whose entry is open but not yet in the buffer waits. Up to four
+records wait in order, and ``ret_ready`` stays low while any record waits. A
+redirect that squashes the entry of a waiting record drops the record without
+counting it, because the record named an open entry when it transferred. The
+model check found this case (see Model checking).
+
+A closing record closes its entry and every older open entry, oldest first,
+and the entry's outcome is then complete. The closed entries leave the buffer
+from the head, one per cycle, into the block register for ``btq_train``, and
+that is when the queue releases them. Until its closing record a redirect can
+still name a block. Each entry that a younger closing record closed trains
+with the records it has received and counts in ``RET_SKIPPED``.
+
+One corner needs an extra rule. When the ROB has left out the closing records
+of the oldest blocks, a record for a younger entry can wait while the buffer
+holds four open entries and the read-ahead cannot move on. While the record at
+the front waits for an entry beyond a full buffer of open entries, the oldest
+buffered entry is closed as skipped, one per cycle, until the read-ahead
+reaches the record's entry. This too came from the model check.
 
 The block handed to training carries ``pc_low``, the mask, the four groups,
 each table's index, tag and useful-was-zero bits, the 16 retired and taken
@@ -330,38 +362,43 @@ mispredicted branch).
 Training decode
 ---------------
 
-``btq_train`` takes one completed block per cycle and turns it, by the update
-rules below, into at most one request for each lane. A tagged request carries
-the row index, one tag, and for each of the four entries an operation (none,
-update, allocate or age), a direction and useful-up and useful-down flags. A
-base request carries the row, the half and, for each of the 16 slots, a move
-flag and a direction.
+``btq_train`` takes completed blocks into a two-entry input queue and decodes
+one per cycle, by the update rules below, into at most one request for each
+lane. A tagged request carries the row index, one tag, and for each of the
+four entries an operation (none, update, allocate or age), a direction and
+useful-up and useful-down flags. A base request carries the row, the half and,
+for each of the 16 slots, a move flag and a direction.
 
-All requests of one block leave in the same cycle. They pass the transport
-register in the top and enter each lane's input queue of six requests.
-``btq_train`` keeps a credit count for each lane. A lane returns a one-cycle
-credit pulse when a request leaves its input queue, through one register in
-the top. A block stalls only when a lane that it needs has no credit. Six
-entries cover the round trip of request and credit, so one lane can take a
-request in every cycle.
+All requests of one block leave in the same cycle from registers, because they
+fan out to every lane. They pass the transport register in the top and enter
+each lane's input queue of six requests. ``btq_train`` keeps a credit count
+for each lane. A lane returns a one-cycle credit pulse when a request leaves
+its input queue, through one register in the top. A block stalls only when a
+lane that it needs has no credit. The round trip of request and credit takes
+five cycles, so six entries let one lane take a request in every cycle.
 
 Lane arbitration and the pending-update buffer
 ----------------------------------------------
 
-In each cycle a lane gives each bank to a prediction read if one targets it.
-Otherwise the bank goes to the lane's oldest pending operation on it, which is
-either the read of a buffer slot in the reading state or the write of a dirty
-slot. During clearing the banks belong to the clearing counter alone.
+In each cycle each bank of a lane goes to clearing, else to a prediction read
+that targets it, else to the operation that the buffer offers for that bank.
+The buffer picks that operation a cycle ahead, from its registered slot
+states. Reads come before writes and older slots before younger ones. A bank
+offers its oldest pending read, else the read of a request that is just
+taking a slot, else its oldest dirty row. Only one buffer read goes per lane
+and cycle, because the buffer merges one landing row per cycle. When both
+banks have a read ready, they take turns.
 
-A buffer slot is free, reading, dirty or clean. A request takes its row from
-the head of the input queue and compares it with the four slots.
+A buffer slot is free, reading, dirty or clean. The request at the head of the
+input queue is compared with the four slots.
 
-- On a miss it takes a free slot, or else a clean one, and puts it in the
-  reading state. The read is issued when the bank is free. When the data
-  lands, the request is merged into it and the slot becomes dirty, or clean if
-  nothing changed.
+- On a miss it takes a free or clean slot, the oldest such, and parks there in
+  the reading state. The read is issued when the bank is free. When the data
+  lands, the parked request is merged into it and the slot becomes dirty, or
+  clean if nothing changed.
 - When the row is dirty or clean, the request is merged there without a read.
-  A slot whose row changes becomes dirty.
+  A slot whose row changes becomes dirty. A landing row takes the merge first,
+  so a hit then waits one cycle.
 - When the row is still reading, the request waits at the lane input until
   the data lands. No row is ever read twice into the buffer.
 - When no slot is free or clean, the request waits at the lane input.
@@ -371,7 +408,13 @@ cycle, so the next request to the same row sees the result. This loop cannot
 be pipelined, and it is kept inside the lane next to its banks. A row that the
 merge leaves unchanged is not written to the bank. A written row stays in the
 buffer as a clean copy until its slot is needed, so neighbouring blocks that
-share a row often hit without a read.
+share a row often hit without a read. A dirty row's bank write and a changing
+merge into the same slot can fall in one cycle. The write then carries the old
+row, so the slot stays dirty and is written again. A written row becomes clean
+only when no merge changed it in the same cycle.
+
+A lane takes one request per cycle when they hit the buffer, and about 0.8 per
+cycle when every request misses and no prediction takes its banks.
 
 Update rules
 ============
@@ -408,6 +451,8 @@ At the lane an update applies only when the live tag of the entry equals the
 request's tag. The counter then moves one step toward the direction,
 saturating at -4 and +3, and the useful field steps as flagged, saturating at
 0 and 3. On a tag mismatch nothing changes and ``UPD_TAGMISS`` counts one.
+Training never sets both useful flags of one entry. The lane would let the
+step up win.
 
 Allocation
 ----------
@@ -443,7 +488,7 @@ Aging
 -----
 
 A count of the blocks trained since the last sweep (or reset) is compared with
-``AGING_PERIOD`` after every trained block. When it has reached the period and
+``AGING_PERIOD`` at every trained block. When the count reaches the period and
 ``CTRL.AGE_EN`` is set, a sweep follows that block and the count restarts from
 zero. ``AGING_PERIOD`` resets to 65,536 and has a floor of 4,096, so a smaller
 value written reads back as 4,096.
@@ -455,52 +500,64 @@ decrements every useful field of the row that is not zero. Because each lane
 applies its requests in order, every block before the sweep trains before the
 row is aged and every block after it trains afterwards.
 
-The sweep alternates banks (bank 0 row 0, bank 1 row 0, bank 0 row 1, and so
-on), so that both banks of a lane work at once. The order of rows inside a
-sweep does not change the contents, because no block request falls between
-them, but it halves the sweep's time when most rows change (see Throughput).
+``btq_train`` issues one age request to all tagged lanes at once, in a cycle
+in which every tagged lane has credit. The rows alternate banks (bank 0 row 0,
+bank 1 row 0, bank 0 row 1, and so on), so that both banks of a lane work at
+once. The order of rows inside a sweep does not change the contents, because
+no block request falls between them, but it halves the sweep's time when most
+rows change. ``STATUS.SWEEP`` is set from the cycle after the block that
+starts the sweep until the request for the last row is issued, and ``SWEEPS``
+counts the sweep then. In the workload run a sweep takes about 515 cycles
+(run 004).
 
 Enables
 -------
 
-With ``CTRL.TRAIN_EN`` clear, completed blocks are released and dropped
-without any table update. They count in ``DROPPED_BLOCKS``, not in
+``CTRL.TRAIN_EN`` and ``CTRL.ALLOC_EN`` are sampled when ``btq_train``
+decodes a block. With ``TRAIN_EN`` clear, completed blocks are released and
+dropped without any table update. They count in ``DROPPED_BLOCKS``, not in
 ``TRAINED``, the LFSR does not step and they do not advance the aging count.
 Every block that passes ``btq_train`` with ``TRAIN_EN`` set counts as trained,
-also when it produces no request. With ``ALLOC_EN`` clear no allocation is
-attempted and the LFSR does not step. With ``AGE_EN`` clear the aging count
-still advances, and a sweep follows the first trained block after ``AGE_EN``
-is set again if the count has reached the period by then.
+also a block without a branch that produces no request. With ``ALLOC_EN``
+clear no allocation is attempted and the LFSR does not step. With ``AGE_EN``
+clear the aging count still advances, saturating at 131,071, and a sweep
+follows the first trained block after ``AGE_EN`` is set again if the count has
+reached the period by then.
 
 Resets, clearing and modes
 ==========================
 
 Each domain has its own reset pin and synchronizer (``rst_n`` for ``clk``,
-``apb_rst_n`` for ``apb_clk``). The synchronizer is two flops, and the logic
-behind it uses a synchronous reset, because ASAP7 has no scan flip-flop with an
-asynchronous reset. A domain therefore enters and leaves reset two or three
-cycles after its pin changes. Each reset pin must stay low for at least 40 ns,
-which is four ``apb_clk`` cycles, so that the other domain's synchronized copy
-sees it too. In test mode the pin reset bypasses the synchronizer.
+``apb_rst_n`` for ``apb_clk``). The synchronizer is two plain flops that
+sample the pin, and the logic behind it uses a synchronous reset, because
+ASAP7 has no scan flip-flop with an asynchronous reset. A reset therefore
+takes effect two edges of its own clock after the pin falls, and the domain
+leaves reset two or three cycles after the pin rises. Each reset pin must stay
+low for at least three cycles of its own clock (30 ns for ``apb_rst_n``). In
+test mode the pin drives the reset directly and bypasses the synchronizer.
 
 No port accepts a transfer while its domain is in reset, and every output of
-the domain is 0 then. After the core reset each lane clears both banks,
-writing zero to every row. Clearing owns both banks, so it takes exactly 256
-cycles (the base lane writes its 128 rows and then waits). Predictions made
-during clearing read nothing and get no response. ``md_ready`` stays low until
-every lane has finished clearing, and fetch issues no prediction before
-``md_ready`` first rises. ``ret_ready`` may rise earlier, and a record then
-names an entry that is not live.
+the domain is 0 then. After the core reset each lane clears both banks, writing
+zero to every row. Clearing owns both banks, so it takes exactly the first 256
+cycles out of reset (the base lane writes its 128 rows and then waits).
+``md_ready`` rises for the first time two cycles after the last clearing write,
+and the lanes take predictions from that cycle on. A prediction made earlier
+reads nothing and gets no response, and fetch issues none. ``ret_ready`` may
+rise earlier, and a record then names an entry that is not open.
 
 A core reset alone empties the queue, clears the tables again, resets the
 LFSR, the aging count and every register, and drops every prediction or
-redirect response in flight. An APB reset alone touches no core state.
+redirect response in flight. An APB reset alone touches no core state except
+the core side of the APB handshake.
 
-Each domain's reset is also synchronized into the other domain and resets that
-side of the APB handshake. An access in flight when either domain resets is
-abandoned on both sides and never replayed. While the core domain is in reset
-or clearing, the APB side answers every access itself with ``PSLVERR`` and no
-effect.
+The core side of the handshake is reset by the core reset and by the APB reset
+pin, synchronized into the core domain. The APB side learns through a
+synchronizer whether the core domain is out of reset and done clearing, and
+until it is, it answers every access itself with ``PSLVERR`` and no effect. An
+access in flight when either domain resets is abandoned on both sides and never
+replayed. The one exception is an access that the core side had already
+performed when the core reset arrived. It may complete without an error, and
+the reset then undoes a write.
 
 There are two modes. In ``func``, ``scan_en`` is 0 and the clocks run at their
 own rates. In ``shift``, ``scan_en`` is 1 and both clocks run at 10 ns. Mode
@@ -511,25 +568,32 @@ Clocks, crossings, gating and scan
 ==================================
 
 ``clk`` (1176 ps) and ``apb_clk`` (10 ns) are asynchronous in ``func``. An APB
-access crosses into the core domain by a request and acknowledge handshake.
-The APB side holds the address, write data and direction stable and toggles a
-request flag, which the core side synchronizes with ``btq_sync``. The core side
-performs the access, holds read data and the error flag stable and toggles an
-acknowledge flag, which the APB side synchronizes. Every signal that crosses is
-either synchronized by two flops or held stable and qualified by a
-synchronized flag. Each crossing is bounded by a ``set_max_delay`` of one
-``clk`` period with the hold check cut, so that held data always settles
-before its flag is seen.
+access crosses into the core domain by a four-phase handshake. The APB side
+registers the pins, holds the address, write data and direction stable and
+raises a level request, which the core side synchronizes with ``btq_sync``.
+The core side performs the access once, holds the read data and error flag
+stable and raises a level acknowledge, which the APB side synchronizes. The
+request then falls, and the acknowledge follows it, before the next access
+starts. Every signal that crosses is either synchronized by two flops or held
+stable and qualified by a synchronized flag. Each crossing, and each path from
+a reset pin, is bounded by a ``set_max_delay`` of one ``clk`` period without
+the clock trees' latency, with the hold check cut, so that held data always
+settles before its flag is seen.
 
 Pipeline registers are gated by ``btq_clock_gate`` from the valid of the stage
 before. The gates' test enable is ``scan_en``, so every register shifts in
 ``shift``.
 
 There are 16 scan chains, stitched by location after the first global
-placement and balanced within 10% of each other. With about 9,000 flops each
-chain is near 560 flops long. ``scan_in`` and ``scan_out`` are timed on
-``clk``. A chain that passes through ``apb_clk`` flops does so behind a lockup
-latch at each change of clock. No chain ends on a synchronizer's first stage.
+placement. The die is cut into four bands of equal flop count from north to
+south, and each band into four regions from west to east, one chain a region.
+A chain runs down the west half of its region and back up the east half, so
+that it starts and ends toward the scan pins on the north edge. With about
+10,750 flops each chain is near 670 flops long. ``scan_in`` and ``scan_out``
+are timed on ``clk``. A chain that holds ``apb_clk`` flops takes them first and
+passes a lockup latch into its ``clk`` flops. The first stage of a
+synchronizer travels with its second stage, so no chain ends on it. The scan
+flops have only an inverted output, so every flop inverts the shifted data.
 ``scan_out`` is tied low in the RTL until the chains are stitched.
 
 Timing budget
@@ -578,7 +642,7 @@ follow.
    * - Hold uncertainty
      - A0 (B0)
      - 5 ps (10 ps)
-   * - Clock-domain crossings
+   * - Clock-domain crossings and reset pins
      - one ``clk`` period
      - 1176 ps
 
@@ -586,35 +650,46 @@ Port budgets are counted from the mean clock arrival at the registers, so a
 port register far from the mean loses part of its budget. That is one reason
 every port is registered next to its pin. The fetch inputs go to registers in
 the lane channels and the queue channel, at most about 90 um from their pins,
-which a few buffers cover in the 611 ps. The ``rdr_valid`` path into the
-``md_ready`` flop is one gate.
+which a few buffers cover in the 611 ps. The ``rdr_valid`` and ``md_valid``
+paths into the ``md_ready`` flop are a few gates.
 
 The SRAM read leaves about 800 ps for the wire and the bank multiplexer in
 front of the row register, so the read paths are easy. The long wires are the
-request fanout from ``btq_train`` to fourteen banks and the rows from the lanes
-to the west edge, and each has its own register stage (the transport register
-and the lane's row register). The compare, merge and buffer write loop of the
-lane is the path that cannot be pipelined, and it stays inside the lane.
+request fanout from ``btq_train`` to the eight lanes and the rows from the
+lanes to the west edge, and each has its own register stage (the transport
+register and the lane's row register). The compare, merge and buffer write
+loop of the lane is the path that cannot be pipelined, and it stays inside the
+lane. The lanes compute the tag compare and the change flag for every slot in
+parallel with the row compare, which keeps that loop short.
 
 The SRAM inputs need 55 ps of hold at every corner, which is long next to a
 flop's clock-to-output at FF. Their address, data and enables pass through the
 lane's arbitration multiplexer, which adds delay for free, and the SRAM clock
-pins hang on the same tree as the registers instead of a separate macro tree,
-so no skew is spent against the SRAMs. Together these keep the hold buffers
-under 10% of the cell area.
+pins hang on the register tree instead of a separate macro tree, so no skew is
+spent against the SRAMs. Together these keep the hold buffers under 10% of the
+cell area.
 
 Data transition is limited to 160 ps (120 ps for B0) and clock transition to
-80 ps, which the SDC also sets on the clock paths. The sign-off also holds the
-clock pin slew to 60 ps at the typical corner. SLVT cells may be at most 28%
-of the cells.
+80 ps, which the SDC also sets on the clock paths. The sign-off check also
+holds the clock pin slew to 60 ps at the typical corner. SLVT cells may be at
+most 28% of the cells.
 
 Floorplan
 =========
 
+The scripts build the floorplan from the synthesized netlist and find the
+macros and pins by their names. The figures below are those of run 003 (commit
+d080bd6, seven tables).
+
 Outline
 -------
 
-The macros have these sizes in the kit's LEF views:
+The floorplan script sums the cell area of the netlist, counting each flop at
+the area of the scan flop that replaces it, adds the macros, and sizes a core
+for 53% utilization in a die twice as tall as wide. The core margin is 1.08 um
+at the sides and 2.16 um at the top and bottom. For run 003 this gave a die of
+136.24 by 272.43 um (2.000 to 1) and a core of 134.08 by 268.11 um, at a
+starting utilization of 53.00%.
 
 .. list-table::
    :header-rows: 1
@@ -627,9 +702,9 @@ The macros have these sizes in the kit's LEF views:
      - Total (um2)
    * - ``fakeram_256x64``
      - 16.72 x 42.0
-     - 12
+     - 14
      - 702.2
-     - 8,426.9
+     - 9,831.4
    * - ``fakeram7_128x64``
      - 16.72 x 21.6
      - 2
@@ -642,16 +717,17 @@ The macros have these sizes in the kit's LEF views:
      - 1,123.6
    * - All macros
      -
-     - 18
+     - 20
      -
-     - 10,272.8
+     - 11,677.2
 
-With about 5,300 um2 of scan-inserted standard cells, the core holds
-15,573 um2 at 53% utilization, so it needs 29,380 um2. Twice as tall as wide,
-that is 121.2 by 242.4 um, and the die is that outline with the flow's edge
-margin. The first synthesis fixes the cell area and with it the outline.
 Every macro has its pins on its west edge on M4, and obstructions on M1 to M4
-only, so M5 to M7 pass over the macros.
+only, so M5 to M7 pass over the macros. Macros start on a multiple of the M4
+pitch (0.048 um), so that every macro pin lies on an M4 track. Rows stop
+1.0 um short of a macro at its sides and 2.0 um above and below it, no row
+piece shorter than 14 um is kept, and a placement blockage over each of these
+keep-outs holds global placement out of them too. Macros are fixed before
+placement.
 
 Table field
 -----------
@@ -659,146 +735,110 @@ Table field
 Each table forms a tile of its two banks with a lane channel between them.
 Bank 0 is mirrored (MY) so that its pins face east into the channel, and bank 1
 is unmirrored (R0) with its pins facing west. The channel holds the lane and
-the hold buffers of the 148 SRAM inputs of its two banks, about 516 um2 of
-cells for a tagged tile. At a local density near 55% that needs a channel of
-22 um on the 42 um tile height, which makes a tile 55.4 um wide and two
-columns of tiles 110.9 um wide.
+the hold buffers of the 148 SRAM inputs of its two banks. It is 22 um wide for
+a local density near 55%, which makes a tagged tile 55.44 by 42 um and the
+base tile 55.44 by 21.6 um.
 
-The core is 121.2 um wide, and the 10.3 um left over would form a strip of
-rows beside the macros too narrow for tap cells, which need rows of at least
-14 um. We give it to the channels instead, so each channel is
-(121.2 - 4 x 16.72) / 2 = 27.2 um wide and a tagged channel sits at about 45%.
-The spare room serves the B0 ECO, which needs space beside the lanes. The rule
-for the scripts is that a channel takes half of what the macros leave of the
-core width and is never narrower than 22 um.
+Two columns of tiles stand against the west edge from the south, back to
+back, and the macros in a column abut, so no row beside a macro is shorter
+than 14 um. The west column holds the base tile at its foot and the lower half
+of the tagged tables above it, T1 to T3 with seven tables, 147.6 um in all.
+The east column holds the rest from the south, T4 to T7, 168 um. The field is
+110.88 um wide.
 
-Two columns of tiles stand against the west edge from the south, back to back,
-and the macros in a column abut, so no row is shorter than 14 um.
+The core is 134.08 um wide, so a strip of 23.2 um is left east of the field
+along its whole height. It holds rows wide enough for tap cells and gives the
+B0 ECO room beside the lanes. The script widens the channels only if that
+strip would be narrower than 15 um (a 14 um tapped row and its 1 um keep-out),
+and stops with an error if the core is too narrow for two columns with 22 um
+channels.
 
-- The west column holds T1, T2 and T3 from the south and the base tile on top,
-  147.6 um in all. The base channel needs about 807 um2 for its 444 um2 of
-  cells but has only 27.2 x 21.6 = 588 um2, so it opens upward into the band
-  above the field by about 8 um. The base tile is on top of its column for this
-  reason.
-- The east column holds T4, T5 and T6 from the south, 126 um. The 21.6 um
-  above T6 joins the north region. With seven tables T7 stands there and the
-  field becomes 168 um tall. With five tables the east column holds T4 and T5.
-
-The field is thus 121.2 by 147.6 um. If the core from the first synthesis is
-too narrow for two columns with 22 um channels, the channels open upward into
-the north region instead of narrowing.
+Run 003 measured the cell density inside each 22 um channel after detailed
+placement at 48.8% to 54.4% for the tagged lanes, 52.5% for the base lane and
+53.4% for the queue, all near the 55% that the channel width was set for.
 
 North region
 ------------
 
-Above the field, a band about 27.6 um tall runs across the core. It holds the
-transport registers of the requests, the overflow of the base lane and the
-east-west run of the clock trunk. The queue tile stands in the north-west
-corner, flush with the west and north edges. It is two columns of two
-``fakeregfile_128x64`` macros, mirrored on the west and unmirrored on the
-east, facing a 16 um channel that holds the queue logic, so the tile is
-32.7 by 67.2 um. ``btq_retire``, ``btq_train``, ``btq_csr`` and ``btq_apb``
-occupy the north-east, near the retire pins, the APB pins and the clock pin.
+Above the field the core has about 100 um over the east column and 120 um over
+the west column. The queue tile stands in the north-west corner, flush with
+the west and north edges. Words 0 and 1 are mirrored on the west side of a
+22 um channel and words 2 and 3 unmirrored on its east side, words 0 and 2 on
+top, so the tile is 38.72 by 67.2 um. The channel holds the queue logic. The
+rest of the logic (``btq_retire``, ``btq_train``, ``btq_csr``, ``btq_apb``
+and the transport registers) has no fence. Timing-driven global placement at
+a target density of 60% places it in the north region and the east strip.
 
 Pins
 ----
 
-- The west edge carries the ``pred_`` pins beside the tiles of their tables,
-  and a table in the east column has its pins beside the west tile at the
-  same height. The ``md_`` and ``rdr_`` pins sit beside the queue tile and in
-  the band below it.
-- The east edge carries the ``ret_`` pins at its north end, and ``clk`` sits
-  at the north-east corner, where the core's clock spine ends beside the ROB.
-- The north edge carries the ``apb_`` pins, ``scan_in``, ``scan_out``,
-  ``scan_en``, ``test_mode`` and both resets.
+- The west edge carries the ``pred_`` pins of each table beside its tile, so a
+  table in the east column has its pins at the height of its tile.
+  ``pred_valid`` and ``pred_rsp_valid`` sit at the middle of the field, and
+  the ``md_`` and ``rdr_`` pins beside the queue tile. That is 940 pins for
+  seven tables, at least 0.128 um apart.
+- The east edge carries the 35 ``ret_`` pins at its north end, 0.5 um apart
+  and ending 4 um below the corner.
+- The north edge carries the scan and test pins around 45% of its width from
+  the west, and both resets, ``apb_clk`` and the ``apb_`` pins around 75%,
+  0.5 um apart. ``clk`` is on M7, 2 um from the north-east corner, where the
+  core's clock spine ends beside the ROB.
 
-Pins on the west and east edges use M4 and M6, and pins on the north edge M5
-and M7. Beside a macro flush with the west edge M4 is blocked, so the pins
-there use M6. This covers the whole west column and the queue tile. The west
-edge carries about 843 pins for six tables, and the 147.6 um of the field
-alone has 2,300 M6 tracks for its 512 ``pred_`` pins. Signals route on M1 to
-M7 only.
+Pins on the west and east edges alternate between M4 and M6, and pins on the
+north edge between M5 and M7. Beside a macro flush with the west edge (and its
+2 um keep-out) M4 is blocked, so the pins there use M6 alone. This covers the
+whole west column, the queue tile and the east-column pins at those heights.
+Every pin sits on a track of its layer. Signals route on M2 to M7 and clock
+nets on M4 to M7, and M8 and M9 carry only the grid.
 
 Clock tree
 ----------
 
-The clock root buffer sits at the ``clk`` pin in the north-east corner. The
-tree splits there into a short north branch for the north logic and the queue
-tile, and a trunk for the table field. The trunk runs down to the band above
-the field, west along it on M6, and down each of the two column channels on M7,
-with twice the normal width and spacing and with buffers placed beforehand in
-the channels, never over macros. The tree builder then balances the registers
-and the SRAM clock pins together, and the north branch is delayed to match.
+The clock tree is built from the ``clk`` pin by the tree builder, with LVT
+buffers because they are faster for the insertion limit (BUFx24 at the root,
+BUFx4 to BUFx16f below). The SRAM clock pins are taken off the clock net while
+the tree is built, so that the builder balances the registers alone and gives
+the macros no tree of their own. Each macro is then hung on the leaf buffer of
+the register tree nearest its clock pin, through a BUFx8 of its own placed
+2 um beside the macro, so that it sees the latency of the registers around
+it. Nets of the tree that drive only buffers get twice the normal width and
+spacing on M4 to M7.
 
-The farthest sinks, at the foot of the west channel, are about 340 um of wire
-from the pin (about 80 um down to the band, 90 um west and 160 um down the
-channel). At about 0.65 ps per um for the buffered double-width route at the
-slow corner, the budget is 220 ps of trunk and 100 ps of local tree, 320 ps
-against the 350 ps limit, with skew under 80 ps. Insertion and skew are
-measured over every sink, SRAM clock pins included.
+The farthest sinks, in the base tile at the foot of the west column, are about
+365 um of wire from the pin. At about 0.65 ps per um for a buffered
+double-width route at the slow corner, that is about 240 ps of trunk, which
+leaves about 110 ps for the local tree under the 350 ps limit. These are
+estimates. The clock tree run, which measures insertion and skew over every
+sink, SRAM clock pins included, is in progress, and no figure from it is given
+here yet.
 
 Power grid
 ----------
 
 The grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and M6 straps
-0.288 um wide every 5.4 um for each net, and the main grid on M8 (horizontal)
-and M9 (vertical), which carry no signals. The M5 straps cross the macros'
-M4 supply stripes and connect to them. The M8 and M9 straps are 1.0 um wide.
-Over the field they come every 5 um for each net, and over the north region
-every 10 um. On M9 every other strap stops at the top of the field. The M9
-straps are the block's supply pins, and all crossing straps are connected.
+0.288 um wide every 10.8 um for each net, and the main grid on M8 (horizontal)
+and M9 (vertical), whose straps are 1.6 um wide. M9 runs every 10.8 um for
+each net across the whole core. M8 runs every 21.6 um, and every table macro
+adds M8 straps of its own between those, so M8 is at 10.8 um over the table
+field. The M5 straps connect to the macros' M4 supply pins, and the main grid
+reaches M5 and M6 through stacked vias where the straps cross. The vias from
+V6 up are placed at a wider cut pitch (0.078 um on V6 and V7, 0.114 um on V8),
+because the default arrays break their spacing rules there. The M9 straps are
+the block's supply pins.
 
-The static IR analysis runs at the typical corner (0.70 V), so the 3% limit is
-21 mV on each rail. It uses 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for
-each ``fakeram7_128x64`` and ``fakeregfile_128x64``, 31.2 mW for the 18
-macros. The table field's macros draw 26.4 mW, and with about 10 mW for the
-seven lanes the field reaches about 2.0 W/mm2 on its 17,900 um2. The north
-region, with the queue macros and the north logic, is near 1.3 W/mm2.
+The static IR analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
+for each ``fakeram7_128x64`` and ``fakeregfile_128x64``, 35.2 mW for the 20
+macros. The table field's macros draw 30.4 mW in about 110.88 by 168 um, some
+1.6 W/mm2 before the lanes are counted, which is why M8 is denser over the
+field. The analysis feeds every M9 strap at points 48 um apart, which stand
+for the crossings of the core's grid above the block. In a hierarchy the drops
+of the levels add, so the 3% limit counts from these feed points down, and the
+core's grid above them has its own share.
 
-The analysis feeds every M9 strap at points 48 um apart, at 24, 72, 120, 168
-and 216 um from the south edge where the strap reaches. This stands for the
-crossings of the core's grid above the block, and the integration notes ask
-the core for a feed at least every 48 um along each strap. The pitch matters.
-A strap fed only at the north and south edges would drop about 40 mV on M9
-alone. In a hierarchy the drops of the levels add, so the 3% counts from these
-feed points down, and the core's grid above them has its own share.
-
-The estimate below takes 0.36 ohm/sq for M8 and M9 and 0.46 ohm/sq for M5
-from the kit's extraction rules, about 10 ohm for a via cut, and a field load
-of 2.2 W/mm2 (3.1 uA/um2) to leave some room. A strap of pitch p and width w
-fed at points F apart drops J p (R/w) F^2 / 8 at its middle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 34 16
-
-   * - Part
-     - Basis
-     - Drop (mV)
-   * - M9 strap between feed points in the field
-     - p = 5, w = 1.0, F = 48 um
-     - 1.6
-   * - M8 spreading the load of each macro
-     - macro 42 um tall, several straps
-     - 0.5
-   * - Vias M5 to M8 above a ``fakeram_256x64``
-     - 0.12 mA a crossing, two cuts a level
-     - 1.7
-   * - M5 strap over a ``fakeram_256x64``
-     - 0.95 mA a strap, fed every 5 um
-     - 0.3
-   * - Macro M4 stripes, rails and the cell via stack
-     - lane at 1.1 W/mm2
-     - 0.3
-   * - Total on one rail
-     -
-     - about 4.4 (0.6%)
-
-The estimate leaves a wide margin, and the sign-off check uses its own layer
-resistances. Static IR is run on the first floorplan with these feed points
-and macro powers, and its result sets the final M8 and M9 density over the
-field. These figures rest on typical-only SRAM views and an estimated cell
-power, and are estimates.
+The static IR estimate on the first floorplan is in progress, and no drop has
+been measured yet. Its result sets the final M8 and M9 density over the field.
+Its figures will rest on typical-only SRAM views and an estimated cell power,
+and are estimates.
 
 Throughput
 ==========
@@ -808,11 +848,23 @@ most one request to each lane. A request costs a bank read when it misses the
 buffer and a bank write when the row changed. With fetch predicting every
 cycle and the bank bits spread evenly, each bank is free half the time, so a
 lane has about one free bank cycle per cycle. A block touches two or three of
-the seven lanes, so at 0.8 blocks per cycle a lane sees about 0.3 requests per
+the eight lanes, so at 0.8 blocks per cycle a lane sees about 0.3 requests per
 cycle and needs at most 0.6 of its free bank cycles. Buffer hits and skipped
-writes cut that further. A workload that sends every block to one bank of one
-table, with predictions always in that bank, can starve training, and fetch
-then stops when the queue is full, which hands the bank back.
+writes cut that further.
+
+This rests on the bank bits. The base bank is PC bit 6, so neighbouring blocks
+alternate. The tagged bank bit (index bit 8) comes from the fetch unit's hash,
+which must spread it evenly, for example by including PC bit 6. If a table's
+bank bit is constant, predictions and training meet in one bank of one lane
+and training starves. Run 004 saw exactly that. The testbench's front end
+first formed the bank bit from PC bit 13, history and a constant, table 1's
+short history left it at 0, and the rate was 0.6618, under the goal. With PC
+bit 6 in the bank bit the rate was 0.7243. Larger buffers do not cure it (six
+and eight slots gave 0.671 and 0.674), so the lanes keep four slots and the
+requirement stands in Oder-BTQ ports and registers, section Integration
+requirements. A workload that still sends every block to one bank of one
+table, with predictions always in that bank, stops fetch when the queue is
+full, which hands the bank back.
 
 Sweeps are what costs the rate. With a training rate r outside sweeps, a sweep
 of S cycles every P trained blocks gives
@@ -820,101 +872,288 @@ of S cycles every P trained blocks gives
   rate = P / (P/r + S).
 
 The workload run programs the aging floor, P = 4,096, so that its measured
-window holds sweeps. ``btq_train`` issues one age request per lane per cycle,
-so a sweep takes at least 512 cycles. With the banks alternating, each bank
-gets 256 reads and at most 256 writes, which fits into those 512 cycles once
-predictions pause. They do pause, because training stops for the sweep, the
-queue fills within about a hundred cycles, and ``md_ready`` falls. So S is near
-512 cycles, and at r = 0.8 the rate is 4,096 / (5,120 + 512) = 0.73. The goal
-of two blocks every three cycles holds as long as S <= P (1.5 - 1/r), which is
-1,024 cycles at r = 0.8. Only a sweep in which predictions keep half of every
-bank's cycles throughout and every row changes reaches that bound. Had the
-sweep taken all of bank 0 before bank 1, that case would have needed 2,048
-cycles and given 0.57.
+window holds sweeps. A sweep takes at least 512 cycles, one age request per
+lane and cycle. With the banks alternating, each bank gets 256 reads and at
+most 256 writes, which fits into those cycles once predictions pause. They do
+pause, because training stops for the sweep, the queue fills and ``md_ready``
+falls. At r = 0.8 and S = 515 the formula gives 0.727, and run 004 measured
+0.7241 with seven tables, with sweeps of about 515 cycles and about 0.80 blocks
+a cycle outside them. The goal of two blocks every three cycles holds as long
+as S <= P (1.5 - 1/r), which is 1,024 cycles at r = 0.8. Had the sweep taken
+all of bank 0 before bank 1, a sweep with predictions in half of every bank's
+cycles would have needed up to 2,048 cycles and given 0.57.
 
 The workload run (``test=workload``) is the real loop. The testbench acts as
 the front end, forms indices and tags from a synthetic program and its
 history, reads predictions, writes the metadata and retires the branches with
 their true outcomes. It prints ``FIGURE trained_blocks N`` and
-``FIGURE train_cycles N`` over its measured window, and their ratio is held to
-at least 0.66667.
+``FIGURE train_cycles N`` over a window from the start of one sweep to the
+start of the second sweep after it, and their ratio is held to at least
+0.66667.
 
 Size
 ====
 
+Synthesis of the full RTL at the slow corner (run 001, RTL at commit a9c5065
+with the parameter overridden) gave these counts.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 24 30
+   :widths: 25 25 25 25
+
+   * - ``NUM_TABLES``
+     - Cells
+     - Registers
+     - Area with macros (um2)
+   * - 5
+     - 37,813
+     - 8,678
+     - 13,989
+   * - 6
+     - 42,326
+     - 9,714
+     - 16,003
+   * - 7
+     - 46,833
+     - 10,750
+     - 18,011
+
+Each table adds about 4,500 cells, more than the 3,300 that the first estimate
+assumed, because the lanes compute the tag compare and the change flag for
+every buffer slot in parallel to keep the merge loop short, and the retire
+read-ahead buffer holds four full entries. Seven tables come within 2.4% of
+the 48,000 cells of the requirements, so ``NUM_TABLES`` is 7 from commit
+bdb1fd0 on, and the block carries 20 macros.
+
+The split by unit below is an estimate from a separate quick synthesis of each
+unit with Yosys at six tables, with the hierarchy kept. Its total lies within
+2% of run 001 at six tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
 
    * - Unit
      - Copies
-     - Flip-flops (estimate)
-     - Cells after synthesis (estimate)
+     - Cells each
+     - Flip-flops each
+     - Clock gates each
    * - ``btq_mdq``
      - 1
-     - 1,700
-     - 5,000
+     - 7,118
+     - 1,791
+     - 22
    * - ``btq_retire``
      - 1
-     - 400
-     - 1,800
+     - 4,245
+     - 1,435
+     - 7
    * - ``btq_train``
      - 1
-     - 1,000
-     - 5,000
+     - 2,515
+     - 1,084
+     - 10
    * - ``btq_lane``, tagged
      - 6
-     - 750 each
-     - 3,300 each
+     - 3,788
+     - 684
+     - 12
    * - ``btq_lane``, base
      - 1
-     - 650
-     - 2,800
-   * - ``btq_csr`` and ``btq_apb``
+     - 3,736
+     - 683
+     - 12
+   * - ``btq_csr``
      - 1
-     - 500
-     - 2,600
-   * - Total
+     - 1,864
+     - 385
      -
-     - about 8,800
-     - about 37,000
+   * - ``btq_apb``
+     - 1
+     - 398
+     - 129
+     -
+   * - Transport and credit registers in the top
+     - 1
+     - 318
+     - 295
+     - 7
 
-Scan, the clock tree and repair add about 10,000 cells to the placed block,
-which gives the 48,000 of the requirements. ``NUM_TABLES`` moves a lane and two
-macros (about 3,300 cells) at a time. The first synthesis fixes the synthesized
-cell count and, with it, ``NUM_TABLES``, which is set to come nearest the
-estimate, and the number of SRAMs follows. The measured counts of each unit
-will stand beside the estimates in the table above. If the count is still far
-off with ``NUM_TABLES`` set, the estimate is corrected rather than the design
-padded or cut.
+After scan insertion, repair and detailed placement the block has 53,763
+cells without taps (run 003). The clock tree and routing repair will add more,
+and have not been measured. The sign-off ceiling is 96,000 cells.
 
 Model checking
 ==============
 
 The queue's entry life and the lane's read-modify-write pipeline are the
 ordering rules that this block exists to keep. Both are model-checked in
-Murphi, at the smallest size at which requests collide. ``make model`` runs
-them outside continuous integration.
+Murphi, at the smallest size at which requests collide. ``make model`` generates each verifier with rumur, compiles it with
+``-O2 -mcx16``, runs it on two threads and fails when a model reports an error
+or runs past 300 s. It runs outside continuous integration. Idle fields are
+undefined, so equal queues and buffers count as one state.
 
-The entry model follows one message at a time (write, redirect, read-ahead,
-retire record, train and free) for a queue of four entries whose 3-bit IDs
-wrap with a phase bit, two upper-PC entries and two branch slots. A message
-that an entry's state does not expect is an error. It checks that every
-written block that is not squashed is trained exactly once and in order, that
-no squashed block is trained, that redirects to live, released and unwritten
-entries are classified as the rules above say, and that nothing deadlocks. Its
-cases include blocks with no branch, branches outside the mask, closing
-records that skip open entries, records for entries not yet read ahead,
-redirects that name released entries, and writes that wait for an upper-PC
-entry. It leaves out the table contents, the counters and tags, and the timing
-of the read port.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 16 18
 
-The lane model follows one lane cycle by cycle, with two banks, a two-entry
-buffer, two rows and prediction reads that may take either bank in any cycle
-until they pause. It has only the stalls and bypasses described above. It
-checks that every update is applied exactly once and in order, also when a
-request meets a row whose read is held off by predictions, that no row is read
-twice into the buffer, and that the lane drains once predictions pause. It
-leaves out the counter arithmetic (updates are numbered, not computed), the
-other two buffer slots, the depth of the input queue and its credits, and
-clearing.
+   * - Model
+     - Size checked
+     - States
+     - Time (2 threads)
+   * - Entry
+     - 4 entries, 3-bit IDs with phase bit, 2 upper-PC entries and 3 upper PC
+       values, read-ahead of 2, record register of 2, training queue of 1
+     - 2,583,552
+     - about 60 s
+   * - Lane
+     - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
+     - 2,094,950
+     - about 75 s
+
+Entry model
+-----------
+
+The entry model sends one message at a time. The messages are a metadata
+write, a redirect to any of the 8 IDs (live, released or unwritten), the start
+and the data of a read-ahead, the transfer of one or two retire records into
+the record register, the pairing of the oldest record, completion and release
+of the head, and training. A record can be a branch record, a closing record
+with a branch, or a closing record without one, and the modelled branch lies
+outside the slot mask. A message that meets an entry in a state that does not
+expect it is an error. The checker keeps its own view of each block and checks
+four properties.
+
+- Ownership. A block completes and trains at most once, never after its
+  squash, and a record is never paired with a released or squashed block, even
+  after its ID is reused.
+- Data. A completed block has exactly the branches of its records, and every
+  live entry points to an upper-PC entry that is held and holds its upper PC,
+  which the redirect read-back also checks.
+- Order. Blocks complete and train in queue order.
+- Deadlock. Fetch and redirects can stop at any time, and from then on every
+  state must make progress until the queue, the record register and the
+  training queue are empty. This covers a write stalled with every upper-PC
+  entry held.
+
+The model keeps, for each upper-PC entry, the ID of its youngest user, and a
+live redirect moves every stored ID younger than the named entry back to it.
+The RTL instead rebuilds the held set by a scan, which holds every entry that
+the model's rule holds and frees it at most 16 cycles later. With the
+redirect step left out, the model failed within 35 states, when two writes
+shared an entry and a redirect squashed the second.
+
+Lane model
+----------
+
+The lane model steps one clock cycle per rule. In each cycle each bank is
+taken by a prediction read, chosen freely, or by any one pending read or write
+of the lane on that bank, so every arbitration order is covered. A read
+returns its row in the next cycle, where the request that missed merges with
+it. The request at the head of the input queue merges into a dirty or clean
+row, waits if the row is reading, or takes a free or else a clean slot. Each
+request carries its sequence number and the last changing update issued to its
+row before it, and the checker uses them for four properties.
+
+- Every update is applied exactly once and in order, so at each merge the row
+  holds exactly the updates issued before it.
+- No row is held twice in the buffer, a clean row equals the bank and a dirty
+  row differs from it.
+- When a row has no reading or dirty slot and no queued request, the bank
+  holds every update issued to it.
+- Once predictions stop, all work finishes within nine cycles under any choice
+  of bank operations (with four requests eight cycles fail and nine pass).
+
+With a request allowed to merge into a reading row, as in design review
+finding R1, the model failed after three cycles (test case
+``lane_read_held_off``).
+
+Counterexamples and the rules they decided
+------------------------------------------
+
+Three counterexamples changed the rules as first written. Each is a test case
+in the repository's test inputs, and the testbench runs cover each (see
+Oder-BTQ design review).
+
+1. A record held across a redirect. ``ret_ready`` is a registered output, so
+   the retire unit takes records before it can look at them and holds a
+   record until the read-ahead reaches its entry. The model wrote a block with
+   ID 0, took a record for it before the read-ahead, then a released redirect
+   squashed the block and fetch wrote a new block that received ID 0 again.
+   The held record was paired with the new block. A redirect now drops every
+   held record whose entry it squashes (test case
+   ``entry_record_held_across_redirect``).
+2. A record beyond a full read-ahead buffer. With two closing records left
+   out by the ROB, a branch record for the third entry waited for the
+   read-ahead while the buffer held the two open blocks, and the queue hung.
+   The oldest buffered entry is now closed as skipped, one per cycle, while the
+   record at the front names an entry beyond a full buffer (test case
+   ``entry_record_beyond_read_ahead``).
+3. A write and a merge to one row in one cycle. With three back-to-back
+   requests to one row, a dirty row's bank write and the merge of the next
+   request fell in one cycle. The write carried the old row, and marking the
+   slot clean broke "a clean row equals the bank" after six cycles. A written
+   row now becomes clean only when no merge changed it in the same cycle
+   (test case ``lane_write_and_merge_same_cycle``).
+
+With the record register, a read-ahead buffer of one entry also passed, so the
+buffer depth is set by throughput (two records of different blocks in one
+cycle), not by correctness. The RTL holds four entries.
+
+What the models leave out
+-------------------------
+
+The entry model leaves out the cycle timing of the ports. One rule is one
+message, so two records of one transfer may be paired with other messages in
+between, which covers the same-cycle cases and more. The read-back and the
+write in the cycles after a redirect are not timed, and the read-back's upper
+PC is checked when the redirect is applied. It also leaves out more than one
+branch slot, the taken and mispredicted bits, a training queue deeper than
+one, the counters, reset and clearing. Omitted closing records are off in the
+regular run. With at most one omitted block live at a time the model has
+9,010,320 states and took 191 s without an error, too close to the limit, so
+the skip rule of counterexample 2 is checked only in that configuration.
+
+The lane model leaves out the row contents (a row holds the sequence number of
+its last changing update, so counters, tags and allocation are left to the
+testbench and the reference model), clearing, the credit return, the
+transport register and the prediction response path. It has two buffer slots
+and two input queue entries instead of four and six, which give every
+collision of one row, of one bank and of both banks. Aging sweeps reach the
+lane as ordinary requests.
+
+Results so far
+==============
+
+The runs in the run records (runs/) and the checks of continuous integration
+have produced the following. Everything after detailed placement is still to
+come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check or run
+     - Result
+   * - Synthesis (run 001)
+     - 46,833 cells and 10,750 registers with seven tables.
+   * - Placement (run 003, commit d080bd6)
+     - After detailed placement with ideal clocks, setup WNS +79.1 ps at SS
+       (TNS 0), hold WNS +42.2 ps at SS and +19.9 ps at FF, 53,763 cells,
+       utilization 54.8%. Hold buffers are 781 cells and 0.6% of the cell
+       area. Cells are 97.7% RVT and 2.3% LVT, with no SLVT. The worst setup
+       path runs from ``u_retire.open_id`` through the record compare.
+   * - Training rate (run 004)
+     - 0.7241 at seven tables against the goal of 0.66667.
+   * - Testbench, mutants and coverage
+     - The ten testbench runs pass on the RTL. The mutant bars and the
+       coverage bar (lines and branches at or above 90%) pass.
+   * - Model checking
+     - Both models pass at the sizes above.
+   * - Equivalence, early sign-off checks and floorplan targets
+     - Pass in continuous integration on the netlist and layout of the flow
+       through global placement.
+   * - Not yet run
+     - Clock tree, routing, extraction, timing with propagated clocks and
+       parasitics, static IR, DRC and LVS, the scan shift simulation of the
+       stitched chains, full sign-off, the B0 ECO and the hand-off views.

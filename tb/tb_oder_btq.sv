@@ -20,6 +20,7 @@ module tb_oder_btq;
   localparam bit [11:0] CSR_ID = 12'h00C;
   localparam bit [11:0] CSR_TRAINED = 12'h010;
   localparam bit [11:0] CSR_SWEEPS = 12'h020;
+  localparam bit [11:0] CSR_RET_STRAY = 12'h02C;
   localparam bit [11:0] CSR_DROPPED_BLOCKS = 12'h030;
 
   localparam int PRED_OFF = 0;
@@ -1049,7 +1050,10 @@ module tb_oder_btq;
     return fe_predicting.size() == 0 && fe_writing.size() == 0 && fe_inflight.size() == 0;
   endfunction
 
-  // APB master
+  // APB master; the times of the last access's setup phase and of its apb_pready rising edge
+  realtime apb_setup_time;
+  realtime apb_ready_time;
+
   task automatic apb_transfer(bit write, bit [11:0] addr, bit [31:0] wdata, bit start_now,
                               output bit [31:0] rdata, output bit slverr, output bit completed);
     int waited = 0;
@@ -1062,6 +1066,7 @@ module tb_oder_btq;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
+    apb_setup_time = $realtime + 5.0;
     @(negedge apb_clk);
     if (apb_rst_n !== 1'b1) begin
       apb_psel = 1'b0;
@@ -1084,6 +1089,7 @@ module tb_oder_btq;
         return;
       end
     end
+    apb_ready_time = $realtime - 5.0;
     if ($isunknown({apb_pslverr, apb_prdata})) error($sformatf("APB access to %h completed with unknown bits", addr));
     rdata = apb_prdata;
     slverr = apb_pslverr;

@@ -478,6 +478,41 @@ task automatic test_ordering();
   run_steps(steps);
   quiesce("skipped entries");
 
+  // Two records wait for the read-ahead to reach their entry and two more for the next entry, when a
+  // redirect squashes the next entry. The older pair still trains its entry, and the squashed pair
+  // must neither train anything nor hold the records behind it.
+  blocks.delete();
+  for (int i = 0; i < 12; i++) begin
+    btq_block block = simple_block(48'h0000_4000_7000 + 48'(32 * i), 16'h0022);
+    block.uzero = 28'hFFF_FFFF;
+    blocks.push_back(block);
+  end
+  first = sb.tail;
+  steps.delete();
+  foreach (blocks[i]) steps.push_back(write_step(blocks[i]));
+  steps.push_back(idle_step(RECORD_GAP + 8));
+  steps.push_back(records_step(record(8'(first + 8'd8), 1, 1, 1, 1, 0), record(8'(first + 8'd8), 5, 1, 1, 0, 0)));
+  steps.push_back(records_step(record(8'(first + 8'd9), 2, 1, 0, 1, 0), record(8'(first + 8'd9), 6, 1, 1, 0, 0)));
+  steps.push_back(redirect_step(8'(first + 8'd8)));
+  run_steps(steps);
+  close_block(8'(first + 8'd8), 9, 1, 1, 0);
+  for (int i = 0; i < 4; i++) write_block(simple_block(48'h0000_4000_7400 + 48'(32 * i)), id);
+  wait_cycles(RECORD_GAP);
+  close_block(8'(sb.tail - 8'd1));
+  quiesce("records squashed while waiting");
+
+  // Each of the sixteen upper-PC entries shared by a second write, then read back by redirects from the
+  // youngest entry down
+  first = sb.tail;
+  for (int i = 0; i < 32; i++) write_block(simple_block({16'h0300 + 16'(i % 16), 32'h0000_0800 + 32'(32 * (i / 16))}), id);
+  wait_cycles(4);
+  if (s_md_ready !== 1'b1) error("md_ready low with every upper-PC entry shared and no write waiting");
+  csr_expect(CSR_STATUS, sb.status(), "STATUS with every upper-PC entry shared");
+  for (int i = 31; i >= 0; i--) run_step(redirect_step(8'(first + 8'(i))));
+  wait_cycles(RECORD_GAP);
+  close_block(first);
+  quiesce("shared upper-PC entries");
+
   // Sixteen upper-PC entries held, then a write that needs a seventeenth
   first = sb.tail;
   for (int i = 0; i < 16; i++) write_block(simple_block({16'h0100 + 16'(i), 32'h0000_0400}), id);
@@ -497,14 +532,156 @@ task automatic test_ordering();
     if (status[20:16] != 5'd16 || status[15:8] < 8'd17 || status[15:8] > 8'd19)
       error($sformatf("STATUS %h with every upper-PC entry held, expected 16 held and 17 to 19 live", status));
   end
+
+  // Redirects to the waiting writes, youngest first, then to the entry before them; the writes come again
+  if (script.size() > 0) script.delete();
+  if (sb.live_count() == 19) run_step(redirect_step(8'(first + 8'd18)));
+  run_step(redirect_step(8'(first + 8'd17)));
+  run_step(redirect_step(8'(first + 8'd16)));
+  steps.delete();
+  steps.push_back(write_step(simple_block(48'h0200_0000_0000)));
+  step = write_step(simple_block(48'h0100_0003_0440));
+  step.wait_ready = 0;
+  steps.push_back(step);
+  push_steps(steps);
+  wait_cycles(40);
   ret_script.push_back(records_step(record(first, 15, 0, 0, 0, 1), record(8'(first + 8'd1), 15, 0, 0, 0, 1)));
   wait_script("upper-PC release");
   for (int i = 2; i < 19; i++) ret_script.push_back(records_step(record(8'(first + 8'(i)), 15, 0, 0, 0, 1)));
   wait_script("upper-PC drain");
   quiesce("upper-PC table");
 
+  alloc_over_live();
+  quiesce("allocation over live entries");
+
+  // Predictions take bank 0 in every cycle while updates to new rows of bank 0 arrive, so that every
+  // lane's buffer waits on reads and its input queue fills; the updates apply in order once they stop
+  pred_bank = 0;
+  pred_bank_share = 100;
+  pred_mode = PRED_BANK;
+  begin
+    btq_block blocks [$];
+    btq_record closing [$];
+    for (int i = 0; i < 12; i++) begin
+      for (int t = 1; t <= TABLES; t++) begin
+        blocks.push_back(update_block(48'h0000_4000_0000 + 48'(32 * blocks.size()), t, i % 4, 9'h020 + 9'(i), 11'h000, i % 2 == 0));
+        closing.push_back(record(0, 4 * (i % 4) + 1, 1, i % 2 == 0, 0, 1));
+      end
+    end
+    stream_closed(blocks, closing, "updates held off by predictions", 0);
+  end
+  wait_cycles(300);
   pred_mode = PRED_OFF;
+  wait_script("updates held off by predictions");
+  quiesce("updates held off by predictions");
   check_tables("ordering");
+endtask
+
+// Allocation over a live entry that holds the same tag with useful 0, so that only its counter tells
+// whether the row changes. The counters lie one bit away from the new weak counter, or at the other
+// direction's weak counter. Each case meets every entry of a row, once as a buffer hit in each of the
+// four buffer slots and once as a row read from the bank after it left the buffer.
+localparam int ALLOC_COUNTER [8] = '{1, 2, -4, -1, -2, -3, 3, 0};
+
+function automatic btq_block alloc_block(bit [47:0] address, int t, int g, bit [8:0] row, bit [10:0] tag);
+  return table_block(address, g, 0, row, tag, 0, 0, 28'(1) << (4 * (t - 1) + g));
+endfunction
+
+function automatic btq_block update_block(bit [47:0] address, int t, int g, bit [8:0] row, bit [10:0] tag, bit up);
+  return table_block(address, g, t, row, tag, up ? 0 : 7, up);
+endfunction
+
+// Blocks streamed one a cycle, each closed a few cycles later by its own record
+task automatic stream_closed(btq_block blocks [$], btq_record closing [$], string where, bit wait_done = 1);
+  btq_step steps [$];
+  bit [7:0] first = sb.tail;
+  int lag = 6;
+  for (int i = 0; i < blocks.size() + lag; i++) begin
+    btq_step step = new();
+    if (i < blocks.size()) step.write = blocks[i];
+    if (i >= lag) begin
+      closing[i - lag].id = 8'(first + 8'(i - lag));
+      step.records.push_back(closing[i - lag]);
+    end
+    steps.push_back(step);
+  end
+  push_steps(steps);
+  if (wait_done) wait_script(where);
+endtask
+
+// Four rows a table, case (pair % 8) in entry (pair / 8) of row first_row + j
+task automatic alloc_batch(bit [8:0] first_row, int pair [4], bit from_bank);
+  btq_block blocks [$];
+  btq_record closing [$];
+  bit [47:0] address = 48'h0000_4000_0000 + 48'(first_row) * 48'd128;
+
+  // allocation at the weak counter toward the case's counter, then steps to it
+  for (int j = 0; j < 4; j++) begin
+    for (int t = 1; t <= TABLES; t++) begin
+      int counter = ALLOC_COUNTER[pair[j] % 8];
+      int g = pair[j] / 8;
+      bit [8:0] row = first_row + 9'(j);
+      blocks.push_back(alloc_block(address + 48'(32 * blocks.size()), t, g, row, {2'b10, row}));
+      closing.push_back(record(0, 4 * g + 1, 1, counter >= 0, 1, 1));
+    end
+  end
+  for (int j = 0; j < 4; j++) begin
+    for (int t = 1; t <= TABLES; t++) begin
+      int counter = ALLOC_COUNTER[pair[j] % 8];
+      int g = pair[j] / 8;
+      bit [8:0] row = first_row + 9'(j);
+      for (int i = 0; i < (counter >= 0 ? counter : -1 - counter); i++) begin
+        blocks.push_back(update_block(address + 48'(32 * blocks.size()), t, g, row, {2'b10, row}, counter >= 0));
+        closing.push_back(record(0, 4 * g + 1, 1, counter >= 0, 0, 1));
+      end
+    end
+  end
+  stream_closed(blocks, closing, "allocation setup");
+  wait_cycles(24);
+
+  // four other rows a table push the rows out of the buffer; their tag misses change nothing
+  if (from_bank) begin
+    blocks.delete();
+    closing.delete();
+    for (int i = 0; i < 4; i++) begin
+      for (int t = 1; t <= TABLES; t++) begin
+        blocks.push_back(update_block(address + 48'(32 * blocks.size()), t, 0, 9'h1F0 + 9'(i), 11'h7FF, 1));
+        closing.push_back(record(0, 1, 1, 1, 0, 1));
+      end
+    end
+    stream_closed(blocks, closing, "buffer eviction");
+    wait_cycles(24);
+  end
+
+  // the allocation under test
+  blocks.delete();
+  closing.delete();
+  for (int j = 0; j < 4; j++) begin
+    for (int t = 1; t <= TABLES; t++) begin
+      int g = pair[j] / 8;
+      bit [8:0] row = first_row + 9'(j);
+      blocks.push_back(alloc_block(address + 48'(32 * blocks.size()), t, g, row, {2'b10, row}));
+      closing.push_back(record(0, 4 * g + 1, 1, pair[j] % 8 < 4, 1, 1));
+    end
+  end
+  stream_closed(blocks, closing, "allocation over a live entry");
+endtask
+
+task automatic alloc_over_live();
+  int pair [4];
+  pred_mode = PRED_OFF;
+
+  // buffer hits: four new rows take the four slots in turn, so each pair meets each slot once
+  for (int batch = 0; batch < 32; batch++) begin
+    for (int j = 0; j < 4; j++) pair[j] = (batch + 8 * j) % 32;
+    alloc_batch(9'h100 + 9'(4 * batch), pair, 0);
+  end
+
+  // rows read from the bank
+  for (int batch = 0; batch < 8; batch++) begin
+    for (int j = 0; j < 4; j++) pair[j] = 4 * batch + j;
+    alloc_batch(9'h180 + 9'(4 * batch), pair, 1);
+  end
 endtask
 
 // R3 and R4: branch-free runs fill the queue; short blocks close two records a cycle across block boundaries
@@ -674,6 +851,7 @@ task automatic test_registers();
     csr_read(unmapped[i], data);
   end
   check_registers("after refused writes");
+  read_during_events();
 
   // TRAIN_EN low: blocks are dropped without any update
   pred_mode = PRED_RANDOM;
@@ -736,6 +914,48 @@ task automatic test_registers();
   quiesce("aging disabled");
   pred_mode = PRED_OFF;
   check_tables("registers");
+endtask
+
+// Reads of RET_STRAY while stray records transfer in every cycle. A read returns the register as the read
+// reached the core domain. That is after the access began, and at least one apb_clk period before
+// apb_pready rose, because the answer crosses back through a synchronizer. So the count holds every
+// record of the cycles well before the setup phase and none of the last period before apb_pready.
+task automatic read_during_events();
+  btq_step steps [$];
+  realtime transfer_time [$];
+  bit [31:0] base = sb.ret_stray;
+  int stamped = 0;
+  for (int i = 0; i < 200; i++)
+    steps.push_back(records_step(record(8'h40, 1, 1, 0, 1, 0), record(8'h41, 15, 0, 0, 0, 1)));
+  foreach (steps[i]) ret_script.push_back(steps[i]);
+  fork
+    while (stamped < steps.size()) begin
+      @(cycle_end);
+      while (stamped < steps.size() && steps[stamped].done) begin
+        transfer_time.push_back($realtime + period_ns / 2.0);
+        stamped++;
+      end
+    end
+    for (int read = 0; read < 3; read++) begin
+      bit [31:0] data;
+      bit slverr;
+      bit completed;
+      int before_setup = 0;
+      int before_ready = 0;
+      repeat (7 + 5 * read) @(cycle_end);
+      apb_transfer(0, CSR_RET_STRAY, 0, 0, data, slverr, completed);
+      foreach (transfer_time[i]) begin
+        if (transfer_time[i] < apb_setup_time - 16.0 * period_ns) before_setup += 2;
+        if (transfer_time[i] <= apb_ready_time - 10.0) before_ready += 2;
+      end
+      if (!completed || slverr)
+        error($sformatf("RET_STRAY read during stray records: completed %0b PSLVERR %0b", completed, slverr));
+      else if (data - base < 32'(before_setup) || data - base > 32'(before_ready))
+        error($sformatf("RET_STRAY read %0d records into the stream, expected %0d to %0d (setup at %0.1f ns, pready at %0.1f ns)",
+                        data - base, before_setup, before_ready, apb_setup_time, apb_ready_time));
+    end
+  join
+  wait_script("stray records");
 endtask
 
 // Blocks streamed one a cycle, each closed a few cycles later by a taken branch in its slot (or a plain record at -1)

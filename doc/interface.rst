@@ -640,7 +640,8 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        read-ahead reaches the entry, one entry per cycle from the head, less
        the cycles taken by redirect read-backs. When the four entries already
        read ahead are all open and the record does not close its block, the
-       oldest of them is closed as skipped, one per cycle, until the read-ahead
+       oldest of them is closed as skipped, one each time the read-ahead
+       refills the buffer (about one every four cycles), until the read-ahead
        reaches the record's entry. That can happen only when the ROB has left
        out closing records.
    * - A branch retired outside the slot mask

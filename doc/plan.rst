@@ -351,8 +351,9 @@ One corner needs an extra rule. When the ROB has left out the closing records
 of the oldest blocks, a record for a younger entry can wait while the buffer
 holds four open entries and the read-ahead cannot move on. While the record at
 the front waits for an entry beyond a full buffer of open entries, the oldest
-buffered entry is closed as skipped, one per cycle, until the read-ahead
-reaches the record's entry. This too came from the model check.
+buffered entry is closed as skipped, one each time the read-ahead refills the
+buffer (about one every four cycles), until the read-ahead reaches the
+record's entry. This too came from the model check.
 
 The block handed to training carries ``pc_low``, the mask, the four groups,
 each table's index, tag and useful-was-zero bits, the 16 retired and taken
@@ -1086,7 +1087,7 @@ Oder-BTQ design review).
 2. A record beyond a full read-ahead buffer. With two closing records left
    out by the ROB, a branch record for the third entry waited for the
    read-ahead while the buffer held the two open blocks, and the queue hung.
-   The oldest buffered entry is now closed as skipped, one per cycle, while the
+   The oldest buffered entry is now closed as skipped, one per buffer refill, while the
    record at the front names an entry beyond a full buffer (test case
    ``entry_record_beyond_read_ahead``).
 3. A write and a merge to one row in one cycle. With three back-to-back

@@ -19,7 +19,10 @@ module tb_oder_btq;
   localparam bit [11:0] CSR_STATUS = 12'h008;
   localparam bit [11:0] CSR_ID = 12'h00C;
   localparam bit [11:0] CSR_TRAINED = 12'h010;
+  localparam bit [11:0] CSR_ALLOCS = 12'h014;
+  localparam bit [11:0] CSR_UPD_TAGMISS = 12'h01C;
   localparam bit [11:0] CSR_SWEEPS = 12'h020;
+  localparam bit [11:0] CSR_RET_SKIPPED = 12'h028;
   localparam bit [11:0] CSR_RET_STRAY = 12'h02C;
   localparam bit [11:0] CSR_DROPPED_BLOCKS = 12'h030;
 

@@ -575,6 +575,7 @@ task automatic test_ordering();
   wait_script("updates held off by predictions");
   quiesce("updates held off by predictions");
   check_tables("ordering");
+  model_cases();
 endtask
 
 // Allocation over a live entry that holds the same tag with useful 0, so that only its counter tells
@@ -974,4 +975,329 @@ task automatic stream_closing(btq_block blocks [$], int slots [$], string where)
   end
   push_steps(steps);
   wait_script(where);
+endtask
+
+// Replays of the model checkers' counterexamples in tests/cases. Each case starts from its own core reset, so
+// that its first variant runs with the IDs and counter values that the case file states; the other variants
+// sweep the gaps between its steps.
+task automatic model_cases();
+  case_held_across_redirect();
+  case_beyond_read_ahead();
+  case_read_held_off();
+  case_merge_in_write_cycle();
+endtask
+
+// Counters lag their events, so a read is repeated until it shows the value the case expects
+task automatic expect_counter(bit [11:0] addr, bit [31:0] expected, string what);
+  bit [31:0] data;
+  for (int poll = 0; poll < 8; poll++) begin
+    csr_read(addr, data);
+    if (data == expected) return;
+    wait_cycles(16);
+  end
+  error($sformatf("%s (%h) reads %h, expected %h", what, addr, data, expected));
+endtask
+
+// Rows read once the lanes have written back; every table is compared with the scoreboard, and table t's row
+// with the value that the case file states
+task automatic expect_rows(int tables [$], bit [8:0] rows [$], bit [63:0] value, string what);
+  pred_mode = PRED_OFF;
+  wait_cycles(400);
+  final_mode = 1;
+  foreach (tables[i]) begin
+    if (sb.row(tables[i], int'(rows[i])) != value)
+      error($sformatf("%s: the model holds %h in table %0d row %h, the case expects %h", what,
+                      sb.row(tables[i], int'(rows[i])), tables[i], rows[i], value));
+    pred_fixed_idx = rows[i];
+    pred_fixed_base = 8'(rows[i]);
+    pred_bank_share = 100;
+    pred_mode = PRED_ROW;
+    wait_cycles(1);
+    pred_mode = PRED_OFF;
+    wait_cycles(3);
+    if (s_pred_rsp_valid !== 1'b1)
+      error($sformatf("%s: no response to the read of row %h", what, rows[i]));
+    else if (s_pred_row[64 * (tables[i] - 1) +: 64] !== value)
+      error($sformatf("%s: table %0d row %h reads %h, expected %h", what, tables[i], rows[i],
+                      s_pred_row[64 * (tables[i] - 1) +: 64], value));
+  end
+  final_mode = 0;
+endtask
+
+// entry_record_held_across_redirect.txt: a record that waits for its entry is dropped, uncounted, by a redirect
+// that squashes the entry, and never pairs with the block written next under the same ID
+task automatic case_held_across_redirect();
+  int variant = 0;
+  int trained = 0;
+  boot();
+
+  // form 0 single record for A, 1 two records for A, 2 a record for the older entry O and one for A
+  for (int form = 0; form < 3; form++) begin
+    for (int live = 0; live < 2; live++) begin
+      for (int record_gap = 1; record_gap <= 3; record_gap++) begin
+        for (int redirect_gap = 1; redirect_gap <= 3; redirect_gap++) begin
+          held_record_variant(form, live, record_gap, redirect_gap, variant, trained);
+          variant++;
+        end
+      end
+    end
+  end
+
+  quiesce("held records squashed");
+  csr_expect(CSR_RET_STRAY, 0, "RET_STRAY after held records were squashed");
+  csr_expect(CSR_ALLOCS, 0, "ALLOCS after held records were squashed");
+  csr_expect(CSR_TRAINED, 32'(trained), "TRAINED after held records were squashed");
+  check_tables("held records squashed");
+endtask
+
+task automatic held_record_variant(int form, bit live, int record_gap, int redirect_gap, int variant, inout int trained);
+  btq_step steps [$];
+  btq_step write_a;
+  btq_step send;
+  btq_step redirect;
+  btq_step write_b;
+  btq_block older = simple_block(48'h0000_0000_7C00 + 48'(32 * variant));
+  btq_block a = simple_block(48'h0000_0000_8000, 16'h0001);
+  btq_block b = table_block(48'h0000_0001_0000 + 48'(128 * variant), 0, 0, 9'h0C0 + 9'(variant), 11'h3A5, 0, 0,
+                            28'hFFF_FFFF);
+  bit with_older = live || form == 2;
+  bit [7:0] older_id = sb.tail;
+  bit [7:0] a_id = with_older ? 8'(sb.tail + 8'd1) : sb.tail;
+  bit [7:0] b_id = live ? a_id : older_id;
+  int errors_before = errors;
+
+  // A is written, its records follow while the read-ahead may not have reached it, then the redirect
+  if (with_older) steps.push_back(write_step(older));
+  write_a = write_step(a);
+  steps.push_back(write_a);
+  for (int i = 1; i < record_gap; i++) steps.push_back(idle_step(0));
+  case (form)
+    0: send = records_step(record(a_id, 5, 1, 1, 1, 0));
+    1: send = records_step(record(a_id, 5, 1, 1, 1, 0), record(a_id, 9, 1, 0, 1, 0));
+    default: send = records_step(record(older_id, 2, 1, 1, 1, 0), record(a_id, 5, 1, 1, 1, 0));
+  endcase
+  steps.push_back(send);
+  for (int i = 1; i < redirect_gap; i++) steps.push_back(idle_step(0));
+  redirect = redirect_step(live ? older_id : 8'(sb.head + 8'd128));
+  steps.push_back(redirect);
+
+  // B takes the first squashed ID once md_ready is back, and closes without a branch
+  steps.push_back(idle_step(0));
+  write_b = write_step(b);
+  steps.push_back(write_b);
+  steps.push_back(idle_step(0));
+  if (live) steps.push_back(records_step(record(older_id, 15, 0, 0, 0, 1), record(b_id, 15, 0, 0, 0, 1)));
+  else steps.push_back(records_step(record(b_id, 15, 0, 0, 0, 1)));
+  push_steps(steps);
+  wait_script("held record case");
+  trained += live ? 2 : 1;
+
+  if (send.cycle != write_a.cycle + record_gap)
+    error($sformatf("held record case: records transferred %0d cycles after A's write, planned %0d",
+                    send.cycle - write_a.cycle, record_gap));
+  if (write_b.write_id != b_id)
+    error($sformatf("held record case: B received ID %h, expected %h", write_b.write_id, b_id));
+  if (sb.ret_stray != 0 || sb.allocs != 0) error("held record case: the model counted a stray record or an allocation");
+  wait_cycles(12);
+  expect_counter(CSR_RET_STRAY, 0, "RET_STRAY after a held record was squashed");
+  if (errors != errors_before)
+    $display("held record case failed in form %0d, %s redirect, record %0d and redirect %0d cycles apart", form,
+             live ? "live" : "released", record_gap, redirect_gap);
+endtask
+
+// entry_record_beyond_read_ahead.txt: a record for an entry beyond a read-ahead buffer of open blocks whose
+// closing records never came; the oldest buffered entries close as skipped until the read-ahead reaches it.
+// The closing record follows either once ret_ready is back, as in the case, or in the next cycle.
+task automatic case_beyond_read_ahead();
+  int opens [7] = '{4, 1, 2, 3, 5, 6, 7};
+  int delays [4] = '{6, 1, 3, 9};
+  int variant = 0;
+  int longest = 0;
+  boot();
+  foreach (opens[i]) begin
+    foreach (delays[j]) begin
+      for (int behind = 0; behind < 2; behind++) begin
+        beyond_read_ahead_variant(opens[i], delays[j], behind, variant, longest);
+        variant++;
+      end
+    end
+  end
+  $display("records beyond the read-ahead: ret_ready high again at most %0d cycles after the record", longest);
+  quiesce("records beyond the read-ahead");
+  csr_expect(CSR_RET_STRAY, 0, "RET_STRAY after records beyond the read-ahead");
+  check_tables("records beyond the read-ahead");
+endtask
+
+task automatic beyond_read_ahead_variant(int open, int delay, bit behind, int variant, inout int longest);
+  btq_step steps [$];
+  btq_step send;
+  btq_step close;
+  bit [7:0] last = 8'(sb.tail + 8'(open));
+  bit [31:0] skipped = sb.ret_skipped + 32'(open);
+  bit [31:0] trained = sb.trained + 32'(open + 1);
+  int limit = open > 4 ? 12 + open : 16;
+  bit taken = variant % 4 >= 2;
+  bit low_seen = 0;
+  longint back = -1;
+  int errors_before = errors;
+
+  for (int i = 0; i <= open; i++)
+    steps.push_back(write_step(simple_block(48'h0000_4001_0000 + 48'(1024 * variant + 32 * i))));
+  for (int i = 1; i < delay; i++) steps.push_back(idle_step(0));
+  send = records_step(record(last, 3, 1, taken, 0, 0));
+  steps.push_back(send);
+  close = records_step(record(last, 15, 0, 0, 0, 1));
+  if (behind) steps.push_back(close);
+  push_steps(steps);
+  wait_script("record beyond the read-ahead");
+
+  // ret_ready falls while the record waits and must rise again within the limit
+  if (!behind) begin
+    for (int i = 1; i <= 64 && back < 0 && (low_seen || i <= 4); i++) begin
+      wait_cycles(1);
+      if (s_ret_ready !== 1'b1) low_seen = 1;
+      else if (low_seen) back = cycle;
+    end
+    if (low_seen && back < 0) error("record beyond the read-ahead: ret_ready still low 64 cycles after the record");
+    if (back >= 0 && back - send.cycle > longest) longest = int'(back - send.cycle);
+    if (back >= 0 && back - send.cycle > limit)
+      error($sformatf("record beyond the read-ahead: ret_ready high again %0d cycles after the record, limit %0d",
+                      back - send.cycle, limit));
+    push_steps('{close});
+    wait_script("record beyond the read-ahead");
+  end
+
+  if (sb.ret_skipped != skipped || sb.trained != trained || sb.ret_stray != 0 || sb.live_count() != 0)
+    error("record beyond the read-ahead: the model disagrees with the case");
+  wait_cycles(24);
+  expect_counter(CSR_RET_SKIPPED, skipped, "RET_SKIPPED after a record beyond the read-ahead");
+  expect_counter(CSR_TRAINED, trained, "TRAINED after a record beyond the read-ahead");
+  if (variant == 0) expect_counter(CSR_STATUS, 0, "STATUS after the first record beyond the read-ahead");
+  if (errors != errors_before)
+    $display("record beyond the read-ahead failed with %0d older open entries, record %0d cycles after the last write, %s",
+             open, delay, behind ? "closing record in the next cycle" : "closing record once ret_ready was back");
+endtask
+
+// lane_read_held_off.txt: predictions hold bank 0 while an allocation and then an update reach the same row;
+// the update finds the row READING and waits, and the row is read once
+task automatic case_read_held_off();
+  int gaps [4] = '{1, 0, 2, 4};
+  int holds [6] = '{10, 0, 3, 6, 14, 30};
+  int tables [$];
+  bit [8:0] rows [$];
+  int variant = 0;
+  boot();
+  foreach (gaps[i]) begin
+    foreach (holds[j]) begin
+      int t = 1 + variant % TABLES;
+      bit [8:0] row = 9'h005 + 9'(8 * variant);
+      read_held_off_variant(t, row, gaps[i], holds[j], variant);
+      tables.push_back(t);
+      rows.push_back(row);
+      variant++;
+    end
+  end
+  quiesce("update behind a held-off read");
+  csr_expect(CSR_ALLOCS, 32'(variant), "ALLOCS after updates behind held-off reads");
+  csr_expect(CSR_UPD_TAGMISS, 0, "UPD_TAGMISS after updates behind held-off reads");
+  expect_rows(tables, rows, 64'h0000_0000_0AB8_0000, "update behind a held-off read");
+  check_tables("update behind a held-off read");
+endtask
+
+task automatic read_held_off_variant(int t, bit [8:0] row, int gap, int hold, int variant);
+  btq_step steps [$];
+  bit [47:0] address = 48'h0000_4002_0000 + 48'(64 * variant);
+  btq_block allocate = table_block(address, 1, 0, row, 11'h055, 0, 0, 28'(1) << (4 * (t - 1) + 1));
+  btq_block update = table_block(address + 48'd32, 1, t, row, 11'h055, 7, 0);
+  bit [7:0] first = sb.tail;
+  int errors_before = errors;
+
+  // predictions of row 7 in every table from before the requests until hold cycles after the last record
+  pred_fixed_idx = 9'h007;
+  pred_fixed_base = 8'h07;
+  pred_bank_share = 100;
+  pred_mode = PRED_ROW;
+  wait_cycles(2);
+  steps.push_back(write_step(allocate));
+  steps.push_back(write_step(update));
+  steps.push_back(idle_step(RECORD_GAP));
+  if (gap == 0) begin
+    steps.push_back(records_step(record(first, 5, 1, 0, 1, 1), record(8'(first + 8'd1), 5, 1, 0, 0, 1)));
+  end else begin
+    steps.push_back(records_step(record(first, 5, 1, 0, 1, 1)));
+    for (int i = 1; i < gap; i++) steps.push_back(idle_step(0));
+    steps.push_back(records_step(record(8'(first + 8'd1), 5, 1, 0, 0, 1)));
+  end
+  push_steps(steps);
+  wait_script("update behind a held-off read");
+  wait_cycles(hold);
+  pred_mode = PRED_OFF;
+  wait_cycles(40);
+  if (errors != errors_before)
+    $display("update behind a held-off read failed in table %0d row %h, records %0d cycles apart, %0d more predictions",
+             t, row, gap, hold);
+endtask
+
+// lane_write_and_merge_same_cycle.txt: the merge of an update into a dirty row in the cycle of the row's bank
+// write keeps the slot dirty, so the bank gets the merged row
+task automatic case_merge_in_write_cycle();
+  int gaps [8] = '{0, 1, 2, 3, 4, 5, 6, 8};
+  int tables [$];
+  bit [8:0] rows [$];
+  btq_block blocks [$];
+  btq_record closing [$];
+  boot();
+  foreach (gaps[v]) begin
+    int t = 1 + v % TABLES;
+    bit [8:0] row = v < TABLES ? 9'h005 : 9'h015;
+    merge_in_write_cycle_variant(t, row, gaps[v], v);
+    tables.push_back(t);
+    rows.push_back(row);
+  end
+  quiesce("merge in the write cycle");
+  csr_expect(CSR_ALLOCS, 32'($size(gaps)), "ALLOCS after merges in the write cycle");
+  csr_expect(CSR_UPD_TAGMISS, 32'($size(gaps)), "UPD_TAGMISS after merges in the write cycle");
+  expect_rows(tables, rows, 64'h0000_0000_0000_2464, "merge in the write cycle");
+
+  // six other rows of bank 0 in every table take the buffer slots, then the row is read again and updated
+  for (int i = 0; i < 6; i++) begin
+    for (int t = 1; t <= TABLES; t++) begin
+      blocks.push_back(update_block(48'h0000_4003_0000 + 48'(32 * blocks.size()), t, 0, 9'h0F0 + 9'(i), 11'h7FF, 1));
+      closing.push_back(record(0, 1, 1, 1, 0, 1));
+    end
+  end
+  stream_closed(blocks, closing, "buffer eviction after merges");
+  expect_rows(tables, rows, 64'h0000_0000_0000_2464, "merged row after its slot was reused");
+  blocks.delete();
+  closing.delete();
+  foreach (tables[i]) begin
+    blocks.push_back(table_block(48'h0000_4003_4000 + 48'(32 * i), 0, tables[i], rows[i], 11'h123, 0, 1));
+    closing.push_back(record(0, 1, 1, 1, 0, 1));
+  end
+  stream_closed(blocks, closing, "update of a merged row read again");
+  quiesce("update of a merged row read again");
+  expect_rows(tables, rows, 64'h0000_0000_0000_2468, "update of a merged row read again");
+  check_tables("merge in the write cycle");
+endtask
+
+task automatic merge_in_write_cycle_variant(int t, bit [8:0] row, int gap, int variant);
+  btq_step steps [$];
+  bit [47:0] address = 48'h0000_4004_0000 + 48'(128 * variant);
+  bit [7:0] first = sb.tail;
+  int errors_before = errors;
+
+  // update with a tag miss, allocation, update; gap idle cycles before the last
+  steps.push_back(write_step(table_block(address, 0, t, row, 11'h123, 0, 1)));
+  steps.push_back(write_step(table_block(address + 48'd32, 0, 0, row, 11'h123, 0, 0, 28'(1) << (4 * (t - 1)))));
+  steps.push_back(write_step(table_block(address + 48'd64, 0, t, row, 11'h123, 0, 1)));
+  steps.push_back(idle_step(RECORD_GAP));
+  steps.push_back(records_step(record(first, 1, 1, 1, 0, 1)));
+  steps.push_back(records_step(record(8'(first + 8'd1), 1, 1, 1, 1, 1)));
+  for (int i = 0; i < gap; i++) steps.push_back(idle_step(0));
+  steps.push_back(records_step(record(8'(first + 8'd2), 1, 1, 1, 0, 1)));
+  push_steps(steps);
+  wait_script("merge in the write cycle");
+  wait_cycles(24);
+  if (errors != errors_before)
+    $display("merge in the write cycle failed in table %0d row %h with %0d idle cycles", t, row, gap);
 endtask

@@ -32,3 +32,4 @@ source $constraints/test.sdc
 
 source $constraints/resets.sdc
 source $constraints/crossings.sdc
+source $constraints/scan.sdc

@@ -15,7 +15,9 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(FLOW_DIR)/logs/synth.log
 
-# Layout stages, one script and one database each
+# Layout stages, one script and one database each. The tree builder's skew bound is an option of
+# the router's own, so it reaches flow/cts.tcl through CTS_ARGS.
+$(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 	rm -f $@
 	mkdir -p $(FLOW_DIR)/logs
@@ -24,14 +26,14 @@ $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 # Landing checks on the placed design
 .PHONY: flow-checks equivalence
 
-flow-checks: $(FLOW_DIR)/place.odb
+flow-checks: $(FLOW_DIR)/stitch.odb
 	$(PNR) -exit flow/checks.tcl 2>&1 | tee $(FLOW_DIR)/logs/checks.log
 
 # Equivalence of the flow's last netlist with the RTL, with scan held off and its outputs removed.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder, with its inputs one level below.
-EQUIV_DIR = $(FLOW_DIR)/eqcheck
-EQUIV_LIBS = $(foreach vt,RVT LVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+EQUIV_DIR = $(FLOW_DIR)/equivalence
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7_LIBS)/asap7sc7p5t_$(kind))) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_LIBS)/$(macro).lib)
 
@@ -44,3 +46,11 @@ equivalence: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/synth.v
 	  --folder $(EQUIV_DIR) $(addprefix --lib ,$(EQUIV_LIBS))
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee $(CURDIR)/$(FLOW_DIR)/logs/eqcheck.log
 
+
+# Scan shift through every chain of a netlist, in the simulator with the kit's cell models
+.PHONY: scan-shift
+
+scan-shift: $(SCAN_NETLIST) $(FLOW_DIR)/stitch.odb
+	python3 scripts/check_scan_shift.py $(SCAN_NETLIST) --chains $(FLOW_DIR)/reports/scan_chains.txt \
+	  --models $(wildcard sim/models/*.v) --work $(FLOW_DIR)/scan_shift \
+	  --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(FLOW_DIR)/logs/scan_shift.log

@@ -1,4 +1,4 @@
-# Oder-BTQ implementation: synthesis through detailed placement, and the landing checks
+# Oder-BTQ implementation: synthesis to GDS, the landing checks and sign-off
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -14,15 +14,18 @@ $(error NUM_TABLES is neither given nor found in rtl/oder_btq.sv)
 endif
 FLOW_DIR ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-EQUIV_NETLIST ?= $(FLOW_DIR)/place.v
-CHECK_DEF ?= $(FLOW_DIR)/place.def
+EQUIV_NETLIST ?= $(FLOW_DIR)/stitch.v
+CHECK_DEF ?= $(FLOW_DIR)/stitch.def
+SCAN_NETLIST ?= $(FLOW_DIR)/stitch.v
 ASAP7_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CORNERS = SS TT FF
 export FLOW_DIR NUM_TABLES
 
 include tools/tools.mk
+include tools/checks.mk
 -include model/murphi/model.mk
 
-.PHONY: synth floorplan pdn taps scan place repair dplace flow ci-flow eqcheck early check-floorplan FORCE
+.PHONY: synth floorplan pdn taps scan place stitch repair dplace cts postcts groute droute final gds flow ci-flow early check-floorplan check-scan check-clock pictures final-checks signoff FORCE
 
 synth: $(FLOW_DIR)/synth/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -30,17 +33,24 @@ pdn: $(FLOW_DIR)/pdn.odb
 taps: $(FLOW_DIR)/taps.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
 repair: $(FLOW_DIR)/repair.odb
 dplace: $(FLOW_DIR)/dplace.odb
+cts: $(FLOW_DIR)/cts.odb
+postcts: $(FLOW_DIR)/postcts.odb
+groute: $(FLOW_DIR)/groute.odb
+droute: $(FLOW_DIR)/droute.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
 flow: dplace
 
-# Through global placement, then the checks on constraints, macros and supplies
+# Through global placement and scan stitching, then the checks on constraints, macros and supplies
 ci-flow: flow-checks
 
-eqcheck: equivalence
+early: $(FLOW_DIR)/stitch.def
+	signoff run signoff/oder_btq.toml --early $(FLOW_DIR)/stitch.def
 
-early: $(FLOW_DIR)/place.def
-	signoff run signoff/oder_btq.toml --early $(FLOW_DIR)/place.def
+check-scan: scan-shift
 
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES)
@@ -56,8 +66,14 @@ $(FLOW_DIR)/stamps/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/stamps/taps.inputs: flow/taps.tcl $(COMMON) $(FLOW_DIR)/pdn.odb
 $(FLOW_DIR)/stamps/scan.inputs: flow/scan.tcl $(COMMON) $(FLOW_DIR)/taps.odb
 $(FLOW_DIR)/stamps/place.inputs: flow/place.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/scan.odb
-$(FLOW_DIR)/stamps/repair.inputs: flow/repair.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/stamps/stitch.inputs: flow/stitch.tcl $(COMMON) $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/stamps/repair.inputs: flow/repair.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/stitch.odb
 $(FLOW_DIR)/stamps/dplace.inputs: flow/dplace.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/repair.odb
+$(FLOW_DIR)/stamps/cts.inputs: flow/cts.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/dplace.odb
+$(FLOW_DIR)/stamps/postcts.inputs: flow/postcts.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/stamps/groute.inputs: flow/groute.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/postcts.odb
+$(FLOW_DIR)/stamps/droute.inputs: flow/droute.tcl $(COMMON) $(FLOW_DIR)/groute.odb
+$(FLOW_DIR)/stamps/final.inputs: flow/final.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/droute.odb
 
 $(FLOW_DIR)/stamps/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -66,6 +82,56 @@ $(FLOW_DIR)/stamps/%.inputs: FORCE
 
 $(FLOW_DIR)/scan.def: $(FLOW_DIR)/scan.odb ;
 $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
+$(FLOW_DIR)/stitch.def $(FLOW_DIR)/stitch.v: $(FLOW_DIR)/stitch.odb ;
 $(FLOW_DIR)/dplace.def $(FLOW_DIR)/dplace.v: $(FLOW_DIR)/dplace.odb ;
+$(FLOW_DIR)/cts.def: $(FLOW_DIR)/cts.odb ;
+$(FLOW_DIR)/postcts.def $(FLOW_DIR)/postcts.v: $(FLOW_DIR)/postcts.odb ;
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts, merged by KLayout. The SRAM macros have no
+# layout in the kit and stay empty cells, which sign-off takes as black boxes.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
+	$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $@ --empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/logs/gds.log
+
+# Pictures of the placed and the routed block for the documents, drawn large and scaled down
+pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
+	mkdir -p $(FLOW_DIR)/pictures
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/pictures/layout.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture_layout.log 2>&1
+	PICTURE_DEF=$(FLOW_DIR)/dplace.def PICTURE_PNG=$(FLOW_DIR)/pictures/placement.png PICTURE_ROUTING=0 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture_placement.log 2>&1
+	for picture in layout placement; do \
+	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$$picture.png -rd height=600 -r scripts/scale_picture.py || exit 1; \
+	done
+
+# Sign-off: the whole build to GDS, the project's own checks on the final layout, and the sign-off
+# command in both modes at every corner. It runs outside CI, takes about half an hour and needs about
+# 36 GB, so nothing else heavy should run beside it.
+SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
+SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
+  CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
+
+# Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
+final-checks: $(FLOW_DIR)/final.gds
+	rm -f $(FLOW_DIR)/logs/final_checks.failed
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || echo $$check >> $(FLOW_DIR)/logs/final_checks.failed; \
+	done
+
+signoff: final-checks
+	signoff run signoff/oder_btq.toml -j 4 2>&1 | tee $(FLOW_DIR)/logs/signoff.log
+	@if [ -s $(FLOW_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(FLOW_DIR)/logs/final_checks.failed; exit 1; fi
+
+# Clock insertion, skew and transition at every corner, on the extracted final layout
+check-clock: $(FLOW_DIR)/final.odb
+	mkdir -p $(FLOW_DIR)/clock
+	status=0; for corner in $(CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SPEF=$(FLOW_DIR)/final.spef \
+	    CLOCK_REPORT=$(FLOW_DIR)/clock/final_$$corner.txt \
+	    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(FLOW_DIR)/logs/clock_$$corner.log 2>&1 \
+	    || { status=1; grep 'cannot check' $(FLOW_DIR)/logs/clock_$$corner.log; }; \
+	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(FLOW_DIR)/logs/clock_$$corner.log; \
+	done; exit $$status
 
 FORCE:

@@ -1,6 +1,6 @@
-# Landing checks on the placed design: constraints, macros and supplies
+# Landing checks on the placed and stitched design: constraints, macros and supplies
 set corners {SS}
-set database $::env(FLOW_DIR)/place.odb
+set database $::env(FLOW_DIR)/stitch.odb
 source flow/open.tcl
 set failures {}
 

@@ -62,10 +62,21 @@ if {$strip < $min_row_width + $macro_halo_x} {
 }
 puts [format "macros: lane channels %.3f um wide" $channel]
 
+# Macros facing west are placed so that the M5 tracks cross their pins as they cross those of the
+# mirrored macros facing east: one track 0.028 um outside the edge, where the router drops its
+# via, and none between a pin and the macro's supply rails 0.048 um inside the edge. With a track
+# over the middle of the pins, the vias reached those rails (over 600 shorts at the queue tile).
+proc beside_m5_track {x} {
+  set pitch 0.048
+  set phase 0.040
+  set steps [expr {ceil(($x - $phase) / $pitch - 1e-6)}]
+  expr {round(($steps * $pitch + $phase) * 1000) / 1000.0}
+}
+
 set west_bank0_x $core_x
-set west_bank1_x [expr {$core_x + $bank_width + $channel}]
-set east_bank0_x [expr {$core_x + 2 * $bank_width + $channel}]
-set east_bank1_x [expr {$core_x + 3 * $bank_width + 2 * $channel}]
+set west_bank1_x [beside_m5_track [expr {$core_x + $bank_width + $channel}]]
+set east_bank0_x [expr {$west_bank1_x + $bank_width}]
+set east_bank1_x [beside_m5_track [expr {$east_bank0_x + $bank_width + $channel}]]
 
 # Tile spans along the west edge, for the pins
 set tile_span [dict create]
@@ -81,15 +92,18 @@ foreach entry $base_banks {
 }
 dict set tile_span base [list $core_y [expr {$core_y + $base_height}]]
 
-# Tagged tiles: the lower half of the tables above the base tile, the rest in the east column
+# Tagged tiles: the lower half of the tables above the base tile, the rest in the east column.
+# Macros in a column stand a small gap apart, since the lowest pin of a macro lies too close to the
+# obstruction of one that abuts it from below.
 set west_tables [expr {$table_count / 2}]
+set tagged_step [expr {$tagged_height + $macro_stack_gap}]
 foreach entry [lsort -integer -index 0 $tagged_banks] {
   lassign $entry table bank inst
   if {$table <= $west_tables} {
-    set y [expr {$core_y + $base_height + ($table - 1) * $tagged_height}]
+    set y [expr {$core_y + $base_height + $macro_stack_gap + ($table - 1) * $tagged_step}]
     set x [expr {$bank == 0 ? $west_bank0_x : $west_bank1_x}]
   } else {
-    set y [expr {$core_y + ($table - $west_tables - 1) * $tagged_height}]
+    set y [expr {$core_y + ($table - $west_tables - 1) * $tagged_step}]
     set x [expr {$bank == 0 ? $east_bank0_x : $east_bank1_x}]
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [expr {$bank == 0 ? "MY" : "R0"}]
@@ -99,14 +113,15 @@ set field_top [tcl::mathfunc::max {*}[lmap span [dict values $tile_span] { linde
 
 # Queue tile flush with the north-west corner: words 0 and 1 mirrored on the west side of its channel
 set queue_top [expr {floor($core_top / $m4_pitch + 1e-6) * $m4_pitch}]
-set queue_bottom [expr {$queue_top - 2 * $word_height}]
+set queue_bottom [expr {$queue_top - 2 * $word_height - $macro_stack_gap}]
+set queue_east_x [beside_m5_track [expr {$core_x + $word_width + $queue_channel}]]
 foreach entry $queue_words {
   lassign $entry word inst
   set y [expr {$word % 2 == 0 ? $queue_top - $word_height : $queue_bottom}]
   if {$word < 2} {
     place_macro -macro_name [$inst getName] -location [list $core_x $y] -orientation MY
   } else {
-    place_macro -macro_name [$inst getName] -location [list [expr {$core_x + $word_width + $queue_channel}] $y] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $queue_east_x $y] -orientation R0
   }
 }
 dict set tile_span queue [list $queue_bottom $queue_top]

@@ -5,7 +5,7 @@ set_thread_count $threads
 
 set lib_dir $platform/lib/NLDM
 set cell_libraries {}
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   lappend cell_libraries asap7sc7p5t_INVBUF_${vt}_@_nldm_220122.lib.gz
   lappend cell_libraries asap7sc7p5t_SIMPLE_${vt}_@_nldm_211120.lib.gz
   lappend cell_libraries asap7sc7p5t_AO_${vt}_@_nldm_211120.lib.gz
@@ -30,6 +30,7 @@ if {[info exists database]} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }

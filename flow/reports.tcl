@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  if {[$master getType] eq "CORE_WELLTAP"} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   incr cells
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]]} {
@@ -75,7 +75,7 @@ dict for {tile macros} $tiles {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     lassign [$inst getLocation] x y
     set x [expr {$x + [$master getWidth] / 2}]
     set y [expr {$y + [$master getHeight] / 2}]

@@ -140,10 +140,16 @@ def macro_role(name):
     return None
 
 
+PASS_THROUGH = ("BUF", "HB", "INV")
+
+
 def chain_lengths(placed):
     """Flops on each chain from a scan_in port along SI pins, and lockup latches, to a scan_out port.
 
-    Returns None while no scan_in port reaches an SI pin, and else the lengths and the broken chains.
+    Repair may put buffers, inverters and hold cells between a flop and the next SI pin, so each step
+    searches through those cells for the next SI pin, lockup latch or scan_out port, and finds
+    exactly one. Returns None while no scan_in port reaches an SI pin, and else the lengths and the
+    broken chains.
     """
     loads_of = {}
     net_of = {}
@@ -151,27 +157,65 @@ def chain_lengths(placed):
         for owner, pin in pins:
             loads_of.setdefault(net, []).append((owner, pin))
             net_of[(owner, pin)] = net
-    starts = sorted(name for name in placed["pins"] if name.startswith("scan_in"))
-    if not any(pin == "SI" for name in starts for _, pin in loads_of.get(net_of.get(("PIN", name)), [])):
+
+    def master(owner):
+        return placed["components"].get(owner, ("",))[0]
+
+    def next_steps(net):
+        found = []
+        frontier = [net]
+        seen = {net}
+        for _ in range(12):
+            following = []
+            for current in frontier:
+                for owner, pin in loads_of.get(current, []):
+                    if owner == "PIN":
+                        if pin.startswith("scan_out"):
+                            found.append((owner, pin))
+                    elif pin == "SI" and master(owner).startswith("SDFH"):
+                        found.append((owner, pin))
+                    elif pin == "D" and master(owner).startswith("DLL"):
+                        found.append((owner, pin))
+                    elif pin == "A" and master(owner).startswith(PASS_THROUGH):
+                        output = net_of.get((owner, "Y"))
+                        if output and output not in seen:
+                            seen.add(output)
+                            following.append(output)
+            frontier = following
+        return found
+
+    starts = sorted((name for name in placed["pins"] if name.startswith("scan_in")), key=lambda name: int(re.sub(r"\D", "", name) or 0))
+    if not any(pin == "SI" for name in starts for _, pin in next_steps(net_of.get(("PIN", name)))):
         return None, []
     lengths = []
     broken = []
     for name in starts:
         length = 0
+        last = None
         net = net_of.get(("PIN", name))
         seen = set()
+        ending = None
         while net and net not in seen:
             seen.add(net)
-            step = [(owner, pin) for owner, pin in loads_of.get(net, []) if owner != "PIN" and (
-                pin == "SI" or (pin == "D" and placed["components"].get(owner, ("",))[0].startswith("DLL")))]
-            if not step:
+            steps = next_steps(net)
+            if len(steps) != 1:
+                broken.append(f"chain from {name} forks or stops after {length} flops ({len(steps)} next steps)")
                 break
-            owner, pin = step[0]
+            owner, pin = steps[0]
+            if owner == "PIN":
+                ending = pin
+                break
             if pin == "SI":
                 length += 1
+                last = owner
             net = net_of.get((owner, "QN")) or net_of.get((owner, "Q"))
-        if not any(owner == "PIN" and pin.startswith("scan_out") for owner, pin in loads_of.get(net, [])):
-            broken.append(f"chain from {name} ends after {length} flops without reaching scan_out")
+        if ending is None:
+            if not broken or not broken[-1].startswith(f"chain from {name} "):
+                broken.append(f"chain from {name} ends after {length} flops without reaching scan_out")
+        elif re.sub(r"\D", "", ending) != re.sub(r"\D", "", name):
+            broken.append(f"chain from {name} ends on {ending}")
+        if last and ".meta" in last:
+            broken.append(f"chain from {name} ends on the synchronizer first stage {last}")
         lengths.append(length)
     return lengths, broken
 
@@ -322,7 +366,7 @@ def check(placed, start, settings, sizes, tables):
     # Chains, once stitched
     lengths, broken = chain_lengths(placed)
     if lengths is None:
-        notes.append("scan chains not stitched yet")
+        misses.append("scan chains are not stitched")
     else:
         misses.extend(broken)
         if len(lengths) != CHAIN_COUNT:

@@ -1,0 +1,33 @@
+# Picture of a placed or routed DEF, drawn at 0.1 um a pixel so that every cell shows
+#
+#   openroad -exit -no_init scripts/layout_picture.tcl
+#   PICTURE_DEF     the DEF
+#   PICTURE_PNG     the picture to write
+#   PICTURE_ROUTING 1 to show the signal wiring, 0 for the cells alone
+foreach name {PICTURE_DEF PICTURE_PNG PICTURE_ROUTING FLOW_HOME} {
+  if {![info exists ::env($name)]} {
+    puts "layout_picture: $name is not set"
+    exit 2
+  }
+}
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The supply grid and the fill would cover the rest
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9 Layers/V7 Layers/V8 "Instances/Physical/Fill cell"} {
+  lappend options -display_option [list $control false]
+}
+if {!$::env(PICTURE_ROUTING)} {
+  foreach control {Nets/Signal Nets/Clock} {
+    lappend options -display_option [list $control false]
+  }
+}
+save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

@@ -86,8 +86,10 @@ module reset_xcheck_tb;
   int unknown_cycles = 0;
 
   task automatic check_outputs(input int cycle);
-    logic [22:0] control;
-    control = {md_ready, ret_ready, pred_rsp_valid, rdr_rsp_valid, rdr_rsp_live, apb_pready, apb_pslverr, scan_out};
+    // scan_out is left out: in functional mode it is the state of the last flop of each chain,
+    // which holds data with no reset, and it carries meaning only while shifting.
+    logic [6:0] control;
+    control = {md_ready, ret_ready, pred_rsp_valid, rdr_rsp_valid, rdr_rsp_live, apb_pready, apb_pslverr};
     if ($isunknown(control)) begin
       unknown_cycles++;
       if (unknown_cycles <= 10) begin

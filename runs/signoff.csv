@@ -1,0 +1,18 @@
+name,figure,value
+oder_btq,bench_cycles,20169
+oder_btq,bench_train_cycles,11310
+oder_btq,bench_trained_blocks,8189
+oder_btq,cell_area_um2,8376.09
+oder_btq,core_area_um2,35948.7
+oder_btq,die_area_um2,37116.4
+oder_btq,excepted_endpoints,3978
+oder_btq,exceptions,14
+oder_btq,hold_slack_ns,0.009594
+oder_btq,max_delays_ns,11.176
+oder_btq,period_ns,1.176
+oder_btq,power_mw,102.348
+oder_btq,setup_slack_ns,0.03272
+oder_btq,synth_cells,46813
+oder_btq,timed_endpoints,47545
+oder_btq,train_rate,0.72405
+oder_btq,wire_length_um,402649

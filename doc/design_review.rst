@@ -122,27 +122,36 @@ by their number in runs/.
      - high
      - Channels are 22 um wide, for a density near 55%. They widen only if the
        strip east of the field would be too narrow for tapped rows.
-     - Run 003, with the density of each channel after detailed placement
-       (48.8% to 54.4%).
+     - Run 003, with the density of each channel after detailed placement,
+       48.8% to 54.4% for the tagged lanes, 52.5% for the base lane and
+       53.4% for the queue.
    * - R11
      - The clock trunk ended at the centre of the table field, over macros, and
        the north logic hung below it, so the north-east port registers saw 390
        to 420 ps of insertion against 350 ps.
      - high
-     - The tree starts at the pin, the SRAM clock pins hang on the register
-       tree, and the budget is set by the farthest sink.
-     - Clock tree run, in progress. It measures insertion and skew over every
-       sink, SRAM clock pins included, at every corner.
+     - The tree starts at a root buffer at the ``clk`` pin, and the SRAM
+       clock pins hang on the register tree, each through a buffer of its
+       own. A hand-built trunk (M6 along the top of the field, M7 down each
+       channel, buffers placed in the channels) was planned and not built.
+       The tree builder's own tree from the pin, in SLVT buffers with double
+       width and spacing above the leaves, met the limits instead.
+     - Run 006, over every sink with the SRAM clock pins on the extracted
+       layout. Insertion, skew and transition of 301.7, 66.5 and 66.6 ps at
+       SS (48 ps of insertion margin), 234.4, 52.1 and 57.9 ps at TT, and
+       198.9, 44.0 and 55.4 ps at FF.
    * - R12
      - The table field draws about 26 mW of macro power in about 111 by 148 um.
        On a grid fed every 50 um the 3% limit is reached near 1.8 W/mm2, and
        with the lanes the field is near 2.2 W/mm2, about 3.7%.
      - medium
-     - M8 is denser over the table macros, feed points are every 48 um along
-       each M9 strap, and static IR on the first floorplan sets the density.
-     - IR estimate on the first floorplan, in progress, with no figure yet.
-       The sign-off power and IR check on the first routed layout, not yet
-       run.
+     - M8 is denser over every macro, M5 and M6 straps stand every 5.4 um,
+       M7 straps carry the current up to M8, and the M9 straps are fed every
+       50 um. Static IR on the first floorplan set the density.
+     - Run 005, the estimate on the first floorplan, with 1.52% over the
+       table field and 4.69% at the queue macros at an estimated 53 mW. Run
+       006, the sign-off IR check on the routed layout, with 1.96% on VDD and
+       1.56% on VSS at 102.3 mW.
    * - R13
      - Predictions made during clearing never get a response, so a front end
        that predicts right after reset waits for rows that never come.

@@ -710,5 +710,7 @@ The block relies on the core for the following.
 - The ROB sends one closing record for every written block that was not
   squashed, in order, and no record before the cycle after its entry's write.
 - The core's grid feeds every M9 supply strap of the block at least every
-  48 um along its length, as the IR analysis in Oder-BTQ specification,
-  section Power grid, assumes.
+  50 um along its length, where it crosses the strap. The sign-off IR analysis
+  feeds the straps at that pitch (Oder-BTQ specification, section Power
+  grid), and the block's drop of 1.96% (run 006) counts from those points
+  down.

@@ -589,13 +589,26 @@ There are 16 scan chains, stitched by location after the first global
 placement. The die is cut into four bands of equal flop count from north to
 south, and each band into four regions from west to east, one chain a region.
 A chain runs down the west half of its region and back up the east half, so
-that it starts and ends toward the scan pins on the north edge. With about
-10,750 flops each chain is near 670 flops long. ``scan_in`` and ``scan_out``
-are timed on ``clk``. A chain that holds ``apb_clk`` flops takes them first and
-passes a lockup latch into its ``clk`` flops. The first stage of a
-synchronizer travels with its second stage, so no chain ends on it. The scan
-flops have only an inverted output, so every flop inverts the shifted data.
-``scan_out`` is tied low in the RTL until the chains are stitched.
+that it starts and ends toward the scan pins on the north edge. The 10,750
+scan flops form 16 chains of 671 to 672 flops (run 006). ``scan_in`` and
+``scan_out`` are timed on ``clk``. A chain that holds ``apb_clk`` flops takes
+them first and passes a lockup latch into its ``clk`` flops. All 73 flops on
+``apb_clk`` fall into chain 3, so the block has one lockup latch,
+``scan_lockup_3``. Each synchronizer's first stage is followed in its chain by
+its own second stage, so no chain ends on a first stage and no first stage
+feeds anything but its second stage. The scan flops have only an inverted
+output, so every flop inverts the shifted data. ``scan_out`` is tied low in
+the RTL, and the stitching stage connects each output buffer to the last flop
+of its chain.
+
+Layout keeps ``scan_en`` a timed input, bounded to one ``clk`` period without
+the clock trees' latency and with no hold check, so that repair builds a
+buffer tree from it to every scan flop and clock gate. Each sign-off mode holds it constant by
+case analysis. The shift simulation (``make check-scan``) shifts every chain
+on the stitched and on the routed netlist and passed on both in run 006. It
+failed as it should on a netlist with one chain cut and on a chain list with
+a chain two flops short, and it stops with an error when the simulator does
+not run.
 
 Timing budget
 =============
@@ -647,6 +660,13 @@ follow.
      - one ``clk`` period
      - 1176 ps
 
+Run 006 measured the routed and extracted A0 against these figures. At SS
+the clock reached its sinks at a mean of 254 ps and 301.7 ps at the latest,
+and the worst register-to-register setup slack was +32.7 ps, on a path from a
+lane's input queue into a slot of its pending-update buffer. The worst output
+had +233.8 ps of setup at SS. Hold at FF was +9.6 ps with the A0 uncertainty,
+less than the 10 ps of hold uncertainty that B0 adds (see Results so far).
+
 Port budgets are counted from the mean clock arrival at the registers, so a
 port register far from the mean loses part of its budget. That is one reason
 every port is registered next to its pin. The fetch inputs go to registers in
@@ -668,12 +688,15 @@ flop's clock-to-output at FF. Their address, data and enables pass through the
 lane's arbitration multiplexer, which adds delay for free, and the SRAM clock
 pins hang on the register tree instead of a separate macro tree, so no skew is
 spent against the SRAMs. Together these keep the hold buffers under 10% of the
-cell area.
+cell area. In run 006 repair added 4,885 hold buffers, 3.7% of the cell area.
 
 Data transition is limited to 160 ps (120 ps for B0) and clock transition to
 80 ps, which the SDC also sets on the clock paths. The sign-off check also
 holds the clock pin slew to 60 ps at the typical corner. SLVT cells may be at
-most 28% of the cells.
+most 28% of the cells. In run 006 the clock transition was at most 66.6 ps at
+SS and 57.9 ps at TT (see Clock tree), the sign-off run read 42 ps of clock
+slew at TT, and the 364 SLVT cells, all in the clock tree, were 0.6% of the
+cells.
 
 Floorplan
 =========
@@ -730,6 +753,16 @@ piece shorter than 14 um is kept, and a placement blockage over each of these
 keep-outs holds global placement out of them too. Macros are fixed before
 placement.
 
+Two placement rules came from the first detailed route of run 006, which left
+shorts and spacing faults on M4 at the pins of the macros facing west. Each
+macro whose pins face west now stands with an M5 track 0.028 um outside its
+edge, as the mirrored macros have at their east edge, because with a track
+over the middle of its pins the router's via onto a pin reached the macro's
+supply rails 0.048 um inside the edge. Macros stacked in a column stand
+0.192 um apart, because the lowest pin of a macro lies too close to the
+obstruction of the macro below it. The tile and column sizes below are those
+of run 003, before these gaps.
+
 Table field
 -----------
 
@@ -741,8 +774,8 @@ a local density near 55%, which makes a tagged tile 55.44 by 42 um and the
 base tile 55.44 by 21.6 um.
 
 Two columns of tiles stand against the west edge from the south, back to
-back, and the macros in a column abut, so no row beside a macro is shorter
-than 14 um. The west column holds the base tile at its foot and the lower half
+back, and the macros in a column stand 0.192 um apart, too close for a row
+between them, so no row beside a macro is shorter than 14 um. The west column holds the base tile at its foot and the lower half
 of the tagged tables above it, T1 to T3 with seven tables, 147.6 um in all.
 The east column holds the rest from the south, T4 to T7, 168 um. The field is
 110.88 um wide.
@@ -795,51 +828,133 @@ nets on M4 to M7, and M8 and M9 carry only the grid.
 Clock tree
 ----------
 
-The clock tree is built from the ``clk`` pin by the tree builder, with LVT
-buffers because they are faster for the insertion limit (BUFx24 at the root,
-BUFx4 to BUFx16f below). The SRAM clock pins are taken off the clock net while
-the tree is built, so that the builder balances the registers alone and gives
-the macros no tree of their own. Each macro is then hung on the leaf buffer of
-the register tree nearest its clock pin, through a BUFx8 of its own placed
-2 um beside the macro, so that it sees the latency of the registers around
-it. Nets of the tree that drive only buffers get twice the normal width and
-spacing on M4 to M7.
+The tree builder grows the ``clk`` tree from a BUFx24 root buffer at the
+``clk`` pin in the north-east corner, with a skew bound of 40 ps. The root and
+every buffer below it (BUFx8, BUFx12f and BUFx16f) are SLVT, which takes about
+35 ps off the insertion of the whole tree against LVT. SLVT cells serve the
+clock trees alone. Nets of the tree that drive only buffers get twice the
+normal width and spacing on M4 to M7. While the tree is built and repaired,
+the clock wires are estimated on M5 and M6.
 
-The farthest sinks, in the base tile at the foot of the west column, are about
-365 um of wire from the pin. At about 0.65 ps per um for a buffered
-double-width route at the slow corner, that is about 240 ps of trunk, which
-leaves about 110 ps for the local tree under the 350 ps limit. These are
-estimates. The clock tree run, which measures insertion and skew over every
-sink, SRAM clock pins included, is in progress, and no figure from it is given
-here yet.
+The SRAM clock pins are taken off the clock net before the tree is built, so
+that the builder balances the registers alone and gives the macros no tree of
+their own. Each SRAM then gets a BUFx12f of its own, placed 2 um beside the
+macro at the height of its clock pin. The buffer is fed from the net of the
+tree within 35 um of the pin whose arrival, with the buffer's delay and the
+wire to it, comes closest to the registers' median arrival less 10 ps. The
+lead eases hold into the SRAM inputs. In the first tree of run 006 each SRAM
+hung on the leaf nearest its clock pin. The clock pins (25 fF each on the
+register files) made that leaf slow, and it arrived 60 to 140 ps before the
+gated registers around it. With a longer reach one queue macro took a leaf
+60 um away and arrived about 70 ps after the registers, so the reach is
+35 um.
+
+Run 006 measured the final tree on the extracted layout with the project's
+clock check (``make check-clock``), over every sink including the SRAM clock
+pins, against limits of 350 ps insertion, 80 ps skew and 80 ps transition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Insertion (ps)
+     - Skew (ps)
+     - Transition (ps)
+   * - SS
+     - 301.7
+     - 66.5
+     - 66.6
+   * - TT
+     - 234.4
+     - 52.1
+     - 57.9
+   * - FF
+     - 198.9
+     - 44.0
+     - 55.4
+
+The fix for finding R11 of Oder-BTQ design review also called for a
+hand-built trunk, with M6 along the top of the field, M7 down each channel
+and buffers placed in the channels beforehand. It was not built, because the
+tree builder's tree rooted at the pin met the limits with 48 ps of insertion
+margin at SS. The root at the pin, which is the heart of R11, is kept.
 
 Power grid
 ----------
 
-The grid has M1 and M2 rails on the rows, M5 straps 0.12 um wide and M6 straps
-0.288 um wide every 10.8 um for each net, and the main grid on M8 (horizontal)
-and M9 (vertical), whose straps are 1.6 um wide. M9 runs every 10.8 um for
-each net across the whole core. M8 runs every 21.6 um, and every table macro
-adds M8 straps of its own between those, so M8 is at 10.8 um over the table
-field. The M5 straps connect to the macros' M4 supply pins, and the main grid
-reaches M5 and M6 through stacked vias where the straps cross. The vias from
-V6 up are placed at a wider cut pitch (0.078 um on V6 and V7, 0.114 um on V8),
-because the default arrays break their spacing rules there. The M9 straps are
-the block's supply pins.
+The grid has M1 and M2 rails on the rows. Above them, M5 straps 0.216 um wide
+and M6 straps 0.288 um wide stand every 5.4 um for each net, and M7 straps
+0.544 um wide every 10.8 um. The main grid lies on M8 (horizontal) and M9
+(vertical), whose straps are 1.6 um wide. M9 runs every 10.8 um for each net
+across the whole core. M8 runs every 21.6 um, and every macro adds M8 straps
+of its own between those, so M8 is at 10.8 um over the table field and over
+the queue tile.
 
-The static IR analysis takes 2.0 mW for each ``fakeram_256x64`` and 1.2 mW
-for each ``fakeram7_128x64`` and ``fakeregfile_128x64``, 35.2 mW for the 20
-macros. The table field's macros draw 30.4 mW in about 110.88 by 168 um, some
-1.6 W/mm2 before the lanes are counted, which is why M8 is denser over the
-field. The analysis feeds every M9 strap at points 48 um apart, which stand
-for the crossings of the core's grid above the block. In a hierarchy the drops
-of the levels add, so the 3% limit counts from these feed points down, and the
-core's grid above them has its own share.
+The rails reach the M5 straps through stacked vias where they cross, and the
+macros' M4 supply pins join the M5 straps. A macro's current leaves its M4
+pins only where M5 straps cross them and runs along those straps to the next
+M6 strap, which is why M5 and M6 are dense and M5 is nearly twice the stock
+width. From M6 up, each layer joins the next through a via array of its own,
+with no stacked via, because a stack leaves pads on the layers between that
+are wider than M6 and M7 may be across their direction. The cuts of these
+arrays stand at a pitch of 0.078 um on V6 and 0.114 um on V7 and V8, because
+the default arrays break the spacing rules of V6 and V8. The M9 straps are the
+block's supply pins.
 
-The static IR estimate on the first floorplan is in progress, and no drop has
-been measured yet. Its result sets the final M8 and M9 density over the field.
-Its figures will rest on typical-only SRAM views and an estimated cell power,
-and are estimates.
+The first sign-off run of run 006 found this grid too weak at the macros, with
+0.12 um M5 straps and M6 straps every 10.8 um, no M7 straps and stacked vias
+from the main grid down to M6. It read 3.82% of static drop on VDD and 3.31%
+on VSS, and the stacked vias broke width, spacing and enclosure rules of M6,
+M7, V6 and V7. A first try with 0.12 um M5 straps at 5.4 um still read 3.21%
+at the queue macros. The grid described above passed in the second run.
+
+The sign-off IR analysis feeds every M9 strap at points 50 um apart along its
+length. The core's grid above the block carries the bumps at a 50 um pitch
+and crosses every M9 strap, so each strap is fed where that grid meets it. A
+single point for each bump, with the straps between bumps fed only through the
+block's own M8, would leave out that grid and read about twice the drop. In a
+hierarchy the drops of the levels add, so the 3% limit counts from these feed
+points down, and the core's grid above them has its own share. The core must
+feed the straps at least this often, as Oder-BTQ ports and registers states
+under Integration requirements.
+
+Sign-off takes 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each
+``fakeram7_128x64`` and ``fakeregfile_128x64`` as the stated macro powers,
+35.2 mW for the 20 macros. The table field's macros alone draw 30.4 mW of
+that in about 110.88 by 168 um, some 1.6 W/mm2 before the lanes are counted,
+which is why M8 is denser over the field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 14 14 14
+
+   * - Analysis
+     - Layout and power
+     - VDD drop
+     - VSS rise
+     - Worst place
+   * - Estimate (run 005)
+     - First floorplan after detailed placement, 53.4 mW estimated, feed
+       points 50 um apart
+     - 1.52%
+     - 4.69%
+     - VSS at the queue macros
+   * - Sign-off (run 006)
+     - Routed and extracted A0, 102.3 mW
+     - 1.96% (13.7 mV)
+     - 1.56% (10.9 mV)
+     - ``u_mdq/u_word[1]/u_macro``
+
+The estimate of run 005 put the table field at 1.52% on a 50 um feed pitch,
+which set the M8 and M9 density over the field. Its worst point, 4.69% on VSS
+at the queue macros, came from the queue tile reaching the sparse north M8
+straps only through the M5 and M6 straps, and the queue tile now has M8
+straps of its own. Sign-off reads 1.96% on VDD and 1.56% on VSS, both
+at queue word 1, at a total of 102.3 mW. Of that, 92.9 mW is macro power, the
+kit's Liberty figures for the macros together with the stated macro powers.
+Both analyses rest on typical-only SRAM views, so their figures are estimates
+in that sense.
 
 Throughput
 ==========
@@ -981,8 +1096,10 @@ unit with Yosys at six tables, with the hierarchy kept. Its total lies within
      - 7
 
 After scan insertion, repair and detailed placement the block has 53,763
-cells without taps (run 003). The clock tree and routing repair will add more,
-and have not been measured. The sign-off ceiling is 96,000 cells.
+cells without taps (run 003). With the clock tree, the repair after it and
+routing, the block signed off in run 006 has 59,109 placed cells at 56.3%
+utilization. The sign-off size check counts 46,581 cells, buffers and ties
+aside, against its ceiling of 96,000.
 
 Model checking
 ==============
@@ -1127,25 +1244,58 @@ Results so far
 ==============
 
 The runs in the run records (runs/) and the checks of continuous integration
-have produced the following. Everything after detailed placement is still to
-come.
+have produced the following. The routed A0 passed the whole sign-off run in
+both modes at every corner (run 006, second sign-off run), with the RTL of
+commit bdb1fd0, the layout stages of commit 4aa3648 and the sign-off
+configuration of commit 9edf76d.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - Check or run
      - Result
-   * - Synthesis (run 001)
-     - 46,833 cells and 10,750 registers with seven tables.
+   * - Synthesis (run 001, RTL at commit a9c5065)
+     - 37,813, 42,326 and 46,833 cells at five, six and seven tables, and
+       10,750 registers with seven. ``NUM_TABLES`` was set to 7.
+   * - Placement with six tables (run 002, commit a9c5065)
+     - After detailed placement with ideal clocks, setup WNS +58.7 ps at SS
+       (TNS 0), hold WNS +20.0 ps at FF, 48,453 cells, utilization 54.8%.
    * - Placement (run 003, commit d080bd6)
      - After detailed placement with ideal clocks, setup WNS +79.1 ps at SS
        (TNS 0), hold WNS +42.2 ps at SS and +19.9 ps at FF, 53,763 cells,
        utilization 54.8%. Hold buffers are 781 cells and 0.6% of the cell
        area. Cells are 97.7% RVT and 2.3% LVT, with no SLVT. The worst setup
-       path runs from ``u_retire.open_id`` through the record compare.
+       path runs from ``u_retire.open_id`` through the record compare. The
+       lane channels are at 48.8% to 54.4% density.
    * - Training rate (run 004)
-     - 0.7241 at seven tables against the goal of 0.66667.
+     - 0.6618 with six tables and the testbench's bank bit formed from PC
+       bit 13, then 0.7243 with six tables and 0.7241 with seven with PC bit 6
+       in the bank bit, against the goal of 0.66667.
+   * - IR estimate (run 005, commit d080bd6)
+     - On the first floorplan at an estimated 53.4 mW, 1.52% over the table
+       field and 4.69% at worst, on VSS at the queue macros.
+   * - Route and first sign-off run (run 006)
+     - Failed on six checks. Unread APB inputs, ports without a buffer, hold
+       of -6.0 ps at FF from ``scan_in[11]``, static IR of 3.82%, DRC faults
+       in the grid's stacked vias, and one testbench run that a fix of the
+       testbench cleared.
+   * - Second sign-off run (run 006)
+     - Passed all 28 checks that apply. Setup WNS +32.7 ps at SS in
+       functional mode and hold WNS +9.6 ps at FF over both modes. LVS,
+       equivalence and the gate-level simulation pass. IR drop 1.96% on VDD and 1.56% on VSS
+       at 102.3 mW. No DRC marker outside the stock blocks and no router
+       violation. 59,109 placed cells at 56.3% utilization, with 4,885 hold
+       buffers (3.7% of the cell area) and 364 SLVT cells (0.6%), all in the
+       clock tree. Lines 100% and branches 99.7% covered, training rate
+       0.72405.
+   * - Clock tree (run 006)
+     - Insertion, skew and transition over every sink of 301.7, 66.5 and
+       66.6 ps at SS, 234.4, 52.1 and 57.9 ps at TT, and 198.9, 44.0 and
+       55.4 ps at FF (see Clock tree).
+   * - Scan (run 006)
+     - 16 chains of 671 to 672 flops with one lockup latch. The shift
+       simulation passes on the stitched and on the routed netlist.
    * - Testbench, mutants and coverage
      - The ten testbench runs pass on the RTL. The mutant bars and the
        coverage bar (lines and branches at or above 90%) pass.
@@ -1154,7 +1304,16 @@ come.
    * - Equivalence, early sign-off checks and floorplan targets
      - Pass in continuous integration on the netlist and layout of the flow
        through global placement.
-   * - Not yet run
-     - Clock tree, routing, extraction, timing with propagated clocks and
-       parasitics, static IR, DRC and LVS, the scan shift simulation of the
-       stitched chains, full sign-off, the B0 ECO and the hand-off views.
+   * - Still to do
+     - The B0 ECO and the hand-off views (LEF, Liberty, netlist, SPEF and
+       SDC).
+
+Hold at FF is +9.6 ps at sign-off, less than the 10 ps of hold uncertainty
+that B0 adds, so the B0 ECO has hold to repair.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit bdb1fd0, the last commit that changed the RTL.
+A later change to the RTL needs a reason from a run report, a design review
+or a failing test, and its commit gives that reason.

@@ -59,6 +59,7 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 # inputs and is rewritten only when that hash differs, so its date moves only then.
 COMMON = flow/settings.tcl flow/open.tcl
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+include tools/eco.mk
 
 $(FLOW_DIR)/stamps/synth.inputs: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl
 $(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v
@@ -133,5 +134,7 @@ check-clock: $(FLOW_DIR)/final.odb
 	    || { status=1; grep 'cannot check' $(FLOW_DIR)/logs/clock_$$corner.log; }; \
 	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(FLOW_DIR)/logs/clock_$$corner.log; \
 	done; exit $$status
+
+include tools/handoff.mk
 
 FORCE:

@@ -16,3 +16,22 @@ oder_btq,synth_cells,46813
 oder_btq,timed_endpoints,47545
 oder_btq,train_rate,0.72405
 oder_btq,wire_length_um,402649
+oder_btq_b0,bench_cycles,20169
+oder_btq_b0,bench_train_cycles,11310
+oder_btq_b0,bench_trained_blocks,8189
+oder_btq_b0,cell_area_um2,8425.11
+oder_btq_b0,core_area_um2,35948.7
+oder_btq_b0,die_area_um2,37116.4
+oder_btq_b0,eco_added_share,0.0114027
+oder_btq_b0,eco_moved_share,0
+oder_btq_b0,excepted_endpoints,3978
+oder_btq_b0,exceptions,14
+oder_btq_b0,hold_slack_ns,0.004595
+oder_btq_b0,max_delays_ns,11.176
+oder_btq_b0,period_ns,1.176
+oder_btq_b0,power_mw,102.399
+oder_btq_b0,setup_slack_ns,0.03272
+oder_btq_b0,synth_cells,46813
+oder_btq_b0,timed_endpoints,47545
+oder_btq_b0,train_rate,0.72405
+oder_btq_b0,wire_length_um,404541

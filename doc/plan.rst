@@ -1304,12 +1304,19 @@ configuration of commit 9edf76d.
    * - Equivalence, early sign-off checks and floorplan targets
      - Pass in continuous integration on the netlist and layout of the flow
        through global placement.
-   * - Still to do
-     - The B0 ECO and the hand-off views (LEF, Liberty, netlist, SPEF and
-       SDC).
-
-Hold at FF is +9.6 ps at sign-off, less than the 10 ps of hold uncertainty
-that B0 adds, so the B0 ECO has hold to repair.
+   * - B0 ECO (run 007, commit bdcc2f5)
+     - With 10 ps of hold uncertainty and a 120 ps data transition limit, the
+       A0 layout had 589 pins over the limit, nearly all hold buffers driving
+       SRAM data pins, and +4.6 ps of hold at FF. The ECO put a BUFx2 behind
+       each of those buffers and repaired hold where it missed a 6 ps margin:
+       674 cells added (1.14%), none moved or resized, worst data transition
+       104.5 ps, setup +32.7 ps and hold +4.6 ps at sign-off. The whole B0
+       sign-off run gave SIGNOFF PASS with the frozen checks clean, and the B0
+       netlist is proved equal to the A0 netlist.
+   * - Hand-off views
+     - ``make handoff`` writes the GDS, abstract LEF, Liberty for SS, TT and
+       FF, netlist, SPEF, the SDC of both modes and the pin order of A0, and
+       checks each one for every port.
 
 RTL freeze
 ==========

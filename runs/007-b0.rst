@@ -2,7 +2,8 @@
 =================================================
 
 B0 raises the hold uncertainty from 5 to 10 ps and lowers the limit on data transitions from
-160 to 120 ps, with no change to the RTL. ``make b0`` runs ``flow/eco_b0.tcl`` on the signed-off
+160 to 120 ps, with no change to the RTL. ``make b0`` (the ECO script, constraints and configuration of
+commit bdcc2f5) runs ``flow/eco_b0.tcl`` on the signed-off
 A0 database (``build/flow/final.odb`` of run 006) and writes the B0 database, DEF, netlist,
 SPEF and GDS to ``build/flow_b0/``. It took 12 seconds on eight threads, and the GDS merge a
 minute more. ``make signoff-b0`` adds the project's own checks and the whole sign-off of

@@ -7,4 +7,4 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 005-ir-estimate,d080bd6,7,detailed placement,,,,,,53763,8007,54.8,static IR estimate 4.69% worst (VSS at the queue macros); table field 1.52% at a 50 um feed pitch
 006-route,9edf76d,7,sign-off run 1 on the routed layout,67.6,0,-6.0,,771,57879,8301,56.0,SIGNOFF FAIL: IR 3.82%; DRC in the grid's stacked vias; 33 ports without a buffer; 17 unread APB inputs; bench test=ordering
 006-route,9edf76d,7,sign-off run 2 on the routed layout,32.7,0,9.6,3,0,59109,8376,56.3,SIGNOFF PASS; IR 1.96%; clock insertion 301.7 ps and skew 66.5 ps at SS over every sink; 16 scan chains of 671 to 672 flops
-007-b0,61be60d,7,B0 timing ECO on the routed A0 layout and its sign-off,32.7,0,4.6,,0,59783,8425,56.4,SIGNOFF PASS; hold uncertainty 10 ps and data slew limit 120 ps; worst slew 104.5 ps at SS; 674 cells added (1.14%) and none moved or resized; B0 netlist equivalent to A0
+007-b0,bdcc2f5,7,B0 timing ECO on the routed A0 layout and its sign-off,32.7,0,4.6,,0,59783,8425,56.4,SIGNOFF PASS; hold uncertainty 10 ps and data slew limit 120 ps; worst slew 104.5 ps at SS; 674 cells added (1.14%) and none moved or resized; B0 netlist equivalent to A0

@@ -41,7 +41,7 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells -apply_nd
 # SRAM clock pins back on the register tree. Each SRAM gets a buffer of its own, because its clock
 # pins load a net far more than registers do. The buffer is fed from a net of the tree near the
 # SRAM, before or behind one of the tree's buffers, whose arrival with the new buffer's delay and
-# the wire to it comes closest to the registers' median arrival less a small lead. The lead eases
+# the wire to it comes closest to the registers' median arrival less a small margin. The margin eases
 # hold into the SRAM inputs.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

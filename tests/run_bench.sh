@@ -5,21 +5,24 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 out=build/bench
-period_ns=1.176
 jobs=2
 
-runs=(
-  "+test=workload"
-  "+test=core_reset"
-  "+test=apb_reset"
-  "+test=ordering"
-  "+test=queue"
-  "+test=redirect"
-  "+test=redirect +test_mode=1"
-  "+test=registers"
-  "+test=random +seed=1"
-  "+test=random +seed=2"
-)
+# Runs, bench files and the clock period as design.json gives them to the sign-off bench check
+if ! design=$(python3 -c '
+import json
+design = json.load(open("design.json"))
+print(design["clocks"][0]["period_ns"])
+print(" ".join(design["bench"]["files"]))
+for run in design["bench"]["plusargs"]:
+    print(run)
+'); then
+  echo "design.json cannot be read"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+period_ns=$(sed -n 1p <<< "$design")
+read -r -a bench_files <<< "$(sed -n 2p <<< "$design")"
+mapfile -t runs < <(sed -n '3,$p' <<< "$design")
 
 # Sources
 if [ -z "${FLOW_HOME:-}" ]; then
@@ -28,8 +31,6 @@ if [ -z "${FLOW_HOME:-}" ]; then
   exit 1
 fi
 cell_model=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-bench_files=(tb/btq_prng.sv tb/btq_block.sv tb/btq_record.sv tb/btq_step.sv tb/btq_scoreboard.sv tb/btq_program.sv
-             tb/tb_oder_btq.sv)
 missing=0
 for file in "$cell_model" sim/models/fakeram_256x64.v sim/models/fakeram7_128x64.v sim/models/fakeregfile_128x64.v \
             rtl/oder_btq.sv "${bench_files[@]}"; do

@@ -58,7 +58,10 @@ check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 # Each stage reruns only when the content of its inputs changes. A stamp holds the hash of the
 # inputs and is rewritten only when that hash differs, so its date moves only then.
 COMMON = flow/settings.tcl flow/open.tcl
-CONSTRAINTS = $(sort $(wildcard constraints/*.sdc)) /opt/signoff/sdc.tcl
+# The B0 constraints are no input of the A0 stages, which must not run again because of them
+CONSTRAINTS = $(filter-out constraints/%_b0.sdc,$(sort $(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
+
+# The B0 ECO rules name the stage inputs above, so they come after them
 include tools/eco.mk
 
 $(FLOW_DIR)/stamps/synth.inputs: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl

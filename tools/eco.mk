@@ -2,8 +2,6 @@
 
 ECO_DIR ?= build/flow_b0
 
-# The B0 constraints are no input of the A0 stages, which must not run again because of them
-CONSTRAINTS := $(filter-out constraints/%_b0.sdc,$(CONSTRAINTS))
 ECO_CONSTRAINTS = constraints/flow_b0.sdc constraints/func_b0.sdc constraints/shift_b0.sdc $(CONSTRAINTS)
 
 .PHONY: b0 b0-equivalence b0-checks signoff-b0

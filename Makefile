@@ -47,8 +47,12 @@ flow: dplace
 # Through global placement and scan stitching, then the checks on constraints, macros and supplies
 ci-flow: flow-checks
 
+# Constraints and taps of both levels on the placed design: B0 keeps A0's placement and taps, and its
+# constraints carry the tighter hold uncertainty and transition limit. Both run even if the first fails.
 early: $(FLOW_DIR)/stitch.def
-	signoff run signoff/oder_btq.toml --early $(FLOW_DIR)/stitch.def
+	status=0; for level in oder_btq oder_btq_b0; do \
+	  signoff run signoff/$$level.toml --early $(FLOW_DIR)/stitch.def || status=1; \
+	done; exit $$status
 
 check-scan: scan-shift
 

@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 48,000 cells; twice that as a ceiling
-cells = 96000
+# planned size, about 48,000 cells
+cells = 48000
 
 [limits]
 ir_drop_pct = 3
@@ -83,3 +83,14 @@ load_ff = 4.0
 figure = "train_rate"
 value = "bench_trained_blocks / bench_train_cycles"
 min = 0.66667
+
+# outline at RTL freeze: twice as tall as wide, 53% starting utilization (136.24 x 272.43 um)
+[[goal]]
+figure = "die_area_um2"
+max = 37120
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.98
+max = 2.02

@@ -1107,8 +1107,8 @@ Model checking
 The queue's entry life and the lane's read-modify-write pipeline are the
 ordering rules that this block exists to keep. Both are model-checked in
 Murphi, at the smallest size at which requests collide. ``make model`` generates each verifier with rumur, compiles it with
-``-O2 -mcx16``, runs it on two threads and fails when a model reports an error
-or runs past 300 s. It runs outside continuous integration. Idle fields are
+``-O2 -mcx16``, runs it on two threads (four for the entry model with omitted
+closing records) and fails when a model reports an error or runs past 300 s. It runs outside continuous integration. Idle fields are
 undefined, so equal queues and buffers count as one state.
 
 .. list-table::
@@ -1124,6 +1124,11 @@ undefined, so equal queues and buffers count as one state.
        values, read-ahead of 2, record register of 2, training queue of 1
      - 2,583,552
      - about 60 s
+   * - Entry, omitted closing records
+     - as above, with the ROB leaving out a closing record (at most one
+       omitted block live)
+     - 9,010,320
+     - about 100 s (4 threads)
    * - Lane
      - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
      - 2,094,950
@@ -1227,10 +1232,11 @@ between, which covers the same-cycle cases and more. The read-back and the
 write in the cycles after a redirect are not timed, and the read-back's upper
 PC is checked when the redirect is applied. It also leaves out more than one
 branch slot, the taken and mispredicted bits, a training queue deeper than
-one, the counters, reset and clearing. Omitted closing records are off in the
-regular run. With at most one omitted block live at a time the model has
-9,010,320 states and took 191 s without an error, too close to the limit, so
-the skip rule of counterexample 2 is checked only in that configuration.
+one, the counters, reset and clearing. ``make model`` checks it twice, as
+written and with omitted closing records allowed (``OMIT_CLOSING``, at most
+one omitted block live at a time), which checks the skip rule of
+counterexample 2. The second configuration has 9,010,320 states and took 100 s
+on four threads without an error, against the 300 s limit of each check.
 
 The lane model leaves out the row contents (a row holds the sequence number of
 its last changing update, so counters, tags and allocation are left to the

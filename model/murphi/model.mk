@@ -5,7 +5,10 @@ MODEL_OUT ?= build/model
 MODEL_RUMUR ?= rumur
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
-MODEL_NAMES := btq_entry btq_lane
+MODEL_NAMES := btq_entry btq_entry_omit btq_lane
+# The entry model with omitted closing records has about nine million states; four threads keep it
+# well inside the time limit
+MODEL_OMIT_THREADS := 4
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.verifier
@@ -18,6 +21,20 @@ model-tools:
 # The lane model stops after its last request, so only its own progress check applies
 $(MODEL_OUT)/btq_entry.c: MODEL_DEADLOCK := stuttering
 $(MODEL_OUT)/btq_lane.c: MODEL_DEADLOCK := off
+$(MODEL_OUT)/btq_entry_omit.c: MODEL_DEADLOCK := stuttering
+$(MODEL_OUT)/btq_entry_omit.c: MODEL_THREADS := $(MODEL_OMIT_THREADS)
+
+# The entry model again, with the ROB allowed to leave out closing records (generated here from
+# btq_entry.m; the build fails if the switch is not found)
+$(MODEL_OUT)/btq_entry_omit.m: $(MODEL_DIR)/btq_entry.m
+	@mkdir -p $(MODEL_OUT)
+	sed 's/^  OMIT_CLOSING: false;$$/  OMIT_CLOSING: true;/' $< > $@.new
+	@grep -q '^  OMIT_CLOSING: true;$$' $@.new || { rm -f $@.new; echo "btq_entry.m has no OMIT_CLOSING switch"; exit 1; }
+	mv $@.new $@
+
+$(MODEL_OUT)/btq_entry_omit.c: $(MODEL_OUT)/btq_entry_omit.m | model-tools
+	$(MODEL_RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK) \
+	  --value-type int16_t --colour off --output $@ $<
 
 $(MODEL_OUT)/%.c: $(MODEL_DIR)/%.m | model-tools
 	@mkdir -p $(MODEL_OUT)

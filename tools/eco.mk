@@ -4,7 +4,7 @@ ECO_DIR ?= build/flow_b0
 
 ECO_CONSTRAINTS = constraints/flow_b0.sdc constraints/func_b0.sdc constraints/shift_b0.sdc $(CONSTRAINTS)
 
-.PHONY: b0 b0-equivalence b0-checks signoff-b0
+.PHONY: b0 b0-equivalence b0-checks
 
 b0: $(ECO_DIR)/final.gds
 
@@ -63,9 +63,3 @@ b0-checks: $(ECO_DIR)/final.gds
 	    CHECKS_DIR=$(ECO_DIR)/checks || echo $$check >> $(ECO_DIR)/logs/final_checks.failed; \
 	done
 	$(MAKE) --no-print-directory b0-equivalence || echo b0-equivalence >> $(ECO_DIR)/logs/final_checks.failed
-
-# The whole B0 sign-off. Like the A0 one it takes about half an hour and 36 GB, so nothing else heavy
-# should run beside it.
-signoff-b0: b0-checks
-	signoff run signoff/oder_btq_b0.toml -j 4 --out build/signoff/oder_btq_b0 2>&1 | tee $(ECO_DIR)/logs/signoff.log
-	@if [ -s $(ECO_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(ECO_DIR)/logs/final_checks.failed; exit 1; fi

@@ -113,12 +113,17 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$$picture.png -rd height=600 -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off: the whole build to GDS, the project's own checks on the final layout, and the sign-off
-# command in both modes at every corner. It runs outside CI, takes about half an hour and needs about
-# 36 GB, so nothing else heavy should run beside it.
+# Sign-off of both levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0 ECO on
+# that database with its own checks, its equivalence with A0 and its sign-off run. Each sign-off run
+# takes about half an hour and 36 GB, so the two run one after the other with nothing else heavy
+# beside them. Both levels run even when the first fails, and the target fails unless each level
+# says SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
 SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
+
+.PHONY: signoff-a0 signoff-b0
 
 # Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
 final-checks: $(FLOW_DIR)/final.gds
@@ -127,9 +132,28 @@ final-checks: $(FLOW_DIR)/final.gds
 	  $(MAKE) --no-print-directory $$check $(SIGNOFF_CHECK_VARS) || echo $$check >> $(FLOW_DIR)/logs/final_checks.failed; \
 	done
 
-signoff: final-checks
-	signoff run signoff/oder_btq.toml -j 4 2>&1 | tee $(FLOW_DIR)/logs/signoff.log
+signoff-a0: final-checks
+	signoff run signoff/oder_btq.toml -j 4 --out build/signoff/oder_btq $(SIGNOFF_FLAGS) 2>&1 | tee $(FLOW_DIR)/logs/signoff.log
 	@if [ -s $(FLOW_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(FLOW_DIR)/logs/final_checks.failed; exit 1; fi
+
+signoff-b0: b0-checks
+	signoff run signoff/oder_btq_b0.toml -j 4 --out build/signoff/oder_btq_b0 $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/logs/signoff.log
+	@if [ -s $(ECO_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(ECO_DIR)/logs/final_checks.failed; exit 1; fi
+
+signoff:
+	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-a0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	mkdir -p build/signoff; \
+	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR); do \
+	  name=$${level%%:*}; folder=$${level#*:}; \
+	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
+	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
+	  echo "$$name: $${verdict:-no verdict}; own checks: $${failed:-passed}" | tee -a build/signoff/verdicts.txt; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ] || status=1; \
+	done; \
+	exit $$status
 
 # Clock insertion, skew and transition at every corner, on the extracted final layout
 check-clock: $(FLOW_DIR)/final.odb

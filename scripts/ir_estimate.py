@@ -108,6 +108,9 @@ def read_def(path, lef_vias):
         rowcol = re.search(r"\+ ROWCOL (\d+) (\d+)", body)
         if layers and rowcol:
             vias[name] = (layers.group(1), layers.group(2), int(rowcol.group(1)) * int(rowcol.group(2)))
+        elif layers and re.search(r"\+ VIARULE \S+", body):
+            # A generated via without ROWCOL has one row and one column of cuts
+            vias[name] = (layers.group(1), layers.group(2), 1)
         elif name:
             metals = sorted(set(re.findall(r"\+ RECT (M\d)", body)))
             cuts = len(re.findall(r"\+ RECT V\d", body))
@@ -207,9 +210,22 @@ def build_mesh(net, wires, vias, sheet, cut, loads, feeds):
             continue
         for layer in (bottom, top):
             points.setdefault(layer, set()).add((round(x, 4), round(y, 4)))
-    strays = [key for key in m1 if key not in {(a, b) for layer, _, a, b in wires if layer == "M2"}]
-    if strays:
-        raise Unreadable(f"{net}: {len(strays)} M1 rails have no M2 rail above them")
+    m2 = {(a, b) for layer, _, a, b in wires if layer == "M2"}
+    strays = [key for key in m1 if key not in m2]
+
+    # An M1 rail cut shorter than the M2 rail above it (at a tap or a macro's halo) is left out, so only
+    # its M2 rail carries that stretch, which reads a little more drop than the pair would.
+    m2_spans = {}
+    for a, b in m2:
+        if a[1] == b[1]:
+            m2_spans.setdefault(a[1], []).append(sorted((a[0], b[0])))
+    uncovered = [(a, b) for a, b in strays
+                 if a[1] != b[1] or not any(low <= min(a[0], b[0]) and max(a[0], b[0]) <= high
+                                            for low, high in m2_spans.get(a[1], ()))]
+    if uncovered:
+        raise Unreadable(f"{net}: {len(uncovered)} M1 rails have no M2 rail above them")
+    for key in strays:
+        m1.discard(key)
 
     index = {}
 

@@ -274,6 +274,14 @@ Retire
      - ``clk``
      - Record r closes its block.
 
+The ROB's path into the block and its path out of it share one budget of
+650 ps of the ``clk`` cycle, counted from the mean clock arrival at the
+registers. The retire inputs may arrive up to 650 ps after the edge, and the
+ROB's logic may take up to 650 ps after ``ret_ready`` leaves the block. The
+block must therefore drive ``ret_ready`` within 491 ps (1176 - 650 - 35 ps
+of uncertainty), which is its output budget on this interface. ``ret_ready``
+comes straight from a register.
+
 APB
 ---
 

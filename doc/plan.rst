@@ -887,9 +887,10 @@ The grid has M1 and M2 rails on the rows. Above them, M5 straps 0.216 um wide
 and M6 straps 0.288 um wide stand every 5.4 um for each net, and M7 straps
 0.544 um wide every 10.8 um. The main grid lies on M8 (horizontal) and M9
 (vertical), whose straps are 1.6 um wide. M9 runs every 10.8 um for each net
-across the whole core. M8 runs every 21.6 um, and every macro adds M8 straps
-of its own between those, so M8 is at 10.8 um over the table field and over
-the queue tile.
+across the whole core, and M8 runs every 10.8 um for each net across the
+whole core as well, over the macros too. Neighbouring M9 straps are then tied
+on M8 all along their length, which makes the drop depend less on how often
+the level above feeds them.
 
 The rails reach the M5 straps through stacked vias where they cross, and the
 macros' M4 supply pins join the M5 straps. A macro's current leaves its M4
@@ -922,8 +923,7 @@ under Integration requirements.
 Sign-off takes 2.0 mW for each ``fakeram_256x64`` and 1.2 mW for each
 ``fakeram7_128x64`` and ``fakeregfile_128x64`` as the stated macro powers,
 35.2 mW for the 20 macros. The table field's macros alone draw 30.4 mW of
-that in about 110.88 by 168 um, some 1.6 W/mm2 before the lanes are counted,
-which is why M8 is denser over the field.
+that in about 110.88 by 168 um, some 1.6 W/mm2 before the lanes are counted.
 
 .. list-table::
    :header-rows: 1
@@ -955,6 +955,37 @@ at queue word 1, at a total of 102.3 mW. Of that, 92.9 mW is macro power, the
 kit's Liberty figures for the macros together with the stated macro powers.
 Both analyses rest on typical-only SRAM views, so their figures are estimates
 in that sense.
+
+Until run 008 the M8 straps over the field were pieces over each macro that
+stopped at its edge, between core straps every 21.6 um that stopped there too,
+so neighbouring M9 straps in the field were tied only through those pieces and
+M6. We compared that grid with continuous M8 straps every 10.8 um on the
+same placement (run 008), by the estimate and by global routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20 20
+
+   * - M8 over the field
+     - Drop, 50 um feeds
+     - Drop, 100 um feeds
+     - Setup at SS after global route
+     - Overflow after global route
+   * - Pieces over each macro
+     - 0.82%
+     - 1.64%
+     - +23.4 ps
+     - 3 tracks
+   * - Continuous straps
+     - 0.68%
+     - 1.46%
+     - +23.4 ps
+     - 2 tracks
+
+The continuous straps lower the drop at both feed pitches and cost nothing in
+timing or routing, since M8 carries no signal, so they are kept. The estimate
+reads less than run 005 did because the grid was strengthened in run 006.
+Sign-off keeps the 50 um feed pitch that the integration requirements state.
 
 Throughput
 ==========

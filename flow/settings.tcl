@@ -33,7 +33,6 @@ set pin_pitch 0.128
 # Power grid
 set strap_pitch 10.8
 set grid_pitch_field 10.8
-set grid_pitch_north 21.6
 
 # Taps
 set tap_distance 25

@@ -15,6 +15,20 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(FLOW_DIR)/logs/synth.log
 
+# Synthesis with each unit kept as a module, and the size of each unit beside the flat netlist of
+# `make synth`, which it reads but does not rebuild
+UNITS_DIR = build/units
+UNITS_THREADS ?= 4
+.PHONY: unit-size
+
+unit-size:
+	rm -rf $(UNITS_DIR)/synth
+	mkdir -p $(UNITS_DIR)/synth
+	UNITS_DIR=$(UNITS_DIR)/synth UNITS_THREADS=$(UNITS_THREADS) NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) $(SYNTH) tools/synth_units.tcl 2>&1 | tee $(UNITS_DIR)/synth.log
+	python3 scripts/unit_size.py $(UNITS_DIR)/synth/synth.v --top oder_btq --flat $(FLOW_DIR)/synth/synth.v \
+	  | tee $(UNITS_DIR)/unit_size.txt
+
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40

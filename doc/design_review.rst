@@ -186,7 +186,7 @@ by their number in runs/.
      - medium
      - While the record at the front waits for an entry beyond a full buffer
        of open entries, the oldest buffered entry is closed as skipped, one
-       per cycle.
+       each time the read-ahead refills the buffer.
      - Entry Murphi model with omitted closing records
        (``entry_record_beyond_read_ahead``). ``test=ordering``, with a record
        for an entry 80 beyond the head.
@@ -203,7 +203,7 @@ by their number in runs/.
    * - F4
      - The testbench's front end formed table 1's bank bit from PC bit 13,
        history and a constant, and it stayed at 0. Predictions and training
-       met in one bank, and the training rate was 0.6618 against 0.66667.
+       met in one bank, and the training rate was 0.6618 (run 004) against 0.66667.
      - high
      - The fetch unit must spread each tagged bank bit, for example with PC
        bit 6, which Oder-BTQ ports and registers states as an integration
@@ -212,7 +212,7 @@ by their number in runs/.
        ``test=workload``.
    * - F5
      - Each table adds about 4,500 cells, not 3,300, so six tables synthesize
-       to 42,326 cells, 12% under the planned 48,000.
+       to 42,326 cells (run 001), 12% under the planned 48,000.
      - medium
      - ``NUM_TABLES`` is 7 from commit bdb1fd0 (46,833 cells, 2.4% under), and
        the block carries 20 macros instead of 18.

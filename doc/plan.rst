@@ -593,7 +593,7 @@ that it starts and ends toward the scan pins on the north edge. The 10,750
 scan flops form 16 chains of 671 to 672 flops (run 006). ``scan_in`` and
 ``scan_out`` are timed on ``clk``. A chain that holds ``apb_clk`` flops takes
 them first and passes a lockup latch into its ``clk`` flops. All 73 flops on
-``apb_clk`` fall into chain 3, so the block has one lockup latch,
+``apb_clk`` fall into chain 3 (run 006), so the block has one lockup latch,
 ``scan_lockup_3``. Each synchronizer's first stage is followed in its chain by
 its own second stage, so no chain ends on a first stage and no first stage
 feeds anything but its second stage. The scan flops have only an inverted
@@ -831,7 +831,7 @@ Clock tree
 The tree builder grows the ``clk`` tree from a BUFx24 root buffer at the
 ``clk`` pin in the north-east corner, with a skew bound of 40 ps. The root and
 every buffer below it (BUFx8, BUFx12f and BUFx16f) are SLVT, which takes about
-35 ps off the insertion of the whole tree against LVT. SLVT cells serve the
+35 ps off the insertion of the whole tree against LVT (run 006). SLVT cells serve the
 clock trees alone. Nets of the tree that drive only buffers get twice the
 normal width and spacing on M4 to M7. While the tree is built and repaired,
 the clock wires are estimated on M5 and M6.
@@ -878,7 +878,7 @@ The fix for finding R11 of Oder-BTQ design review also called for a
 hand-built trunk, with M6 along the top of the field, M7 down each channel
 and buffers placed in the channels beforehand. It was not built, because the
 tree builder's tree rooted at the pin met the limits with 48 ps of insertion
-margin at SS. The root at the pin, which is the heart of R11, is kept.
+margin at SS in run 006. The root at the pin, which is the heart of R11, is kept.
 
 Power grid
 ----------
@@ -914,7 +914,7 @@ The sign-off IR analysis feeds every M9 strap at points 50 um apart along its
 length. The core's grid above the block carries the bumps at a 50 um pitch
 and crosses every M9 strap, so each strap is fed where that grid meets it. A
 single point for each bump, with the straps between bumps fed only through the
-block's own M8, would leave out that grid and read about twice the drop. In a
+block's own M8, would leave out that grid and read a larger drop. In a
 hierarchy the drops of the levels add, so the 3% limit counts from these feed
 points down, and the core's grid above them has its own share. The core must
 feed the straps at least this often, as Oder-BTQ ports and registers states
@@ -950,7 +950,7 @@ The estimate of run 005 put the table field at 1.52% on a 50 um feed pitch,
 which set the M8 and M9 density over the field. Its worst point, 4.69% on VSS
 at the queue macros, came from the queue tile reaching the sparse north M8
 straps only through the M5 and M6 straps, and the queue tile now has M8
-straps of its own. Sign-off reads 1.96% on VDD and 1.56% on VSS, both
+straps of its own. Sign-off in run 006 reads 1.96% on VDD and 1.56% on VSS, both
 at queue word 1, at a total of 102.3 mW. Of that, 92.9 mW is macro power, the
 kit's Liberty figures for the macros together with the stated macro powers.
 Both analyses rest on typical-only SRAM views, so their figures are estimates
@@ -1072,9 +1072,11 @@ read-ahead buffer holds four full entries. Seven tables come within 2.4% of
 the 48,000 cells of the requirements, so ``NUM_TABLES`` is 7 from commit
 bdb1fd0 on, and the block carries 20 macros.
 
-The split by unit below is an estimate from a separate quick synthesis of each
-unit with Yosys at six tables, with the hierarchy kept. Its total lies within
-2% of run 001 at six tables.
+Synthesis of the RTL at commit bdb1fd0 with each unit kept as a module (run
+009) splits the block as below. Cells include the macros, four register files
+in the queue and two SRAMs in each lane. The kept borders add 565 cells (1.2%)
+to the 46,833 of the flat synthesis (run 001), with the same 10,750 flip-flops
+and 144 clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -1087,49 +1089,49 @@ unit with Yosys at six tables, with the hierarchy kept. Its total lies within
      - Clock gates each
    * - ``btq_mdq``
      - 1
-     - 7,118
-     - 1,791
+     - 6,688
+     - 1,839
      - 22
    * - ``btq_retire``
      - 1
-     - 4,245
-     - 1,435
+     - 4,423
+     - 1,386
      - 7
    * - ``btq_train``
      - 1
-     - 2,515
-     - 1,084
-     - 10
+     - 3,393
+     - 1,217
+     - 11
    * - ``btq_lane``, tagged
-     - 6
-     - 3,788
+     - 7
+     - 3,780
      - 684
      - 12
    * - ``btq_lane``, base
      - 1
-     - 3,736
-     - 683
+     - 3,664
+     - 675
      - 12
    * - ``btq_csr``
      - 1
-     - 1,864
-     - 385
-     -
+     - 1,682
+     - 394
+     - 0
    * - ``btq_apb``
      - 1
-     - 398
-     - 129
-     -
-   * - Transport and credit registers in the top
+     - 352
+     - 110
+     - 0
+   * - Transport, credit and reset registers in the top
      - 1
-     - 318
-     - 295
-     - 7
+     - 736
+     - 341
+     - 8
 
 After scan insertion, repair and detailed placement the block has 53,763
 cells without taps (run 003). With the clock tree, the repair after it and
 routing, the block signed off in run 006 has 59,109 placed cells at 56.3%
-utilization. The sign-off size check counts 46,581 cells, buffers and ties
+utilization. The sign-off size check of run 006 counts 46,581 cells, buffers and ties
 aside, against its ceiling of 96,000.
 
 Model checking
@@ -1194,8 +1196,8 @@ The model keeps, for each upper-PC entry, the ID of its youngest user, and a
 live redirect moves every stored ID younger than the named entry back to it.
 The RTL instead rebuilds the held set by a scan, which holds every entry that
 the model's rule holds and frees it at most 16 cycles later. With the
-redirect step left out, the model failed within 35 states, when two writes
-shared an entry and a redirect squashed the second.
+redirect step left out, the model failed when two writes shared an entry and
+a redirect squashed the second.
 
 Lane model
 ----------
@@ -1216,7 +1218,7 @@ row before it, and the checker uses them for four properties.
 - When a row has no reading or dirty slot and no queued request, the bank
   holds every update issued to it.
 - Once predictions stop, all work finishes within nine cycles under any choice
-  of bank operations (with four requests eight cycles fail and nine pass).
+  of bank operations.
 
 With a request allowed to merge into a reading row, as in design review
 finding R1, the model failed after three cycles (test case

@@ -14,7 +14,7 @@ What the ECO found
 
 With the B0 constraints and the A0 parasitics, the routed A0 design had 589 pins over the
 120 ps limit at SS, the worst at 144.7 ps, and a worst hold slack of 2.2 ps at FF by the flow's
-reading (4.6 ps at sign-off, which read 9.6 ps with the A0 uncertainty). Setup was untouched
+reading (4.6 ps at sign-off, which read 9.6 ps with the A0 uncertainty in run 006). Setup was untouched
 by the new limits. All but four of the slew misses were on the outputs of A0 hold buffers
 (``hold<N>``, HB1 to HB4 delay cells) that drive SRAM data pins of 5 fF, for example::
 
@@ -109,13 +109,13 @@ added and moved.
 
 The frozen check counted 674 cells added, none removed, resized or moved, and 1,357 nets
 rerouted. The worst slew is 104.5 ps at SS (``_049457_/A``), IR drop 1.97% (13.8 mV), DRC
-and the router's checker found nothing, and power is 102.4 mW against 102.3 mW at A0. The
+and the router's checker found nothing, and power is 102.4 mW against 102.3 mW at A0 (run 006). The
 sign-off wrote the B0 figures into ``runs/signoff.csv``.
 
 The project's own checks (``make b0-checks``) passed on the B0 layout: floorplan and chains
 (16 chains of 671 to 672 flops), the scan shift simulation through every chain, the clock tree
 at SS, TT and FF (301.7 ps insertion, 66.5 ps skew and 66.6 ps transition at SS, the A0
-figures), the SLVT share (0.6%), the hold-buffer area (4,893 cells, 3.66%) and the four-state
+figures of run 006), the SLVT share (0.6%), the hold-buffer area (4,893 cells, 3.66%) and the four-state
 reset simulation of the B0 netlist.
 
 Equivalence

@@ -4,7 +4,9 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 001-size,a9c5065,7,synthesis,,,,,,46833,18011,,nearest 48000; NUM_TABLES set to 7
 002-place,a9c5065,6,detailed placement,58.7,0,20.0,,,48453,7219,54.8,SS setup and FF hold with ideal clocks
 003-place,d080bd6,7,detailed placement,79.1,0,19.9,,,53763,8007,54.8,SS setup and FF hold with ideal clocks; SS hold 42.2 ps
+004-workload-rate,bdb1fd0,7,simulation of test=workload,,,,,,,,,training rate 0.7241 (8189 blocks in 11310 cycles); 0.6618 at six tables before the bank-bit fix of the testbench
 005-ir-estimate,d080bd6,7,detailed placement,,,,,,53763,8007,54.8,static IR estimate 4.69% worst (VSS at the queue macros); table field 1.52% at a 50 um feed pitch
 006-route,9edf76d,7,sign-off run 1 on the routed layout,67.6,0,-6.0,,771,57879,8301,56.0,SIGNOFF FAIL: IR 3.82%; DRC in the grid's stacked vias; 33 ports without a buffer; 17 unread APB inputs; bench test=ordering
 006-route,9edf76d,7,sign-off run 2 on the routed layout,32.7,0,9.6,3,0,59109,8376,56.3,SIGNOFF PASS; IR 1.96%; clock insertion 301.7 ps and skew 66.5 ps at SS over every sink; 16 scan chains of 671 to 672 flops
 007-b0,bdcc2f5,7,B0 timing ECO on the routed A0 layout and its sign-off,32.7,0,4.6,,0,59783,8425,56.4,SIGNOFF PASS; hold uncertainty 10 ps and data slew limit 120 ps; worst slew 104.5 ps at SS; 674 cells added (1.14%) and none moved or resized; B0 netlist equivalent to A0
+009-unit-size,39ce13a,7,synthesis by unit,,,,,,47398,18041,,units kept as modules; 565 cells (1.2%) above the flat netlist; same 10750 registers; area includes macros

@@ -48,8 +48,8 @@ model = ["sim/models/fakeregfile_128x64.v"]
 # the block carries the bumps at a 50 um pitch and crosses every M9 strap, so each strap is fed
 # where that grid meets it, every 50 um along its length (VDD straps at 5.68 um and VSS straps at
 # 3.08 um from the west edge, every 10.8 um). A single point for each bump, with the straps
-# between bumps fed only through the block's own M8, would leave out that grid and read about
-# twice the drop.
+# between bumps fed only through the block's own M8, would leave out that grid and read a larger
+# drop.
 [power]
 sources.VDD = [
   ["M9", 5.68, 11.0], ["M9", 5.68, 61.0], ["M9", 5.68, 111.0], ["M9", 5.68, 161.0], ["M9", 5.68, 211.0], ["M9", 5.68, 261.0],

@@ -1,48 +1,107 @@
-# Hand-off views of the routed block for chip integration
+# Hand-off views of the routed block for chip integration, one folder a level
+#
+# B0 replaces A0 in the core, so the views of both levels name the cell oder_btq and only the folder
+# tells them apart. Each level is made by a make of its own, with HANDOFF_LEVEL choosing its layout
+# and modes, and the two run one after the other since both rest on the A0 database.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_DESIGN = oder_btq
-HANDOFF_PNR = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) $(PNR) -exit flow/handoff.tcl
-HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef
-HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
+HANDOFF_LEVEL ?= a0
+
+ifeq ($(HANDOFF_LEVEL),a0)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq
+HANDOFF_LAYOUT = $(FLOW_DIR)
+HANDOFF_MODE_SUFFIX =
+else ifeq ($(HANDOFF_LEVEL),b0)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_b0
+HANDOFF_LAYOUT = $(ECO_DIR)
+HANDOFF_MODE_SUFFIX = _b0
+else
+$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0 or b0)
+endif
+
+HANDOFF_PNR = FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  $(PNR) -exit flow/handoff.tcl
+HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_LAYOUT)/final.spef
+HANDOFF_VIEWS = $(addprefix $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff
+.PHONY: handoff handoff-a0 handoff-b0 handoff-level handoff-frozen handoff-frozen-bad
 
-handoff: $(HANDOFF_DIR)/logs/check.log
+handoff:
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=a0
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=b0
+	$(MAKE) --no-print-directory handoff-frozen
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).gds: $(FLOW_DIR)/final.gds
+handoff-a0 handoff-b0: handoff-%:
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
+
+handoff-level: $(HANDOFF_FOLDER)/logs/check.log
+
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).gds: $(HANDOFF_LAYOUT)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).v: $(FLOW_DIR)/final.v
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).v: $(HANDOFF_LAYOUT)/final.v
 	mkdir -p $(@D)
 	cp $< $@
 
 # The kit's extraction rules are one set for every corner, so each corner gets the routed SPEF.
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.spef: $(FLOW_DIR)/final.spef
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_%.spef: $(HANDOFF_LAYOUT)/final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_pins.csv: $(FLOW_DIR)/final.def scripts/pin_order.py
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_pins.csv: $(HANDOFF_LAYOUT)/final.def scripts/pin_order.py
 	mkdir -p $(@D)
 	python3 scripts/pin_order.py $< $@
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN).lef: $(HANDOFF_INPUTS)
-	mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_STEP=abstract $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_DIR)/logs/abstract.log
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).lef: $(HANDOFF_INPUTS)
+	mkdir -p $(HANDOFF_FOLDER)/logs
+	HANDOFF_STEP=abstract $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_FOLDER)/logs/abstract.log
 
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_shift.sdc: $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.sdc: $(HANDOFF_INPUTS) $(CONSTRAINTS)
-	mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_DIR)/logs/sdc_$*.log
+# Each mode from the level's own SDC, constraints/func.sdc for A0 and constraints/func_b0.sdc for B0
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_shift.sdc: \
+  $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_%.sdc: constraints/%$(HANDOFF_MODE_SUFFIX).sdc $(HANDOFF_INPUTS) $(CONSTRAINTS)
+	mkdir -p $(HANDOFF_FOLDER)/logs
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* HANDOFF_SDC=$< $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_FOLDER)/logs/sdc_$*.log
 
 # One corner a session: with several loaded, each model would take the slow clock-to-output.
-$(HANDOFF_DIR)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_DIR)/$(HANDOFF_DESIGN)_func.sdc
-	mkdir -p $(HANDOFF_DIR)/logs
-	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_DIR)/logs/model_$*.log
+$(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_%.lib: $(HANDOFF_INPUTS) $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_func.sdc
+	mkdir -p $(HANDOFF_FOLDER)/logs
+	HANDOFF_STEP=model HANDOFF_CORNER=$* $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_FOLDER)/logs/model_$*.log
 
 # Each view read back once: the abstract beside the technology LEF, every model, the pin order
-$(HANDOFF_DIR)/logs/check.log: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.def flow/handoff.tcl
+$(HANDOFF_FOLDER)/logs/check.log: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def flow/handoff.tcl
 	mkdir -p $(@D)
-	HANDOFF_STEP=check HANDOFF_DIR=$(HANDOFF_DIR) openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 | tee $@
+	HANDOFF_STEP=check FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) \
+	  openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 | tee $@
+
+# B0 keeps A0's pins and outline, so its pin order and abstract must equal A0's. Both targets read
+# the views as they stand and rebuild nothing, and a missing view fails them.
+HANDOFF_A0 = $(HANDOFF_DIR)/oder_btq
+HANDOFF_B0 = $(HANDOFF_DIR)/oder_btq_b0
+HANDOFF_COMPARE = python3 scripts/compare_frozen_views.py --design $(HANDOFF_DESIGN) $(HANDOFF_A0)
+
+handoff-frozen:
+	$(HANDOFF_COMPARE) $(HANDOFF_B0) 2>&1 | tee $(HANDOFF_DIR)/frozen.log
+
+# The comparison on copies of the B0 views with clk moved 10 um west, once in the pin order and once
+# in the abstract. It passes only when the comparison fails on each copy and names clk.
+HANDOFF_BAD = $(HANDOFF_DIR)/frozen_bad
+
+handoff-frozen-bad:
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/pins $(HANDOFF_BAD)/lef
+	awk -F, -v OFS=, '$$1 == "clk" { $$5 = sprintf("%.3f", $$5 - 10) } 1' $(HANDOFF_B0)/$(HANDOFF_DESIGN)_pins.csv \
+	  > $(HANDOFF_BAD)/pins/$(HANDOFF_DESIGN)_pins.csv
+	cp $(HANDOFF_B0)/$(HANDOFF_DESIGN).lef $(HANDOFF_BAD)/pins/
+	awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } pin == "clk" && $$1 == "RECT" { $$2 -= 10; $$4 -= 10 } 1' \
+	  $(HANDOFF_B0)/$(HANDOFF_DESIGN).lef > $(HANDOFF_BAD)/lef/$(HANDOFF_DESIGN).lef
+	cp $(HANDOFF_B0)/$(HANDOFF_DESIGN)_pins.csv $(HANDOFF_BAD)/lef/
+	for copy in pins lef; do \
+	  $(HANDOFF_COMPARE) $(HANDOFF_BAD)/$$copy > $(HANDOFF_BAD)/$$copy.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/$$copy.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "MISS.*\bclk\b" $(HANDOFF_BAD)/$$copy.log; then \
+	    echo "FAIL: the comparison did not fail on clk moved in the $$copy copy"; exit 1; fi; \
+	done
+	@echo "PASS: the comparison failed on clk moved in the pin order and in the abstract"

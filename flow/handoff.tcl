@@ -1,4 +1,4 @@
-# Hand-off views of the routed block, one kind of view a session
+# Hand-off views of one level of the routed block, one kind of view a session
 set step $::env(HANDOFF_STEP)
 set handoff_dir $::env(HANDOFF_DIR)
 set design oder_btq
@@ -42,9 +42,9 @@ if {$step eq "abstract"} {
   set_thread_count $::env(HANDOFF_THREADS)
   read_spef $flow_dir/final.spef
 
-  # Port budgets against the mean clock arrival of the built tree
+  # Port budgets against the mean clock arrival of the built tree, from the level's own mode
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
   write_sdc $handoff_dir/${design}_$mode.sdc
 

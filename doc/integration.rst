@@ -1,0 +1,262 @@
+===========================
+Oder-BTQ integration notes
+===========================
+
+Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
+the front end on its west edge, the ROB on its east edge and the core's APB on
+its north edge. The block exists at two levels. A0 is the routed layout that
+passed sign-off in run 006. B0 is the timing ECO of run 007 on the A0
+database, which adds 674 cells and keeps A0's placement, clock tree, pins and
+outline. B0 replaces A0 in the core, so the views of both levels name
+the cell ``oder_btq`` and only their folder tells them apart.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels, reads each view back, and
+then compares the pin order and abstract of B0 with those of A0.
+``make handoff-a0`` and ``make handoff-b0`` write and check one level alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 34 30
+
+   * - Level
+     - Folder
+     - Made from
+     - Modes
+   * - A0
+     - ``build/handoff/oder_btq``
+     - the routed A0 database in ``build/flow`` (run 006)
+     - functional and scan shift, as signed off in run 006
+   * - B0
+     - ``build/handoff/oder_btq_b0``
+     - the B0 ECO database in ``build/flow_b0`` (run 007)
+     - the same modes with the B0 hold uncertainty of 10 ps and data
+       transition limit of 120 ps, as signed off in run 007
+
+Each folder holds the same set of views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - View
+     - Files
+     - Contents
+   * - Layout
+     - ``oder_btq.gds``
+     - The routed layout merged with the kit's cell layouts. The SRAMs are
+       empty cells.
+   * - Abstract
+     - ``oder_btq.lef``
+     - Outline and pins. M1 to M8 are blocked over the whole block, and M9
+       holds only the supply straps, so the core can route on M9 between them.
+   * - Timing models
+     - ``oder_btq_SS.lib``, ``oder_btq_TT.lib``, ``oder_btq_FF.lib``
+     - One model a corner, each written in a session of its own from the
+       routed database and its parasitics, with the functional mode less its
+       port driving cells.
+   * - Netlist
+     - ``oder_btq.v``
+     - The routed netlist with the scan chains stitched.
+   * - Parasitics
+     - ``oder_btq_SS.spef``, ``oder_btq_TT.spef``, ``oder_btq_FF.spef``
+     - The extracted parasitics. The kit has one set of extraction rules, so
+       the three files are the same.
+   * - Constraints
+     - ``oder_btq_func.sdc``, ``oder_btq_shift.sdc``
+     - Both modes as written on the routed database, with propagated clocks.
+   * - Pin order
+     - ``oder_btq_pins.csv``
+     - Every pin with its direction, edge, layer and centre (see Pins).
+
+Each level's views are read back against the ports of its routed DEF. The
+abstract must have the die's size, each signal pin on one layer from M1 to
+M7, the supply pins on M9 and obstructions on M1 to M8 only. Each timing model
+must parse and hold all ports and timing arcs, and the pin order must list
+each port once. Because the ECO keeps pins and outline, B0's pin order
+and abstract must then equal A0's pin by pin and shape by shape. This
+comparison failed as it should on copies of the B0 views with ``clk`` moved
+10 um west, once in the pin order and once in the abstract, and named ``clk``
+both times. ``make handoff-frozen-bad`` repeats that test.
+
+Pins
+====
+
+The signal pins sit on the die edges, each on a track of its layer, and the
+supply pins are M9 straps over the core. The pin order file lists each pin
+with its centre in um from the south-west corner. It runs edge by edge (north,
+east, south, west), along each edge from its lower coordinate, and ends with
+the supply straps. The south edge has no pins. The positions below are those
+of run 006, and B0 keeps them (run 007).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 9 25 24
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - Along the edge (um)
+   * - Metadata write and redirect (``md_``, ``rdr_``)
+     - 355
+     - west
+     - M6
+     - 203.0 to 270.2, beside the queue tile
+   * - Prediction of tables 1 to 7 (``pred_idx``, ``pred_row``)
+     - 511
+     - west
+     - M6, and M4 and M6 in turn from 153.2 to 170.5
+     - 2.4 to 170.5, each table beside its tile
+   * - Base table prediction (``pred_base_idx``, ``pred_base_row``)
+     - 72
+     - west
+     - M6
+     - 2.3 to 23.6
+   * - ``pred_valid``, ``pred_rsp_valid``
+     - 2
+     - west
+     - M6
+     - 86.0 and 86.9
+   * - Retire (``ret_``)
+     - 35
+     - east
+     - M4 and M6 in turn
+     - 251.2 to 268.2
+   * - Scan and test (``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``)
+     - 34
+     - north
+     - M5 and M7 in turn
+     - 53.1 to 69.6
+   * - Resets and APB (``rst_n``, ``apb_rst_n``, ``apb_clk``, ``apb_p``)
+     - 84
+     - north
+     - M5 and M7 in turn
+     - 81.4 to 123.0
+   * - ``clk``
+     - 1
+     - north
+     - M7
+     - 134.2
+   * - ``VDD``, ``VSS``
+     - 2
+     - over the core
+     - M9
+     - see Supplies
+
+Pins on the west edge stand at least 0.128 um apart, and those on the east and
+north edges 0.5 um apart. M4 is blocked beside the macros that are flush with
+the west edge, so the west pins there use M6 alone. Only the pins of table 7
+above the west column of tiles alternate between M4 and M6.
+
+Clocks
+======
+
+``clk`` (1176 ps) enters on M7 at 134.224 um on the north edge, 2 um from the
+north-east corner, where the core's clock spine ends beside the ROB. The
+block's tree starts from a root buffer at that pin. ``apb_clk`` (10 ns,
+asynchronous to ``clk``) enters on M5 at 82.428 um among the APB pins.
+
+The table gives the clock latency from each pin to the block's sinks at each
+corner, as the project's clock check measured it on the extracted A0 layout
+of run 006. It is the arrival of the rising edge at each sink, with the
+functional mode's 5% late derate and its BUFx4 driver on the pin. The ``clk``
+tree has 10,701 sinks, 24 of them SRAM clock pins, and the ``apb_clk`` tree
+has 74. The mean is taken over the same sinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` min (ps)
+     - ``clk`` mean (ps)
+     - ``clk`` max (ps)
+     - ``clk`` skew (ps)
+     - ``apb_clk`` min (ps)
+     - ``apb_clk`` max (ps)
+   * - SS
+     - 235.2
+     - 273.2
+     - 301.7
+     - 66.5
+     - 55.6
+     - 60.8
+   * - TT
+     - 182.3
+     - 210.1
+     - 234.4
+     - 52.1
+     - 41.8
+     - 46.1
+   * - FF
+     - 154.9
+     - 177.2
+     - 198.9
+     - 44.0
+     - 34.9
+     - 38.6
+
+The core's spine must reach the ``clk`` pin earlier than the core's own
+registers by about the block's mean latency, so that the block's registers
+line up with the core's across the interfaces. The core's own driver replaces
+the BUFx4, so the latency in the core differs slightly from these figures. The
+timing models already carry the latency in their arcs (setup and hold are
+given at the pin), so a top that times the block by them adds none of its own.
+
+B0 keeps A0's clock tree unchanged, which the frozen check of the B0 sign-off
+confirmed (run 007). The clock check on the B0 layout measured the same
+figures as A0 at each corner, except 52.2 ps of skew at TT (run 007).
+
+Supplies
+========
+
+The supply pins are the M9 straps of the block's grid, 1.6 um wide and running
+from 2.151 to 270.279 um along the whole core height. Each net has a strap
+every 10.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Net
+     - Straps
+     - Centres from the west edge (um)
+     - Feed points (um from the south edge)
+   * - ``VDD``
+     - 12
+     - 5.68, then every 10.8 up to 124.48
+     - 11, 61, 111, 161, 211 and 261
+   * - ``VSS``
+     - 13
+     - 3.08, then every 10.8 up to 132.68
+     - 11, 61, 111, 161, 211 and 261
+
+The sign-off IR analysis feeds each strap at points 50 um apart along its
+length, where the core's grid crosses it. On that basis the static drop of A0
+was 1.96% (13.7 mV) on VDD and 1.56% (10.9 mV) on VSS at 102.3 mW (run 006),
+and that of B0 1.97% (13.8 mV) at 102.4 mW (run 007). The core must feed every
+strap at least that often, because these figures count from the feed points
+down (Oder-BTQ specification, section Power grid).
+
+What the core must provide
+==========================
+
+The block relies on the core's fetch unit, ROB and grid as listed in Oder-BTQ
+ports and registers, section Integration requirements. That list covers the
+spread of the bank bit in the fetch hash, the order of fetch and ROB traffic
+after the core reset, and the 50 um feed pitch above.
+
+Limits of the views
+===================
+
+The SRAMs are the kit's abstract macros. Their timing views are typical-only
+and serve every corner with a 10% derate, so the SRAM arcs inside each timing
+model are typical timing, not that of the model's corner. Their power is a
+stated figure, and the GDS holds no layout inside them. Timing, power and IR
+figures that rest on the SRAMs are therefore estimates. This includes the
+timing models, the 102.3 mW and 102.4 mW of runs 006 and 007 and the IR drops
+above. B0 meets hold at FF with 4.6 ps to spare (run 007), which is little
+margin for a flat timing run of the core.

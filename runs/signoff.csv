@@ -5,6 +5,7 @@ oder_btq,bench_trained_blocks,8189
 oder_btq,cell_area_um2,8376.09
 oder_btq,core_area_um2,35948.7
 oder_btq,die_area_um2,37116.4
+oder_btq,die_aspect,1.9996
 oder_btq,excepted_endpoints,3978
 oder_btq,exceptions,14
 oder_btq,hold_slack_ns,0.009594
@@ -19,10 +20,11 @@ oder_btq,wire_length_um,402649
 oder_btq_b0,bench_cycles,20169
 oder_btq_b0,bench_train_cycles,11310
 oder_btq_b0,bench_trained_blocks,8189
-oder_btq_b0,cell_area_um2,8425.11
+oder_btq_b0,cell_area_um2,8425.18
 oder_btq_b0,core_area_um2,35948.7
 oder_btq_b0,die_area_um2,37116.4
-oder_btq_b0,eco_added_share,0.0114027
+oder_btq_b0,die_aspect,1.9996
+oder_btq_b0,eco_added_share,0.0114196
 oder_btq_b0,eco_moved_share,0
 oder_btq_b0,excepted_endpoints,3978
 oder_btq_b0,exceptions,14

@@ -3,7 +3,10 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.SECONDARY:
+
+# No file is intermediate. With every file secondary instead, make took synthesis as out of date
+# whenever the B0 stamp had to be remade, and rebuilt A0 under a finished sign-off.
+.NOTINTERMEDIATE:
 
 # Tagged tables: the RTL's own default unless given, so that layout and sign-off see one design
 ifeq ($(origin NUM_TABLES),undefined)

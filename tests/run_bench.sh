@@ -1,11 +1,20 @@
 #!/bin/bash
-# Build the testbench in Verilator and run every run of it; call from anywhere, results under build/bench
+# Build the testbench in Verilator and run every run of it; call from anywhere, results under build/bench.
+# With --simulator CMD, each run is compiled and run by CMD instead, with results under build/bench_sim.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 2
 out=build/bench
 jobs=2
+simulator=
+if [ "${1:-}" = "--simulator" ] && [ -n "${2:-}" ]; then
+  simulator=$2
+  out=build/bench_sim
+elif [ $# -ne 0 ]; then
+  echo "usage: $0 [--simulator COMMAND]"
+  exit 2
+fi
 
 # Runs, bench files and the clock period as design.json gives them to the sign-off bench check
 if ! design=$(python3 -c '
@@ -39,17 +48,26 @@ for file in "$cell_model" sim/models/fakeram_256x64.v sim/models/fakeram7_128x64
     missing=1
   fi
 done
-if [ "$missing" -ne 0 ] || ! command -v verilator > /dev/null; then
-  command -v verilator > /dev/null || echo "verilator is not on PATH"
+if [ -z "$simulator" ] && ! command -v verilator > /dev/null; then
+  echo "verilator is not on PATH"
+  missing=1
+fi
+if [ -n "$simulator" ] && ! command -v "${simulator%% *}" > /dev/null; then
+  echo "${simulator%% *} is not on PATH"
+  missing=1
+fi
+if [ "$missing" -ne 0 ]; then
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
+mkdir -p "$out"
 
 # Build
-mkdir -p "$out"
 build_log=$out/build.log
 start=$(date +%s.%N)
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
+if [ -n "$simulator" ]; then
+  echo "each run compiled by the simulator"
+elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
      --top-module tb_oder_btq --Mdir "$out/obj_dir" -j "$jobs" -o tb_oder_btq \
      -v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}" > "$build_log" 2>&1; then
   grep -E "%Error" "$build_log" | head -20
@@ -57,7 +75,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -W
   echo "0 passed, ${#runs[@]} failed"
   exit 1
 fi
-printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+[ -n "$simulator" ] || printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 
 # Runs
 passed=0
@@ -68,7 +86,11 @@ for run in "${runs[@]}"; do
   log=$out/$name.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$out/obj_dir/tb_oder_btq" $run "+period_ns=$period_ns" > "$log" 2>&1
+  if [ -n "$simulator" ]; then
+    timeout 300 $simulator -v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
+  else
+    timeout 300 "$out/obj_dir/tb_oder_btq" $run "+period_ns=$period_ns" > "$log" 2>&1
+  fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v "^- " "$log" | grep -v "^\s*$" | tail -n 1)

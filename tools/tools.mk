@@ -29,6 +29,15 @@ unit-size:
 	python3 scripts/unit_size.py $(UNITS_DIR)/synth/synth.v --top oder_btq --flat $(FLOW_DIR)/synth/synth.v \
 	  | tee $(UNITS_DIR)/unit_size.txt
 
+# Every testbench run of design.json in the simulator. Its known fault 1357 (a late cell result
+# beside an always block of btq_pub.sv that waits on it) can make values part from run to run, so
+# the linking that it names is turned off, as the simulator's note advises.
+.PHONY: bench
+bench: export POPPY_OFF = link
+bench:
+	mkdir -p build
+	bash tests/run_bench.sh --simulator "$(SIM) sim --top tb_oder_btq --seed 1" 2>&1 | tee build/bench_sim.log
+
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40

@@ -4,10 +4,11 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at two levels. A0 is the routed layout that
-passed sign-off in run 006. B0 is the timing ECO of run 007 on the A0
-database, which adds 674 cells and keeps A0's placement, clock tree, pins and
-outline. B0 replaces A0 in the core, so the views of both levels name
+its north edge. The block exists at two levels. A0 is the routed layout, and
+B0 is the timing ECO on the A0 database, which adds 675 cells and keeps A0's
+placement, clock tree, pins and outline. Both passed sign-off from one
+``make signoff`` in run 008, and the release run 010 wrote and checked these
+views at the same commit. B0 replaces A0 in the core, so the views of both levels name
 the cell ``oder_btq`` and only their folder tells them apart.
 
 Views
@@ -27,13 +28,13 @@ then compares the pin order and abstract of B0 with those of A0.
      - Modes
    * - A0
      - ``build/handoff/oder_btq``
-     - the routed A0 database in ``build/flow`` (run 006)
-     - functional and scan shift, as signed off in run 006
+     - the routed A0 database in ``build/flow`` (run 008)
+     - functional and scan shift, as signed off in run 008
    * - B0
      - ``build/handoff/oder_btq_b0``
-     - the B0 ECO database in ``build/flow_b0`` (run 007)
+     - the B0 ECO database in ``build/flow_b0`` (run 008)
      - the same modes with the B0 hold uncertainty of 10 ps and data
-       transition limit of 120 ps, as signed off in run 007
+       transition limit of 120 ps, as signed off in run 008
 
 Each folder holds the same set of views.
 
@@ -89,7 +90,7 @@ supply pins are M9 straps over the core. The pin order file lists each pin
 with its centre in um from the south-west corner. It runs edge by edge (north,
 east, south, west), along each edge from its lower coordinate, and ends with
 the supply straps. The south edge has no pins. The positions below are those
-of run 006, and B0 keeps them (run 007).
+of run 008, and B0 keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,7 @@ asynchronous to ``clk``) enters on M5 at 82.428 um among the APB pins.
 
 The table gives the clock latency from each pin to the block's sinks at each
 corner, as the project's clock check measured it on the extracted A0 layout
-of run 006. It is the arrival of the rising edge at each sink, with the
+of run 008. It is the arrival of the rising edge at each sink, with the
 functional mode's 5% late derate and its BUFx4 driver on the pin. The ``clk``
 tree has 10,701 sinks, 24 of them SRAM clock pins, and the ``apb_clk`` tree
 has 74. The mean is taken over the same sinks.
@@ -178,24 +179,24 @@ has 74. The mean is taken over the same sinks.
      - ``apb_clk`` min (ps)
      - ``apb_clk`` max (ps)
    * - SS
-     - 235.2
-     - 273.2
-     - 301.7
-     - 66.5
+     - 236.6
+     - 274.3
+     - 302.9
+     - 66.3
      - 55.6
-     - 60.8
+     - 60.7
    * - TT
-     - 182.3
-     - 210.1
-     - 234.4
-     - 52.1
+     - 183.3
+     - 210.9
+     - 235.2
+     - 51.9
      - 41.8
-     - 46.1
+     - 46.0
    * - FF
-     - 154.9
-     - 177.2
-     - 198.9
-     - 44.0
+     - 155.8
+     - 177.8
+     - 199.6
+     - 43.8
      - 34.9
      - 38.6
 
@@ -207,8 +208,8 @@ timing models already carry the latency in their arcs (setup and hold are
 given at the pin), so a top that times the block by them adds none of its own.
 
 B0 keeps A0's clock tree unchanged, which the frozen check of the B0 sign-off
-confirmed (run 007). The clock check on the B0 layout measured the same
-figures as A0 at each corner, except 52.2 ps of skew at TT (run 007).
+confirmed, and the clock check on the B0 layout measured the same minimum,
+maximum and skew as A0 at each corner (run 008).
 
 Supplies
 ========
@@ -236,8 +237,8 @@ every 10.8 um.
 
 The sign-off IR analysis feeds each strap at points 50 um apart along its
 length, where the core's grid crosses it. On that basis the static drop of A0
-was 1.96% (13.7 mV) on VDD and 1.56% (10.9 mV) on VSS at 102.3 mW (run 006),
-and that of B0 1.97% (13.8 mV) at 102.4 mW (run 007). The core must feed every
+was 1.77% (12.4 mV) on VDD and 1.20% (8.4 mV) on VSS at 102.4 mW, and that of
+B0 the same to 0.01 mV (run 008). The core must feed every
 strap at least that often, because these figures count from the feed points
 down (Oder-BTQ specification, section Power grid).
 
@@ -257,6 +258,6 @@ and serve every corner with a 10% derate, so the SRAM arcs inside each timing
 model are typical timing, not that of the model's corner. Their power is a
 stated figure, and the GDS holds no layout inside them. Timing, power and IR
 figures that rest on the SRAMs are therefore estimates. This includes the
-timing models, the 102.3 mW and 102.4 mW of runs 006 and 007 and the IR drops
-above. B0 meets hold at FF with 4.6 ps to spare (run 007), which is little
-margin for a flat timing run of the core.
+timing models, the 102.4 mW of both levels and the IR drops above (run 008).
+B0 meets hold at FF with 6.1 ps to spare (run 008), which is little margin for
+a flat timing run of the core.

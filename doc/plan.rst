@@ -945,6 +945,11 @@ that in about 110.88 by 168 um, some 1.6 W/mm2 before the lanes are counted.
      - 1.96% (13.7 mV)
      - 1.56% (10.9 mV)
      - ``u_mdq/u_word[1]/u_macro``
+   * - Sign-off (run 008)
+     - Routed and extracted A0 with continuous M8 straps, 102.4 mW
+     - 1.77% (12.4 mV)
+     - 1.20% (8.4 mV)
+     - ``u_mdq/u_word[0]/u_macro``
 
 The estimate of run 005 put the table field at 1.52% on a 50 um feed pitch,
 which set the M8 and M9 density over the field. Its worst point, 4.69% on VSS
@@ -959,8 +964,8 @@ in that sense.
 Until run 008 the M8 straps over the field were pieces over each macro that
 stopped at its edge, between core straps every 21.6 um that stopped there too,
 so neighbouring M9 straps in the field were tied only through those pieces and
-M6. We compared that grid with continuous M8 straps every 10.8 um on the
-same placement (run 008), by the estimate and by global routing:
+M6. We compared that grid with continuous M8 straps every 10.8 um, each on
+its own placement (run 008), by the estimate and by global routing:
 
 .. list-table::
    :header-rows: 1
@@ -985,7 +990,8 @@ same placement (run 008), by the estimate and by global routing:
 The continuous straps lower the drop at both feed pitches and cost nothing in
 timing or routing, since M8 carries no signal, so they are kept. The estimate
 reads less than run 005 did because the grid was strengthened in run 006.
-Sign-off keeps the 50 um feed pitch that the integration requirements state.
+Sign-off keeps the 50 um feed pitch that the integration requirements state, and with the
+continuous straps it read 1.77% on VDD and 1.20% on VSS in run 008.
 
 Throughput
 ==========
@@ -1151,21 +1157,21 @@ undefined, so equal queues and buffers count as one state.
    * - Model
      - Size checked
      - States
-     - Time (2 threads)
+     - Time (2 threads, run 008)
    * - Entry
      - 4 entries, 3-bit IDs with phase bit, 2 upper-PC entries and 3 upper PC
        values, read-ahead of 2, record register of 2, training queue of 1
      - 2,583,552
-     - about 60 s
+     - 54 s
    * - Entry, omitted closing records
      - as above, with the ROB leaving out a closing record (at most one
        omitted block live)
      - 9,010,320
-     - about 100 s (4 threads)
+     - 107 s (4 threads)
    * - Lane
      - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
      - 2,094,950
-     - about 75 s
+     - 70 s
 
 Entry model
 -----------
@@ -1268,8 +1274,9 @@ branch slot, the taken and mispredicted bits, a training queue deeper than
 one, the counters, reset and clearing. ``make model`` checks it twice, as
 written and with omitted closing records allowed (``OMIT_CLOSING``, at most
 one omitted block live at a time), which checks the skip rule of
-counterexample 2. The second configuration has 9,010,320 states and took 100 s
-on four threads without an error, against the 300 s limit of each check.
+counterexample 2. The second configuration has 9,010,320 states and took 107 s
+on four threads without an error in run 008, against the 300 s limit of each
+check.
 
 The lane model leaves out the row contents (a row holds the sequence number of
 its last changing update, so counters, tags and allocation are left to the
@@ -1283,10 +1290,9 @@ Results so far
 ==============
 
 The runs in the run records (runs/) and the checks of continuous integration
-have produced the following. The routed A0 passed the whole sign-off run in
-both modes at every corner (run 006, second sign-off run), with the RTL of
-commit bdb1fd0, the layout stages of commit 4aa3648 and the sign-off
-configuration of commit 9edf76d.
+have produced the following. Both levels passed the whole sign-off run in
+both modes at every corner from one ``make signoff`` in run 008, at commit
+d51f400 with the RTL of commit bdb1fd0.
 
 .. list-table::
    :header-rows: 1
@@ -1352,10 +1358,22 @@ configuration of commit 9edf76d.
        104.5 ps, setup +32.7 ps and hold +4.6 ps at sign-off. The whole B0
        sign-off run gave SIGNOFF PASS with the frozen checks clean, and the B0
        netlist is proved equal to the A0 netlist.
+   * - Both levels from one ``make signoff`` (run 008)
+     - The first attempt (commit 1d64bc6) failed only the record check at
+       each level, on the new aspect figure, and make rebuilt A0 before the
+       ECO. With both mended, the second attempt (commit d51f400) gave SIGNOFF
+       PASS for A0 (29 checks) and B0 (30 checks) with every own check and the
+       B0 equivalence. A0: setup +32.6 ps at SS, hold +11.0 ps at FF, IR
+       1.77%. B0: hold +6.1 ps at FF, worst data transition 105.8 ps, 675
+       cells added (1.14%), none moved.
+   * - Size by unit (run 009)
+     - The units kept as modules add up to 47,398 cells, 1.2% above the flat
+       netlist (see Size).
    * - Hand-off views
      - ``make handoff`` writes the GDS, abstract LEF, Liberty for SS, TT and
-       FF, netlist, SPEF, the SDC of both modes and the pin order of A0, and
-       checks each one for every port.
+       FF, netlist, SPEF, the SDC of both modes and the pin order of each
+       level, checks each one for every port, and requires B0's pin order and
+       abstract to equal A0's (Oder-BTQ integration notes, section Views).
 
 RTL freeze
 ==========

@@ -9,4 +9,8 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 006-route,9edf76d,7,sign-off run 1 on the routed layout,67.6,0,-6.0,,771,57879,8301,56.0,SIGNOFF FAIL: IR 3.82%; DRC in the grid's stacked vias; 33 ports without a buffer; 17 unread APB inputs; bench test=ordering
 006-route,9edf76d,7,sign-off run 2 on the routed layout,32.7,0,9.6,3,0,59109,8376,56.3,SIGNOFF PASS; IR 1.96%; clock insertion 301.7 ps and skew 66.5 ps at SS over every sink; 16 scan chains of 671 to 672 flops
 007-b0,bdcc2f5,7,B0 timing ECO on the routed A0 layout and its sign-off,32.7,0,4.6,,0,59783,8425,56.4,SIGNOFF PASS; hold uncertainty 10 ps and data slew limit 120 ps; worst slew 104.5 ps at SS; 674 cells added (1.14%) and none moved or resized; B0 netlist equivalent to A0
+008-closure,1d64bc6,7,global route with continuous M8 straps over the field,23.4,0,7.4,2,,59109,8376,55.8,IR estimate 0.68% at 50 um and 1.46% at 100 um feed pitch against 0.82% and 1.64% with M8 pieces over each macro (23.4 ps; 7.7 ps; 3 tracks)
+008-closure,1d64bc6,7,make signoff attempt 1: A0 and B0 sign-off,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF FAIL at both levels on the record check alone (die_aspect not in runs/signoff.csv); own checks passed; A0 rebuilt before the ECO by a make fault
+008-closure,d51f400,7,make signoff attempt 2: A0 sign-off,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF PASS (29 checks); IR 1.77% VDD and 1.20% VSS; own checks passed
+008-closure,d51f400,7,make signoff attempt 2: B0 sign-off,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS (30 checks); 675 cells added (1.14%) and none moved; worst slew 105.8 ps; B0 netlist equivalent to A0
 009-unit-size,39ce13a,7,synthesis by unit,,,,,,47398,18041,,units kept as modules; 565 cells (1.2%) above the flat netlist; same 10750 registers; area includes macros

@@ -7,8 +7,8 @@ the front end on its west edge, the ROB on its east edge and the core's APB on
 its north edge. The block exists at two levels. A0 is the routed layout, and
 B0 is the timing ECO on the A0 database, which adds 675 cells and keeps A0's
 placement, clock tree, pins and outline. Both passed sign-off from one
-``make signoff`` in run 008, and the release run 010 wrote and checked these
-views at the same commit. B0 replaces A0 in the core, so the views of both levels name
+``make signoff`` in run 008, and the release run 010 (commit 6511006) signed
+both off again and wrote and checked these views. B0 replaces A0 in the core, so the views of both levels name
 the cell ``oder_btq`` and only their folder tells them apart.
 
 Views

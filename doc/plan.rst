@@ -1366,6 +1366,11 @@ d51f400 with the RTL of commit bdb1fd0.
        B0 equivalence. A0: setup +32.6 ps at SS, hold +11.0 ps at FF, IR
        1.77%. B0: hold +6.1 ps at FF, worst data transition 105.8 ps, 675
        cells added (1.14%), none moved.
+   * - Release 1.0 (run 010, commit 6511006)
+     - ``make signoff`` again gave SIGNOFF PASS for both levels with every own
+       check, ``make handoff`` wrote and checked the views of both, and
+       ``signoff run --release`` passed on both configurations, with the
+       figures of run 008.
    * - Size by unit (run 009)
      - The units kept as modules add up to 47,398 cells, 1.2% above the flat
        netlist (see Size).

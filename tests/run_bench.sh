@@ -61,6 +61,7 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 mkdir -p "$out"
+sources=(-v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}")
 
 # Build
 build_log=$out/build.log
@@ -69,7 +70,7 @@ if [ -n "$simulator" ]; then
   echo "each run compiled by the simulator"
 elif ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
      --top-module tb_oder_btq --Mdir "$out/obj_dir" -j "$jobs" -o tb_oder_btq \
-     -v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}" > "$build_log" 2>&1; then
+     "${sources[@]}" > "$build_log" 2>&1; then
   grep -E "%Error" "$build_log" | head -20
   echo "build failed, see $build_log"
   echo "0 passed, ${#runs[@]} failed"
@@ -87,7 +88,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
   if [ -n "$simulator" ]; then
-    timeout 300 $simulator -v "$cell_model" sim/models/*.v rtl/*.sv "${bench_files[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
+    timeout 300 $simulator "${sources[@]}" $run "+period_ns=$period_ns" > "$log" 2>&1
   else
     timeout 300 "$out/obj_dir/tb_oder_btq" $run "+period_ns=$period_ns" > "$log" 2>&1
   fi

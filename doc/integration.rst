@@ -8,8 +8,9 @@ its north edge. The block exists at two levels. A0 is the routed layout, and
 B0 is the timing ECO on the A0 database, which adds 675 cells and keeps A0's
 placement, clock tree, pins and outline. Both passed sign-off from one
 ``make signoff`` in run 008, and the release run 010 (commit 6511006) signed
-both off again and wrote and checked these views. B0 replaces A0 in the core, so the views of both levels name
-the cell ``oder_btq`` and only their folder tells them apart.
+both off again and wrote and checked these views. B0 replaces A0 in the core,
+so the views of both levels name the cell ``oder_btq`` and only their folder
+tells them apart.
 
 Views
 =====
@@ -238,9 +239,9 @@ every 10.8 um.
 The sign-off IR analysis feeds each strap at points 50 um apart along its
 length, where the core's grid crosses it. On that basis the static drop of A0
 was 1.77% (12.4 mV) on VDD and 1.20% (8.4 mV) on VSS at 102.4 mW, and that of
-B0 the same to 0.01 mV (run 008). The core must feed every
-strap at least that often, because these figures count from the feed points
-down (Oder-BTQ specification, section Power grid).
+B0 the same to 0.01 mV (run 008). The core must feed every strap at least that
+often, because these figures count from the feed points down (Oder-BTQ
+specification, section Power grid).
 
 What the core must provide
 ==========================

@@ -964,34 +964,13 @@ in that sense.
 Until run 008 the M8 straps over the field were pieces over each macro that
 stopped at its edge, between core straps every 21.6 um that stopped there too,
 so neighbouring M9 straps in the field were tied only through those pieces and
-M6. We compared that grid with continuous M8 straps every 10.8 um, each on
-its own placement (run 008), by the estimate and by global routing:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20 20
-
-   * - M8 over the field
-     - Drop, 50 um feeds
-     - Drop, 100 um feeds
-     - Setup at SS after global route
-     - Overflow after global route
-   * - Pieces over each macro
-     - 0.82%
-     - 1.64%
-     - +23.4 ps
-     - 3 tracks
-   * - Continuous straps
-     - 0.68%
-     - 1.46%
-     - +23.4 ps
-     - 2 tracks
-
-The continuous straps lower the drop at both feed pitches and cost nothing in
-timing or routing, since M8 carries no signal, so they are kept. The estimate
-reads less than run 005 did because the grid was strengthened in run 006.
-Sign-off keeps the 50 um feed pitch that the integration requirements state, and with the
-continuous straps it read 1.77% on VDD and 1.20% on VSS in run 008.
+M6. Continuous straps every 10.8 um lowered the estimate from 1.64% to 1.46%
+at a 100 um feed pitch and from 0.82% to 0.68% at 50 um, with no cost in
+timing or overflow at global route, since M8 carries no signal, so they are
+kept (run 008 gives the comparison). The estimate reads less than run 005 did
+because the grid was strengthened in run 006. Sign-off keeps the 50 um feed
+pitch that the integration requirements state, and with the continuous straps
+it read 1.77% on VDD and 1.20% on VSS in run 008.
 
 Throughput
 ==========
@@ -1366,14 +1345,14 @@ d51f400 with the RTL of commit bdb1fd0.
        B0 equivalence. A0: setup +32.6 ps at SS, hold +11.0 ps at FF, IR
        1.77%. B0: hold +6.1 ps at FF, worst data transition 105.8 ps, 675
        cells added (1.14%), none moved.
+   * - Size by unit (run 009)
+     - The units kept as modules add up to 47,398 cells, 1.2% above the flat
+       netlist (see Size).
    * - Release 1.0 (run 010, commit 6511006)
      - ``make signoff`` again gave SIGNOFF PASS for both levels with every own
        check, ``make handoff`` wrote and checked the views of both, and
        ``signoff run --release`` passed on both configurations, with the
        figures of run 008.
-   * - Size by unit (run 009)
-     - The units kept as modules add up to 47,398 cells, 1.2% above the flat
-       netlist (see Size).
    * - Hand-off views
      - ``make handoff`` writes the GDS, abstract LEF, Liberty for SS, TT and
        FF, netlist, SPEF, the SDC of both modes and the pin order of each

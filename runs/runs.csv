@@ -14,5 +14,6 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 008-closure,d51f400,7,make signoff attempt 2: A0 sign-off,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF PASS (29 checks); IR 1.77% VDD and 1.20% VSS; own checks passed
 008-closure,d51f400,7,make signoff attempt 2: B0 sign-off,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS (30 checks); 675 cells added (1.14%) and none moved; worst slew 105.8 ps; B0 netlist equivalent to A0
 009-unit-size,39ce13a,7,synthesis by unit,,,,,,47398,18041,,units kept as modules; 565 cells (1.2%) above the flat netlist; same 10750 registers; area includes macros
+010-release,d51f400,7,first release run: signoff run --release on A0,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); stopped before B0 so that the release would hold make bench
 010-release,6511006,7,release 1.0: make signoff and make handoff then signoff run --release on A0,32.6,0,11.0,2,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); figures as run 008; hand-off views of both levels written and checked
 010-release,6511006,7,release 1.0: signoff run --release on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (30 checks); 675 cells added (1.14%) and none moved; B0 pins and abstract equal to A0's

@@ -13,7 +13,7 @@ $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
 	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(FLOW_DIR)/logs/synth.log
+	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(FLOW_DIR)/logs/synth.log
 
 # Synthesis with each unit kept as a module, and the size of each unit beside the flat netlist of
 # `make synth`, which it reads but does not rebuild
@@ -39,18 +39,20 @@ bench:
 	bash tests/run_bench.sh --simulator "$(SIM) sim --top tb_oder_btq --seed 1" 2>&1 | tee build/bench_sim.log
 
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
-# the router's own, so it reaches flow/cts.tcl through CTS_ARGS.
+# the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script
+# through flow/grade_1g/stage.tcl.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40
+STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(PNR) -exit flow/$(1).tcl)
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 	rm -f $@
 	mkdir -p $(FLOW_DIR)/logs
-	$(PNR) -exit flow/$*.tcl 2>&1 | tee $(FLOW_DIR)/logs/$*.log
+	$(call STAGE_RUN,$*) 2>&1 | tee $(FLOW_DIR)/logs/$*.log
 
 # Landing checks on the placed design
 .PHONY: flow-checks equivalence
 
 flow-checks: $(FLOW_DIR)/stitch.odb
-	$(PNR) -exit flow/checks.tcl 2>&1 | tee $(FLOW_DIR)/logs/checks.log
+	$(call STAGE_RUN,checks) 2>&1 | tee $(FLOW_DIR)/logs/checks.log
 
 # Equivalence of the flow's last netlist with the RTL, with scan held off and its outputs removed.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real

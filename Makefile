@@ -15,7 +15,14 @@ endif
 ifeq ($(NUM_TABLES),)
 $(error NUM_TABLES is neither given nor found in rtl/oder_btq.sv)
 endif
+# The level that the stages build: A0 by default, or the 1.0 GHz grade with LEVEL=1g (see below)
+LEVEL ?= a0
+GRADE_DIR = build/flow_1g
+ifeq ($(LEVEL),1g)
+FLOW_DIR ?= $(GRADE_DIR)
+else
 FLOW_DIR ?= build/flow
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 EQUIV_NETLIST ?= $(FLOW_DIR)/stitch.v
 CHECK_DEF ?= $(FLOW_DIR)/stitch.def
@@ -59,32 +66,45 @@ early: $(FLOW_DIR)/stitch.def
 
 check-scan: scan-shift
 
+# The grade keeps the released outline, which its settings give, in place of one sized from its cells
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
-	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES)
+	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES) \
+	  $(if $(filter 1g,$(LEVEL)),--outline-settings flow/grade_1g/settings.tcl)
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds the hash of the
 # inputs and is rewritten only when that hash differs, so its date moves only then.
 COMMON = flow/settings.tcl flow/open.tcl
-# The B0 constraints are no input of the A0 stages, which must not run again because of them
-CONSTRAINTS = $(filter-out constraints/%_b0.sdc,$(sort $(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
+# The B0 and grade constraints are no input of the A0 stages, which must not run again because of them
+CONSTRAINTS = $(filter-out constraints/%_b0.sdc constraints/%_1g.sdc,$(sort $(wildcard constraints/*.sdc))) /opt/signoff/sdc.tcl
+
+# The 1.0 GHz grade runs A0's stage scripts through flow/grade_1g/stage.tcl, which applies the grade's
+# settings and constraints, and synthesizes with its own script. Its stages hash these files too, so
+# that the grade reruns when they change; A0's stage inputs stay as they were.
+SYNTH_SCRIPT = tools/synth.tcl
+LEVEL_INPUTS =
+ifeq ($(LEVEL),1g)
+SYNTH_SCRIPT = tools/synth_1g.tcl
+LEVEL_INPUTS = flow/grade_1g/settings.tcl flow/grade_1g/stage.tcl
+CONSTRAINTS += constraints/func_1g.sdc constraints/flow_1g.sdc
+endif
 
 # The B0 ECO rules name the stage inputs above, so they come after them
 include tools/eco.mk
 
-$(FLOW_DIR)/stamps/synth.inputs: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl
-$(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v
-$(FLOW_DIR)/stamps/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_DIR)/floorplan.odb
-$(FLOW_DIR)/stamps/taps.inputs: flow/taps.tcl $(COMMON) $(FLOW_DIR)/pdn.odb
-$(FLOW_DIR)/stamps/scan.inputs: flow/scan.tcl $(COMMON) $(FLOW_DIR)/taps.odb
-$(FLOW_DIR)/stamps/place.inputs: flow/place.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/scan.odb
-$(FLOW_DIR)/stamps/stitch.inputs: flow/stitch.tcl $(COMMON) $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/stamps/repair.inputs: flow/repair.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/stitch.odb
-$(FLOW_DIR)/stamps/dplace.inputs: flow/dplace.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/repair.odb
-$(FLOW_DIR)/stamps/cts.inputs: flow/cts.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/dplace.odb
-$(FLOW_DIR)/stamps/postcts.inputs: flow/postcts.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/stamps/groute.inputs: flow/groute.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/postcts.odb
-$(FLOW_DIR)/stamps/droute.inputs: flow/droute.tcl $(COMMON) $(FLOW_DIR)/groute.odb
-$(FLOW_DIR)/stamps/final.inputs: flow/final.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/droute.odb
+$(FLOW_DIR)/stamps/synth.inputs: $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_DIR)/floorplan.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/taps.inputs: flow/taps.tcl $(COMMON) $(FLOW_DIR)/pdn.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/scan.inputs: flow/scan.tcl $(COMMON) $(FLOW_DIR)/taps.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/place.inputs: flow/place.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/scan.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/stitch.inputs: flow/stitch.tcl $(COMMON) $(FLOW_DIR)/place.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/repair.inputs: flow/repair.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/stitch.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/dplace.inputs: flow/dplace.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/repair.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/cts.inputs: flow/cts.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/dplace.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/postcts.inputs: flow/postcts.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/cts.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/groute.inputs: flow/groute.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/postcts.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/droute.inputs: flow/droute.tcl $(COMMON) $(FLOW_DIR)/groute.odb $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/final.inputs: flow/final.tcl flow/reports.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_DIR)/droute.odb $(LEVEL_INPUTS)
 
 $(FLOW_DIR)/stamps/%.inputs: FORCE
 	@mkdir -p $(@D)
@@ -116,17 +136,18 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$$picture.png -rd height=600 -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of both levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0 ECO on
-# that database with its own checks, its equivalence with A0 and its sign-off run. Each sign-off run
-# takes about half an hour and 36 GB, so the two run one after the other with nothing else heavy
-# beside them. Both levels run even when the first fails, and the target fails unless each level
-# says SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
+# Sign-off of the three levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
+# 1.0 GHz grade to GDS with its own checks and sign-off run. Each sign-off run takes about half an hour
+# and 36 GB, so they run one after the other with nothing else heavy beside them. Every level runs
+# even when one before it fails, and the target fails unless each level says SIGNOFF PASS and every
+# own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
 SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
 
-.PHONY: signoff-a0 signoff-b0
+.PHONY: signoff-a0 signoff-b0 signoff-1g
 
 # Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
 final-checks: $(FLOW_DIR)/final.gds
@@ -144,12 +165,13 @@ signoff-b0: b0-checks
 	@if [ -s $(ECO_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(ECO_DIR)/logs/final_checks.failed; exit 1; fi
 
 signoff:
-	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log
+	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-1g || status=1; \
 	mkdir -p build/signoff; \
-	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR); do \
+	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -172,3 +194,42 @@ check-clock: $(FLOW_DIR)/final.odb
 include tools/handoff.mk
 
 FORCE:
+
+# The 1.0 GHz grade, oder_btq_1g: the released RTL and outline at a 1000 ps core clock, built in its
+# own folder (GRADE_DIR) by the same stages. `make grade-STAGE` runs any target above for it, such as
+# grade-place, grade-gds, grade-equivalence or grade-final-checks.
+GRADE_MAKE = $(MAKE) --no-print-directory LEVEL=1g FLOW_DIR=$(GRADE_DIR)
+
+grade-%: FORCE
+	$(GRADE_MAKE) $*
+
+# Its description for sign-off is design.json at 1.0 ns, written by scripts/level_design.py
+GRADE_DESIGN = designs/oder_btq_1g.json
+.PHONY: grade-design early-1g
+
+grade-design:
+	python3 scripts/level_design.py $(GRADE_DESIGN) --period-ns 1.0 --check
+
+# Constraints and taps of the grade on its placed design
+early-1g:
+	$(GRADE_MAKE) stitch
+	signoff run signoff/oder_btq_1g.toml --early $(GRADE_DIR)/stitch.def
+
+# The grade to GDS, its own checks and its sign-off run
+signoff-1g: grade-design
+	rm -f $(GRADE_DIR)/logs/signoff.log
+	$(GRADE_MAKE) final-checks
+	signoff run signoff/oder_btq_1g.toml -j 4 --out build/signoff/oder_btq_1g $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE_DIR)/logs/signoff.log
+	@if [ -s $(GRADE_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(GRADE_DIR)/logs/final_checks.failed; exit 1; fi
+
+# Worst setup paths by class on one stage's database (PATHS_STAGE, place by default), with the port
+# paths against the block's share of the period: make path-classes, or grade-path-classes
+PATHS_STAGE ?= place
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/$(PATHS_STAGE).odb
+	PATHS_STAGE=$(PATHS_STAGE) $(call STAGE_RUN,path_classes) 2>&1 | tee $(FLOW_DIR)/logs/path_classes_$(PATHS_STAGE).log
+
+# Power without a workload at TT, and leakage at SS, of the final layout, for comparing levels
+.PHONY: power-summary
+power-summary: $(FLOW_DIR)/final.odb
+	$(call STAGE_RUN,power_summary) 2>&1 | tee $(FLOW_DIR)/logs/power_summary.log

@@ -220,7 +220,19 @@ def chain_lengths(placed):
     return lengths, broken
 
 
-def check(placed, start, settings, sizes, tables):
+def read_outline(path):
+    """The die that a level's settings fix, as grade_die_area {x0 y0 x1 y1} in um."""
+    for line in path.read_text().splitlines():
+        match = re.match(r"\s*set\s+grade_die_area\s+\{([^}]*)\}\s*$", line)
+        if match:
+            values = [float(value) for value in match.group(1).split()]
+            if len(values) != 4:
+                raise Unreadable(f"{path}: grade_die_area has {len(values)} values, not 4")
+            return tuple(values)
+    raise Unreadable(f"{path} sets no grade_die_area")
+
+
+def check(placed, start, settings, sizes, tables, outline=None):
     misses = []
     notes = []
     die_x0, die_y0, die_x1, die_y1 = placed["die"]
@@ -243,8 +255,15 @@ def check(placed, start, settings, sizes, tables):
     target = float(settings["target_utilization"])
     if target != 0.53:
         misses.append(f"settings aim at {target:.2f} starting utilization, not 0.53")
-    if abs(utilization - target) > UTILIZATION_TOLERANCE:
-        misses.append(f"starting utilization {100 * utilization:.2f}% is not {100 * target:.0f}%")
+    if outline is None:
+        if abs(utilization - target) > UTILIZATION_TOLERANCE:
+            misses.append(f"starting utilization {100 * utilization:.2f}% is not {100 * target:.0f}%")
+    else:
+        # A level that keeps the released outline: the die is the one fixed, and the starting
+        # utilization follows from the level's cells
+        if any(abs(got - wanted) > 0.001 for got, wanted in zip(placed["die"], outline)):
+            misses.append(f"die {placed['die']} is not the released outline {outline}")
+        notes.append(f"die equals the released outline {outline}")
     notes.append(f"starting utilization {100 * utilization:.2f}%")
 
     # Macros: orientation by role, and each tile's channel
@@ -384,6 +403,9 @@ def main():
     parser.add_argument("--start", type=pathlib.Path, required=True, help="DEF before placement, for the starting utilization")
     parser.add_argument("--settings", type=pathlib.Path, required=True)
     parser.add_argument("--tables", type=int, required=True, help="tagged tables (NUM_TABLES)")
+    parser.add_argument("--outline-settings", type=pathlib.Path,
+                        help="settings of a level that keeps the released outline (grade_die_area): the die must "
+                             "equal it, and the starting utilization is only reported")
     arguments = parser.parse_args()
     try:
         flow_home = os.environ.get("FLOW_HOME")
@@ -395,7 +417,8 @@ def main():
         sizes = read_lef_sizes(pathlib.Path(flow_home) / "platforms" / "asap7" / "lef")
         placed = read_def(arguments.placed)
         start = read_def(arguments.start)
-        misses, notes = check(placed, start, settings, sizes, arguments.tables)
+        outline = read_outline(arguments.outline_settings) if arguments.outline_settings else None
+        misses, notes = check(placed, start, settings, sizes, arguments.tables, outline)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 2

@@ -43,6 +43,11 @@ read_rtl -top oder_btq -parameter NUM_TABLES=$::env(NUM_TABLES) {*}$::env(RTL_FI
 # Instantiated clock gates stay, also those enabled by a constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
 
+# The outputs of the reset synchronizers stay wires of their own, so that each reset pin reaches only
+# its synchronizer and the test-mode choice behind it. Built for 1000 ps without this, the core
+# reset's choice was merged into the logic that it resets, with the pin read there directly.
+set_dont_touch [get_nets {core_rst_n apb_domain_rst_n}]
+
 read_sdc -read_dir /opt/signoff constraints/flow_1g.sdc
 if {[llength $grade_synth_figures]} {
   set_layout_estimate -figures $grade_synth_figures

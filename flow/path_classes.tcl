@@ -1,4 +1,4 @@
-# Worst setup paths by class on one stage's database, for closure at a new clock
+# Worst setup paths by class at SS, and hold at FF, on one stage's database, for closure at a new clock
 #
 # Classes: a lane's compare-and-merge (the pending-update buffer's slots and the lane's input queue,
 # to the slots), the retire pairing compare (u_retire.open_id to the slot flags), request fanout from
@@ -6,7 +6,7 @@
 # registers), and the port paths. For ports the block's own delay is given beside the slack, with the
 # share of the period that the constraints leave it, taken as that share less the slack.
 set stage $::env(PATHS_STAGE)
-set corners {SS}
+set corners {SS FF}
 set database $::env(FLOW_DIR)/$stage.odb
 source flow/open.tcl
 if {$stage in {cts postcts groute droute final}} {
@@ -71,10 +71,10 @@ proc show {title ends {budget {}}} {
   puts $line
 }
 proc worst {args} {
-  return [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+  return [find_timing_paths -corner SS -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
 }
 
-set lane_from [register_pins {u_lane.*\.u_(pub|queue|inq)} from]
+set lane_from [register_pins {u_lane[^.]*\.(u_pub|gen_queue)} from]
 set lane_to [register_pins {u_lane.*\.u_pub\.} to]
 show "lane compare-and-merge" [worst -from $lane_from -to $lane_to]
 show "retire pairing compare" [worst -from [register_pins {^u_retire\.open_id} from] -to [register_pins {^u_retire\.slot_(miss|taken)} to]]
@@ -97,4 +97,11 @@ show "md_valid, rdr_valid to the md_ready flop" [worst -from [get_ports {md_vali
 show "any fetch input" [worst -from [get_ports {md_* pred_* rdr_*} -filter "direction == input"]] [input_share 530]
 show "ret_ready output" [worst -to [get_ports ret_ready]] [expr {$period - 650 - $setup_margin}]
 show "any fetch output" [worst -to [get_ports {md_* pred_* rdr_*} -filter "direction == output"]] [expr {$period - 470 - $setup_margin}]
+
+# Hold at the fast corner, before any repair when the stage is place
+set hold_ends [find_timing_paths -corner FF -path_delay min -group_path_count 100000 -slack_max 0]
+set line [format "FF hold: worst slack %.1f ps, %d ends under 0, TNS %.1f ps" [worst_slack -min -corner FF] \
+  [llength $hold_ends] [total_negative_slack -min -corner FF]]
+puts $out $line
+puts $line
 close $out

@@ -16,5 +16,8 @@ set grade_synth_figures {}
 set grade_route_setup_moves {vt_swap size}
 set grade_route_setup_margin 20
 
+# Transition repair after global routing keeps this percentage below the limit
+set grade_route_slew_margin 10
+
 # Four threads a stage, so that two runs of the grade go side by side and repeat exactly
 set threads 4

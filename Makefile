@@ -84,7 +84,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 LEVEL_INPUTS =
 ifeq ($(LEVEL),1g)
 SYNTH_SCRIPT = tools/synth_1g.tcl
-LEVEL_INPUTS = flow/grade_1g/settings.tcl flow/grade_1g/stage.tcl
+LEVEL_INPUTS = $(sort $(wildcard flow/grade_1g/*.tcl))
 CONSTRAINTS += constraints/func_1g.sdc constraints/flow_1g.sdc
 endif
 

@@ -17,6 +17,24 @@ oder_btq,synth_cells,46813
 oder_btq,timed_endpoints,47545
 oder_btq,train_rate,0.72405
 oder_btq,wire_length_um,402649
+oder_btq_1g,bench_cycles,20387
+oder_btq_1g,bench_train_cycles,11270
+oder_btq_1g,bench_trained_blocks,8157
+oder_btq_1g,cell_area_um2,8918.92
+oder_btq_1g,core_area_um2,35948.7
+oder_btq_1g,die_area_um2,37116.4
+oder_btq_1g,die_aspect,1.9996
+oder_btq_1g,excepted_endpoints,3976
+oder_btq_1g,exceptions,14
+oder_btq_1g,hold_slack_ns,0.012823
+oder_btq_1g,max_delays_ns,11
+oder_btq_1g,period_ns,1
+oder_btq_1g,power_mw,120.188
+oder_btq_1g,setup_slack_ns,0.035067
+oder_btq_1g,synth_cells,47150
+oder_btq_1g,timed_endpoints,47544
+oder_btq_1g,train_rate,0.72378
+oder_btq_1g,wire_length_um,412301
 oder_btq_b0,bench_cycles,20169
 oder_btq_b0,bench_train_cycles,11310
 oder_btq_b0,bench_trained_blocks,8189

@@ -17,3 +17,13 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 010-release,d51f400,7,first release run: signoff run --release on A0,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); stopped before B0 so that the release would hold make bench
 010-release,6511006,7,release 1.0: make signoff and make handoff then signoff run --release on A0,32.6,0,11.0,2,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); figures as run 008; hand-off views of both levels written and checked
 010-release,6511006,7,release 1.0: signoff run --release on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (30 checks); 675 cells added (1.14%) and none moved; B0 pins and abstract equal to A0's
+011-grade-closure,fbe6b9f,7,grade step 1 (A0 settings at 1000 ps): placement,45.3,0,-14.7,,,56015,8212,55.3,flow timing with ideal clocks; hold before repair at FF; retire pairing compare worst
+011-grade-closure,fbe6b9f,7,grade step 1: final,7.5,0,9.5,4,0,64530,8821,57.0,flow timing; sign-off slack and clocks only: setup +17.5 ps and hold +9.4 ps
+011-grade-closure,fbe6b9f,7,grade step 2 (LVT priced like RVT): final,-18.8,-30.5,7.2,,,65371,8905,57.3,failed; lane input queue to its allocation flag behind a hold buffer
+011-grade-closure,fbe6b9f,7,grade step 3 (SLVT from synthesis): final,16.4,0,7.7,,,64690,8739,56.8,3.5% SLVT; SS leakage +3.8%
+011-grade-closure,fbe6b9f,7,grade step 4 (synthesis aiming at 930 ps): final,14.0,0,4.3,,,67184,9035,57.6,power +4.3%; clock tree reach raised to 60 um to run
+011-grade-closure,fbe6b9f,7,grade step 5 (steps 3 and 4): final,-6.4,-19.6,9.3,,,64932,8768,56.9,failed; base lane input queue to a slot behind a hold buffer
+011-grade-closure,fbe6b9f,7,grade step 6 (LVT everywhere): final,11.1,0,7.2,,,73636,9207,58.1,failed; hold buffers 11.3% of cell area over the 10% cap
+011-grade-closure,fbe6b9f,7,grade step 7 (threshold swap and sizing after global routing): final,33.2,0,14.3,2,0,65130,8886,57.2,kept; sign-off FAIL on crossings electrical and record; setup +43.3 ps hold +15.1 ps
+011-grade-closure,fbe6b9f,7,grade step 8 (steps 3 and 7): final,24.2,0,13.3,,,65296,8795,56.9,not kept; 3.5% SLVT
+011-grade-closure,9551005,7,grade sign-off with --record,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS (28 checks); reset outputs kept and transitions repaired after global routing; IR 2.07%; 120.2 mW

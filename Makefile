@@ -126,6 +126,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $@ --empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
 # Pictures of the placed and the routed block for the documents, drawn large and scaled down
+# The grade's pictures are doc/layout_1g.png and doc/placement_1g.png
+PICTURE_SUFFIX = $(if $(filter 1g,$(LEVEL)),_1g)
 pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	mkdir -p $(FLOW_DIR)/pictures
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/pictures/layout.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
@@ -133,7 +135,7 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	PICTURE_DEF=$(FLOW_DIR)/dplace.def PICTURE_PNG=$(FLOW_DIR)/pictures/placement.png PICTURE_ROUTING=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture_placement.log 2>&1
 	for picture in layout placement; do \
-	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$$picture.png -rd height=600 -r scripts/scale_picture.py || exit 1; \
+	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$${picture}$(PICTURE_SUFFIX).png -rd height=600 -r scripts/scale_picture.py || exit 1; \
 	done
 
 # Sign-off of the three levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0

@@ -27,3 +27,6 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 011-grade-closure,fbe6b9f,7,grade step 7 (threshold swap and sizing after global routing): final,33.2,0,14.3,2,0,65130,8886,57.2,kept; sign-off FAIL on crossings electrical and record; setup +43.3 ps hold +15.1 ps
 011-grade-closure,fbe6b9f,7,grade step 8 (steps 3 and 7): final,24.2,0,13.3,,,65296,8795,56.9,not kept; 3.5% SLVT
 011-grade-closure,9551005,7,grade sign-off with --record,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS (28 checks); reset outputs kept and transitions repaired after global routing; IR 2.07%; 120.2 mW
+012-release,f055c68,7,release 1.1: make signoff with release runs on A0,32.6,0,11.0,2,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); figures as runs 008 and 010
+012-release,f055c68,7,release 1.1: make signoff with release runs on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (30 checks); 675 cells added (1.14%) and none moved
+012-release,f055c68,7,release 1.1: make signoff with release runs on the 1.0 GHz grade,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS with --release (29 checks); figures as run 011; hand-off views of the three levels written and checked

@@ -7,7 +7,8 @@ version of the specification, or that the project's own model checking and
 runs turned up, with the fix that the design now carries and the test, model
 or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
-project's own findings. Testbench runs are named by their plusargs, and runs
+project's own findings. S1 and S2 come from the review of the plan for the
+1.0 GHz grade. Testbench runs are named by their plusargs, and runs
 by their number in runs/.
 
 .. list-table::
@@ -217,3 +218,34 @@ by their number in runs/.
      - ``NUM_TABLES`` is 7 from commit bdb1fd0 (46,833 cells, 2.4% under), and
        the block carries 20 macros instead of 18.
      - Run 001. The sign-off size check.
+   * - S1
+     - The plan scaled the port delays with the period (530 to 451, 470 to
+       400, 650 to 553 ps). The grade is signed off at the same slow corner and
+       the core's wires to the pins do not shorten, so the ROB's path to
+       ``ret_valid`` would have had to arrive in 553 ps where the requirements
+       give it 650, a miss that only the core's flat timing would show.
+     - medium
+     - The grade keeps A0's port delays in picoseconds
+       (``constraints/func_1g.sdc``), and the block takes the whole cut: 495 ps
+       for a fetch output, 435 ps for a fetch input, 315 ps for a retire input
+       or ``ret_ready``.
+     - Run 011, which reports at placement and after routing the
+       ``ret_valid`` path into the retire clock-gate enable, the
+       ``md_valid`` and ``rdr_valid`` paths into the ``md_ready`` flop and
+       the fetch outputs against those shares. The sign-off run of the grade
+       with the locked 530, 470 and 650 ps budgets (run 012).
+   * - S2
+     - The plan named useful skew among its levers, but the worst path is the
+       lane's compare-and-merge loop, which launches and captures on the same
+       slot flops, so skew does nothing for it, and those flops hold the
+       tightest hold ends. A second path of the same size, the retire pairing
+       compare, was not named.
+     - low
+     - Threshold voltage is the lever, from synthesis on, then a repair
+       after global routing that swaps thresholds and sizes cells without
+       moving any. Useful skew was not used. The lane channels stayed at their
+       width; hold repair stayed at 5.1% of the cell area against the 10% cap.
+     - Run 011: the first placement at 1000 ps with A0's settings and each
+       lever after it, with the worst paths by class (lane loop, retire
+       pairing, request fanout, read-data merge, ports), channel density, hold
+       before repair and the threshold mix.

@@ -4,20 +4,24 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at two levels. A0 is the routed layout, and
-B0 is the timing ECO on the A0 database, which adds 675 cells and keeps A0's
-placement, clock tree, pins and outline. Both passed sign-off from one
-``make signoff`` in run 008, and the release run 010 (commit 6511006) signed
-both off again and wrote and checked these views. B0 replaces A0 in the core,
-so the views of both levels name the cell ``oder_btq`` and only their folder
+its north edge. The block exists at three levels. A0 is the routed layout at
+850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
+keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
+1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
+pins, for the core's faster bin. All three passed sign-off from one
+``make signoff`` in the release 1.1 run, run 012 (commit f055c68), which also
+wrote and checked these views; A0 and B0 had passed in run 008 and release 1.0
+(run 010) with the same figures. B0 and the grade each replace A0 in the core,
+so the views of every level name the cell ``oder_btq`` and only their folder
 tells them apart.
 
 Views
 =====
 
-``make handoff`` writes the views of both levels, reads each view back, and
-then compares the pin order and abstract of B0 with those of A0.
-``make handoff-a0`` and ``make handoff-b0`` write and check one level alone.
+``make handoff`` writes the views of the three levels, reads each view back,
+and then compares the pin order and abstract of B0 and of the grade with those
+of A0. ``make handoff-a0``, ``make handoff-b0`` and ``make handoff-1g`` write
+and check one level alone.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +40,11 @@ then compares the pin order and abstract of B0 with those of A0.
      - the B0 ECO database in ``build/flow_b0`` (run 008)
      - the same modes with the B0 hold uncertainty of 10 ps and data
        transition limit of 120 ps, as signed off in run 008
+   * - 1.0 GHz grade
+     - ``build/handoff/oder_btq_1g``
+     - the grade's routed database in ``build/flow_1g`` (run 012)
+     - functional mode at 1000 ps with A0's port delays, B0's 10 ps hold
+       uncertainty and 120 ps transition limit; scan shift as B0's
 
 Each folder holds the same set of views.
 
@@ -77,8 +86,9 @@ Each level's views are read back against the ports of its routed DEF. The
 abstract must have the die's size, each signal pin on one layer from M1 to
 M7, the supply pins on M9 and obstructions on M1 to M8 only. Each timing model
 must parse and hold all ports and timing arcs, and the pin order must list
-each port once. Because the ECO keeps pins and outline, B0's pin order
-and abstract must then equal A0's pin by pin and shape by shape. This
+each port once. Because the ECO keeps pins and outline, and the grade is built
+in the released outline with the released pins, the pin order and abstract of
+B0 and of the grade must then equal A0's pin by pin and shape by shape. This
 comparison failed as it should on copies of the B0 views with ``clk`` moved
 10 um west, once in the pin order and once in the abstract, and named ``clk``
 both times. ``make handoff-frozen-bad`` repeats that test.
@@ -156,7 +166,7 @@ above the west column of tiles alternate between M4 and M6.
 Clocks
 ======
 
-``clk`` (1176 ps) enters on M7 at 134.224 um on the north edge, 2 um from the
+``clk`` (1176 ps at A0 and B0, 1000 ps in the grade) enters on M7 at 134.224 um on the north edge, 2 um from the
 north-east corner, where the core's clock spine ends beside the ROB. The
 block's tree starts from a root buffer at that pin. ``apb_clk`` (10 ns,
 asynchronous to ``clk``) enters on M5 at 82.428 um among the APB pins.
@@ -212,6 +222,46 @@ B0 keeps A0's clock tree unchanged, which the frozen check of the B0 sign-off
 confirmed, and the clock check on the B0 layout measured the same minimum,
 maximum and skew as A0 at each corner (run 008).
 
+The grade has a clock tree of its own, built by the same stage with the same
+settings, and the same sinks. The clock check measured it on the grade's
+extracted layout (run 012):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Corner
+     - ``clk`` min (ps)
+     - ``clk`` mean (ps)
+     - ``clk`` max (ps)
+     - ``clk`` skew (ps)
+     - ``apb_clk`` min (ps)
+     - ``apb_clk`` max (ps)
+   * - SS
+     - 238.0
+     - 272.6
+     - 298.8
+     - 60.7
+     - 54.2
+     - 59.9
+   * - TT
+     - 185.8
+     - 209.1
+     - 228.9
+     - 43.1
+     - 40.8
+     - 45.1
+   * - FF
+     - 159.0
+     - 176.0
+     - 192.6
+     - 33.5
+     - 34.1
+     - 37.7
+
+The grade's mean latency is within 2 ps of A0's at every corner, so the core's
+spine can reach the pin at the same time for either level.
+
 Supplies
 ========
 
@@ -239,9 +289,10 @@ every 10.8 um.
 The sign-off IR analysis feeds each strap at points 50 um apart along its
 length, where the core's grid crosses it. On that basis the static drop of A0
 was 1.77% (12.4 mV) on VDD and 1.20% (8.4 mV) on VSS at 102.4 mW, and that of
-B0 the same to 0.01 mV (run 008). The core must feed every strap at least that
-often, because these figures count from the feed points down (Oder-BTQ
-specification, section Power grid).
+B0 the same to 0.01 mV (run 008). With the SRAM powers scaled to 1.0 GHz the
+grade's drop was 2.07% on VDD and 1.41% on VSS at 120.2 mW (run 012). The
+core must feed every strap at least that often, because these figures count
+from the feed points down (Oder-BTQ specification, section Power grid).
 
 What the core must provide
 ==========================

@@ -30,7 +30,7 @@ Clocks, resets and test
      - in
      - 1
      -
-     - Core clock, 1176 ps.
+     - Core clock, 1176 ps (1000 ps in the 1.0 GHz grade).
    * - ``rst_n``
      - in
      - 1
@@ -280,7 +280,11 @@ registers. The retire inputs may arrive up to 650 ps after the edge, and the
 ROB's logic may take up to 650 ps after ``ret_ready`` leaves the block. The
 block must therefore drive ``ret_ready`` within 491 ps (1176 - 650 - 35 ps
 of uncertainty), which is its output budget on this interface. ``ret_ready``
-comes straight from a register.
+comes straight from a register. The 1.0 GHz grade keeps the 650 ps in
+picoseconds, since the ROB's wires to these pins are no shorter in the faster
+bin, so there the block takes 315 ps (1000 - 650 - 35) for a retire input and
+for ``ret_ready``, and likewise 435 ps for a fetch input and 495 ps for a fetch
+output.
 
 APB
 ---

@@ -1271,7 +1271,8 @@ Results so far
 The runs in the run records (runs/) and the checks of continuous integration
 have produced the following. Both levels passed the whole sign-off run in
 both modes at every corner from one ``make signoff`` in run 008, at commit
-d51f400 with the RTL of commit bdb1fd0.
+d51f400 with the RTL of commit bdb1fd0, and the three levels with the 1.0 GHz
+grade in the release 1.1 run, run 012 at commit f055c68.
 
 .. list-table::
    :header-rows: 1
@@ -1353,11 +1354,26 @@ d51f400 with the RTL of commit bdb1fd0.
        check, ``make handoff`` wrote and checked the views of both, and
        ``signoff run --release`` passed on both configurations, with the
        figures of run 008.
+   * - Closure of the 1.0 GHz grade (run 011)
+     - The first placement at 1000 ps with A0's settings had +45.3 ps with
+       ideal clocks and +7.5 ps routed in the flow (+17.5 ps at sign-off).
+       Threshold choices in synthesis gave -18.8 to +16.4 ps routed, and LVT
+       everywhere broke the 10% cap on hold buffers. Threshold swap and sizing
+       after global routing gave +33.2 ps and was kept. The first whole
+       sign-off run failed the reset crossing check, three transitions and
+       the record; with the reset synchronizers' outputs kept in synthesis and
+       transitions repaired after global routing, the grade passed 28 checks:
+       setup +35.1 ps, hold +12.8 ps, IR 2.07%, 120.2 mW.
+   * - Release 1.1 (run 012, commit f055c68)
+     - One ``make signoff`` with release runs gave SIGNOFF PASS for A0, B0 and
+       the grade with every own check, with the figures of runs 008 and 011,
+       and ``make handoff`` wrote and checked the views of the three levels.
    * - Hand-off views
      - ``make handoff`` writes the GDS, abstract LEF, Liberty for SS, TT and
        FF, netlist, SPEF, the SDC of both modes and the pin order of each
-       level, checks each one for every port, and requires B0's pin order and
-       abstract to equal A0's (Oder-BTQ integration notes, section Views).
+       level, checks each one for every port, and requires the pin order and
+       abstract of B0 and of the grade to equal A0's (Oder-BTQ integration
+       notes, section Views).
 
 RTL freeze
 ==========
@@ -1365,3 +1381,210 @@ RTL freeze
 The RTL is frozen at commit bdb1fd0, the last commit that changed the RTL.
 A later change to the RTL needs a reason from a run report, a design review
 or a failing test, and its commit gives that reason.
+
+Speed grade at 1.0 GHz
+======================
+
+The core's faster bin runs ``clk`` at 1.0 GHz (1000 ps). The grade is a third
+sign-off level, ``oder_btq_1g``, built from the released RTL to GDS in the
+released outline with the released pins, beside A0 and B0, which stay as they
+are and keep building the same databases.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Grade
+     - A0
+   * - ``clk`` period
+     - 1000 ps
+     - 1176 ps
+   * - Setup and hold uncertainty
+     - 35 and 10 ps (B0's)
+     - 35 and 5 ps
+   * - Data and clock transition
+     - 120 ps (B0's) and 80 ps
+     - 160 and 80 ps
+   * - Fetch inputs and outputs, retire inputs and ``ret_ready``
+     - 530, 470 and 650 ps, as at A0
+     - the same
+   * - APB and scan shift
+     - 40% of 10 ns, both clocks at 100 MHz in shift
+     - the same
+   * - Clock insertion and skew over every sink
+     - at most 350 and 80 ps
+     - the same
+   * - SLVT share and hold buffers
+     - at most 28% of the cells, under 10% of the cell area
+     - the same
+   * - Static IR drop
+     - 3% a rail, with 2.35 mW per 256x64 SRAM and 1.41 mW per 128x64
+     - 3%, with 2.0 and 1.2 mW
+   * - Size and outline
+     - 48,000 cells planned; A0's die; pins and abstract equal to A0's
+     - the same
+   * - Training rate
+     - at least 0.66667 blocks a cycle
+     - the same
+   * - Power on the workload
+     - recorded, no bound
+     - 102.4 mW
+
+The port delays stay in picoseconds. The grade is signed off at the same slow
+corner, and the core's wires to these pins do not get shorter, so the block
+takes the whole cut of the period on its port paths: 1000 - 470 - 35 = 495 ps
+for a fetch output, 435 ps for a fetch input and 315 ps for a retire input or
+``ret_ready``. Scaling the delays with the period would have given the ROB
+553 ps to drive ``ret_valid`` where the requirements give it 650 (design review
+S1).
+
+Build
+-----
+
+``make grade-STAGE`` runs any stage or check for the grade in its own build
+folder. Synthesis has its own script, with the grade's constraints
+(``constraints/func_1g.sdc``, which sets the period and sources A0's constraint
+files) and the threshold flavours that the grade's settings name. Every layout
+stage runs A0's script through ``flow/grade_1g/stage.tcl``, which applies the
+grade's settings after A0's, reads the grade's layout constraints where A0's
+are read, and gives the floorplan the released outline (136.242 x 272.43 um)
+instead of one sized from the grade's cells; the macros and pins then land
+where A0's stand, which the hand-off comparison of pin order and abstract
+checks. The grade adds one step to global routing
+(``flow/grade_1g/groute_after.tcl``): setup repair on the global routes by
+threshold swap and sizing only, with no buffer added and no cell moved, aiming
+at 20 ps; hold repair at the ends that miss the 20 ps margin; and transition
+repair with a 10% margin; then the incremental route. The clock tree, the
+placement of every cell that the step leaves alone and the scan chains are
+those of the stages before it.
+
+Synthesis keeps the outputs of the two reset synchronizers as wires of their
+own. Built for 1000 ps without that, it merged the core reset's test-mode
+choice into the logic that the reset drives, with the ``rst_n`` pin read
+there directly, and the sign-off reset crossing check failed on 1,573 pins.
+
+How the margins were found
+--------------------------
+
+Run 011 follows the plan's order and records every step, the failed ones
+too, with the worst path of each class, the channel density, the hold before
+repair and the threshold mix. The figures there are the flow's own timing.
+
+- The first placement at 1000 ps with A0's settings (synthesis with RVT and
+  LVT, which chose 7.6% LVT) had +45.3 ps of setup at SS with ideal clocks.
+  The retire pairing compare was the worst path, as design review S2 found,
+  but at +45.3 ps rather than -96 ps, and the lane's compare-and-merge loop
+  had +102.4 ps: the same RTL synthesized for 1000 ps is shorter than A0's
+  1143 ps path, which was synthesized for 1176 ps. Routed, the same layout
+  kept +7.5 ps in the flow and +17.5 ps at sign-off. The lane loop lost most
+  on the way, because its flops sit behind clock gates of their own, on
+  branches of the tree whose arrivals differ by up to about 40 ps.
+- Threshold voltage from synthesis: LVT priced like RVT, SLVT allowed, and
+  synthesis aiming at 930 ps, alone and together, gave between -18.8 and
+  +16.4 ps in the routed layout. LVT everywhere gave +81.9 ps at placement,
+  but its flops launch earlier at FF and hold repair took 11.3% of the cell
+  area, over the 10% cap. None of these was kept.
+- Sizing and threshold swap after global routing, with no cell moved, took
+  the routed flow from +7.5 to +33.2 ps at a cost of 0.4% of power, and was
+  kept. Synthesis was then made to keep the reset synchronizers' outputs
+  (see Build), which left +28.1 ps, and transition repair was added to the
+  same step, which left +27.2 ps in the flow and +35.1 ps at sign-off.
+- Timing-driven placement is A0's, unchanged. The lane channels reached
+  55.7% after repair, just above the plan's 55%, but the lane class kept its
+  margin and detailed routing was clean, so the channels were not widened:
+  that would move the macros, and the pins beside them must stay where A0 has
+  them. Useful skew was not used, for the reasons of design review S2.
+- The port paths keep well inside the block's shares in every step. In the
+  released layout (run 012) the flow gives the ``ret_valid`` path into the
+  retire clock-gate enable 247.6 of its 315 ps, the ``md_valid`` and
+  ``rdr_valid`` paths into the ``md_ready`` flop 295.6 of 435 ps, the fetch
+  outputs 375.5 of 495 ps, any fetch input 380.4 of 435 ps and ``ret_ready``
+  197.7 of 315 ps.
+- Hold before repair was -14.7 ps at FF on 444 ends with RVT flops, and -22.7
+  ps on 539 ends with LVT flops. Hold buffers took 5.25% of the cell area in
+  the released layout.
+- No RTL change was needed.
+
+Threshold mix and power against A0
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Grade (run 012, commit f055c68)
+     - A0 (run 012, as run 010)
+   * - Cells by flavour in the routed layout
+     - 87.2% RVT, 12.2% LVT, 0.6% SLVT (the clock tree)
+     - 97.7% RVT, 1.7% LVT, 0.6% SLVT
+   * - Placed cells, cell area
+     - 65,475, 8,919 um2
+     - 59,109, 8,376 um2
+   * - Hold buffers
+     - 5.25% of the cell area
+     - 3.67%
+   * - Power on the workload, at TT
+     - 120.2 mW, 108.7 mW of it in the SRAMs
+     - 102.4 mW, 92.9 mW in the SRAMs
+   * - Leakage at TT
+     - 2.62 mW
+     - 2.61 mW
+
+Power grows with the clock, 17.4% for a clock 17.6% faster, and the
+standard cells' share from 9.5 to 11.5 mW. Leakage at TT is 0.01 mW above
+A0's. Without a workload, the
+flow's own estimate puts leakage at SS 0.6% above the same layout without
+that repair (run 011, steps 1 and 7).
+
+What limits the grade
+---------------------
+
+- Setup: the worst path at sign-off runs from ``u_retire.open_id`` into the
+  metadata queue's write pointer, with 35.1 ps to spare, and the retire
+  pairing compare (``open_id`` into the slot flags) follows within 5 ps in the
+  flow's report. The lane's compare-and-merge loop, which limited step 1 of
+  run 011, keeps 88.8 ps once its cells were swapped and sized after global
+  routing.
+- Hold: 12.8 ps at FF, at a fetch input into a lane's prediction index
+  register, with 10 ps of uncertainty. Hold buffers take 5.25% of the cell
+  area, against the 10% cap; LVT flops would have taken 11.3%.
+- The port paths keep 54 ps or more within the block's shares (the fetch
+  inputs, 380.4 of 435 ps in the flow).
+- The SRAMs have typical-only views, so every path that touches them, and
+  their power and IR share, are estimates, as at A0.
+
+Synthesis warnings
+------------------
+
+Every synthesis run of every level warns of two things in the RTL. Neither
+changes the netlist, which is why the RTL stayed frozen for the grade.
+
+- ``pick_oldest`` in ``btq_pub`` reads ``older`` from the module, not through
+  its argument. In ``assign victim = pick_oldest(slot_spare)`` an event-driven
+  simulator re-evaluates ``victim`` only when ``slot_spare`` changes, while the
+  netlist follows ``older`` at once. The two agree all the same. ``older``
+  changes only when a slot is allocated, and the allocated slot leaves the
+  spare set at the same edge, so ``slot_spare`` changes too. Every entry of
+  ``older`` that changes concerns that slot, which is no longer a candidate,
+  so the oldest spare slot is the same under the old and the new ``older``.
+  The other two calls stand in ``always_comb`` blocks, which are sensitive to
+  what the function reads. The netlist is tested by sign-off's gate-level
+  simulation, which runs the bench on the synthesized and the final netlists
+  from three random starts and from all ones (``gatesim``, 20 items, in the
+  sign-off runs of every level: runs 008 and 010 for A0 and B0, runs 011 and
+  012 for the grade), and by the equivalence proofs of CI and of sign-off's
+  ``rtl`` check.
+- ``btq_retire`` reads ``queue_valid``, ``queue`` and ``queue_dead`` at
+  ``i + consumed``, which can pass the end of the four-entry arrays, in the
+  shift of the waiting records. Each read stands in an arm that the guard
+  ``i + consumed < 4`` never takes: the choice then gives 0, and the ``if``
+  leaves the waiting record as it is. Whatever the netlist reads past the end
+  therefore reaches no register, and the same runs test it.
+
+No RTL patch was needed for the grade, so ``older`` is not passed as an
+argument.

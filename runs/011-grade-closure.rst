@@ -197,3 +197,13 @@ Sign-off runs
        60.7 ps at SS with 66.8 ps of transition, SLVT 0.6%, hold buffers 5.25% of the cell area,
        four-state reset simulation of RTL and netlist. The figures went into
        ``runs/signoff.csv`` (commit f055c68).
+
+Guards of the stage runner
+--------------------------
+
+``flow/grade_1g/stage.tcl`` stops a stage whose substitutions did not take place. Both guards were
+seen to fail on a scratch copy of ``flow/`` and ``constraints/`` at commit d1e445b with two stage
+scripts written for the test and not kept: one that reads ``constraints/func.sdc`` stopped with "a
+stage reads constraints/func.sdc, which has no grade counterpart", and one that never opens the
+settings stopped with "read flow/settings.tcl without the grade's settings", each with exit status
+1.

@@ -236,15 +236,15 @@ path-classes: $(FLOW_DIR)/$(PATHS_STAGE).odb
 power-summary: $(FLOW_DIR)/final.odb
 	$(call STAGE_RUN,power_summary) 2>&1 | tee $(FLOW_DIR)/logs/power_summary.log
 
-# The grade's own checks on bad inputs: a die 0.27 um taller than the released outline, and a
-# description at A0's period. Each check must fail and name the fault.
+# The grade's own checks on bad inputs: a die 0.27 um taller than the released outline, and the
+# committed description held to A0's period. Each check must fail and name the fault.
 .PHONY: grade-checks-bad
 grade-checks-bad:
 	python3 scripts/check_floorplan.py $(GRADE_DIR)/final.def --start $(GRADE_DIR)/scan.def --settings flow/settings.tcl \
 	  --tables $(NUM_TABLES) --outline-settings tests/cases/grade_outline_moved.tcl > build/grade_outline_bad.log 2>&1; \
 	  status=$$?; cat build/grade_outline_bad.log; \
 	  [ $$status -eq 1 ] && grep -q "not the released outline" build/grade_outline_bad.log
-	python3 scripts/level_design.py tests/cases/grade_design_a0_period.json --period-ns 1.0 --check > build/grade_design_bad.log 2>&1; \
+	python3 scripts/level_design.py $(GRADE_DESIGN) --period-ns 1.176 --check > build/grade_design_bad.log 2>&1; \
 	  status=$$?; cat build/grade_design_bad.log; \
 	  [ $$status -eq 1 ] && grep -q "differs from design.json" build/grade_design_bad.log
 	@echo "PASS: both checks failed on their bad inputs"

@@ -89,9 +89,10 @@ set period [get_property [get_clocks clk] period]
 set setup_margin 35
 proc input_share {delay} { return [expr {$::period - $delay - $::setup_margin}] }
 set gate_ena [get_pins -quiet u_retire.u_gate_record.u_cell/ENA]
-if {[llength $gate_ena]} {
-  show "ret_valid to the retire clock-gate enable" [worst -from [get_ports ret_valid*] -to $gate_ena] [input_share 650]
+if {![llength $gate_ena]} {
+  error "path classes: no retire clock-gate enable u_retire.u_gate_record.u_cell/ENA"
 }
+show "ret_valid to the retire clock-gate enable" [worst -from [get_ports ret_valid*] -to $gate_ena] [input_share 650]
 show "any ret_ input" [worst -from [get_ports ret_* -filter "direction == input"]] [input_share 650]
 show "md_valid, rdr_valid to the md_ready flop" [worst -from [get_ports {md_valid rdr_valid}] -to [register_pins {^u_mdq\.md_ready} to]] [input_share 530]
 show "any fetch input" [worst -from [get_ports {md_* pred_* rdr_*} -filter "direction == input"]] [input_share 530]

@@ -8,8 +8,9 @@ runs turned up, with the fix that the design now carries and the test, model
 or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
 project's own findings. S1 and S2 come from the review of the plan for the
-1.0 GHz grade. Testbench runs are named by their plusargs, and runs
-by their number in runs/.
+1.0 GHz grade, and C1 and C2 from the review of the plan for the functional
+ECO C0, whose runs have not been made yet. Testbench runs are named by their
+plusargs, and runs by their number in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -249,3 +250,38 @@ by their number in runs/.
        lever after it, with the worst paths by class (lane loop, retire
        pairing, request fanout, read-data merge, ports), channel density, hold
        before repair and the threshold mix.
+   * - C1
+     - The plan put ``ALLOC_OFF`` in ``CTRL`` bits 14 to 8 and ``REVISION``
+       in ``ID``. Every released run checks ``ID`` against 0x0BD7_0007, so
+       C0's 0x0BD7_0017 would fail all ten. ``test=registers`` writes
+       0xFFFF_FFF8 to ``CTRL`` and expects to read 0, which on C0 would bar
+       every table, and software written for B0 that sets unlisted ``CTRL``
+       bits would do the same. The released testbench could not pass on C0.
+     - high
+     - ``CTRL`` and ``ID`` are unchanged. A new register ``TABLE_CTRL`` at
+       0x040 holds ``ALLOC_OFF`` in bits 6 to 0 and a read-only ``REVISION``
+       of 1 in bits 31 to 28. The released testbench never addresses 0x040,
+       so its ten runs stay as they are, and the new run and the scoreboard's
+       model of the register are a patch applied to a copy.
+     - The ten released runs on the patched RTL and on the C0 netlist.
+       ``test=table_ctrl``, with the read-back of both fields and of the
+       unmapped offsets 0x03C and 0x044. Not run yet.
+   * - C2
+     - Software bars T1. A core reset clears the bar with the tables, and the
+       core trains before boot software can write the bar again, because APB
+       accesses fail until clearing has ended. Mispredicts allocate into T1
+       three times in four, and once the bar is set nothing replaces those
+       entries, so the plan's promise to take a table out of service did not
+       hold.
+     - medium
+     - ``ALLOC_OFF`` is stated as an allocation policy, not as taking a table
+       out of service. A core reset clears it like every register, and an APB
+       reset alone keeps it. Software writes it before the core's first retire
+       record after a core reset when a barred table must stay empty, as
+       Oder-BTQ integration notes require. Accepting writes during clearing
+       was not taken, because it would change the released clearing and
+       crossing behaviour (R7, R8).
+     - ``test=table_ctrl``, with a core reset alone while the bar is set (the
+       bar reads 0 and the table receives allocations until the bar is
+       written), the bar written before the first retire record (the table
+       stays empty) and an APB reset alone (the bar is kept). Not run yet.

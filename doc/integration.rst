@@ -15,6 +15,10 @@ wrote and checked these views; A0 and B0 had passed in run 008 and release 1.0
 so the views of every level name the cell ``oder_btq`` and only their folder
 tells them apart.
 
+A fourth level, C0, is planned and not yet built. It is a functional ECO on
+the B0 database that adds an allocation bar for each tagged table (section
+Revision C0).
+
 Views
 =====
 
@@ -300,7 +304,46 @@ What the core must provide
 The block relies on the core's fetch unit, ROB and grid as listed in Oder-BTQ
 ports and registers, section Integration requirements. That list covers the
 spread of the bank bit in the fetch hash, the order of fetch and ROB traffic
-after the core reset, and the 50 um feed pitch above.
+after the core reset, and the 50 um feed pitch above. With C0, the core's
+boot also follows the order given under Revision C0 whenever a table is
+barred.
+
+Revision C0
+===========
+
+C0 replaces B0 in the core with the same pins and abstract. It keeps B0's
+outline, macros, pins, pin order and clock tree. Its seven new flops join
+leaves of that tree, and it adds at most 1% of B0's instances in all. Its views will name the
+cell ``oder_btq`` like those of the other levels, and their pin order and
+abstract must equal B0's. None of them has been written yet, and the clock
+latency, IR and hold figures above are those of the released levels, not
+C0's.
+
+C0 adds one register, ``TABLE_CTRL`` at 0x040, whose ``ALLOC_OFF`` bits bar
+tagged tables from allocation. Every other register, ``CTRL`` and ``ID``
+included, reads as on B0, and software written for B0 runs unchanged.
+Software tells C0 apart by reading ``TABLE_CTRL``, which fails with
+``apb_pslverr`` on the earlier levels and returns ``REVISION`` 1 on C0
+(Oder-BTQ ports and registers, section Registers).
+
+A core reset clears ``ALLOC_OFF`` together with the tables, and an APB reset
+alone keeps it. After a core reset every APB access fails with
+``apb_pslverr`` until the tables have been cleared, which ends two or three
+``apb_clk`` cycles after ``md_ready`` first rises. A barred table that must
+stay empty therefore needs this boot order:
+
+1. Release ``rst_n`` with the ROB held from retiring. Fetch may predict and
+   write blocks once ``md_ready`` rises, and the queue fills.
+2. Repeat an APB read (``ID`` for example) until it completes without
+   ``apb_pslverr``.
+3. Write ``TABLE_CTRL`` and wait until the write has completed.
+4. Let the ROB send its first retire record.
+
+If the ROB retires before step 3 has completed, a mispredict can allocate
+into the barred table, and once the bar is set nothing replaces that entry.
+Where the tables need not stay empty, the bar may be written at any time and
+applies to the blocks trained after it (Oder-BTQ specification, section
+Functional ECO C0). An APB reset alone needs no new write.
 
 Limits of the views
 ===================

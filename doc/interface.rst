@@ -512,9 +512,11 @@ Registers
 =========
 
 The registers lie in the core domain and are reached over APB. Offsets are
-byte offsets, and offsets from 0x034 to 0xFFC are unmapped. Every bit not
-listed reads 0 and ignores writes. Counters are 32 bits, wrap, and are
-cleared by the core reset only.
+byte offsets, and offsets from 0x034 to 0xFFC are unmapped, except 0x040 on
+C0. C0 is the functional ECO on B0 that adds ``TABLE_CTRL`` (Oder-BTQ
+specification, section Functional ECO C0). Every bit not listed reads 0 and
+ignores writes. Counters are 32 bits, wrap, and are cleared by the core reset
+only.
 
 .. list-table::
    :header-rows: 1
@@ -594,6 +596,13 @@ cleared by the core reset only.
      - RO
      - 0
      - Blocks completed while ``TRAIN_EN`` was clear.
+   * - 0x040
+     - ``TABLE_CTRL``, C0 only
+     - RW
+     - 0x1000_0000
+     - Bits 6 to 0 ``ALLOC_OFF``, bit t-1 bars table t from allocation. Bits
+       for tables beyond T read 0 and ignore writes. Bits 31 to 28
+       ``REVISION``, read only, 1. Unmapped on A0, B0 and the 1.0 GHz grade.
 
 ``AGING_PERIOD`` keeps only bits 16 to 0 of a write before the floor applies,
 so a write of 0x2_0000 stores 4,096. A change of ``CTRL`` or ``AGING_PERIOD``
@@ -604,6 +613,24 @@ up to two or three cycles before the read reached the core domain, because
 each event passes registers on its way to the counter. ``SWEEPS`` counts a
 sweep when the request for its last row is issued, and ``RET_SKIPPED`` counts
 an entry when training takes it.
+
+Software finds the allocation bar by reading ``TABLE_CTRL``. On A0, B0 and the
+1.0 GHz grade the read fails with ``apb_pslverr``, and on C0 it returns
+``REVISION`` 1. A read during reset or clearing fails on every revision, so
+the probe is made once another register (``ID`` for example) has been read
+without error. ``CTRL`` and ``ID`` read the same on every revision, and the
+offsets 0x03C and 0x044 stay unmapped on C0.
+
+A write of ``TABLE_CTRL`` does not fail because of its ``REVISION`` bits,
+which keep their value. ``ALLOC_OFF`` applies, like ``CTRL``, to the blocks
+that ``btq_train`` decodes after the write reached the core domain. A table
+whose bit is set receives no allocation from those blocks. Its entries stay,
+are updated and aged, and are read by predictions as before. When the bar
+leaves a block no candidate table (Oder-BTQ specification, section Functional
+ECO C0), the block makes no allocation attempt, ``ALLOC_DROP`` does not count
+and the LFSR does not step. The core reset
+clears ``ALLOC_OFF`` and an APB reset alone keeps it, so a table that must stay
+empty needs the boot order of Oder-BTQ integration notes, section Revision C0.
 
 Ordering at shared resources
 ============================
@@ -673,6 +700,11 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        contents depend on the block sequence only.
    * - An APB access while the core domain is in reset or clearing
      - It completes with ``apb_pslverr``, read data 0 and no effect.
+   * - A write of ``TABLE_CTRL`` while blocks are being trained (C0)
+     - Blocks decoded after the write reached the core domain see the new
+       ``ALLOC_OFF``. A block decoded before keeps its choice, and its
+       allocation is written even when it reaches the lane after the access
+       has completed.
 
 Resets
 ======

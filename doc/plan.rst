@@ -1588,3 +1588,212 @@ changes the netlist, which is why the RTL stayed frozen for the grade.
 
 No RTL patch was needed for the grade, so ``older`` is not passed as an
 argument.
+
+Functional ECO C0
+=================
+
+C0 is the next base-layer revision of the 850 MHz block. It adds one function.
+Software can bar each tagged table from allocation, while updates, predictions
+and aging go on as before. C0 is an all-layer functional ECO on the routed B0
+database, because B0 carries the hold uncertainty and transition limit that
+came from A0 silicon correlation. It is a fourth sign-off level,
+``oder_btq_c0``, with B0's limits. A0, B0 and the 1.0 GHz grade stay as
+released and keep building the same databases. Nothing of C0 has run yet, so
+this section is the plan, and the figures will come from its run record.
+
+Allocation bar
+--------------
+
+The bar lives in a register of its own, ``TABLE_CTRL`` at offset 0x040, so that
+``CTRL`` and ``ID`` read exactly as on B0 (design review C1). Oder-BTQ ports and
+registers lists it with the other registers and says how software finds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 10 50
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 6 to 0
+     - ``ALLOC_OFF``
+     - RW
+     - 0
+     - Bit t-1 set bars table Tt from allocation. Bits for tables beyond
+       ``NUM_TABLES`` read 0 and ignore writes.
+   * - 27 to 7
+     -
+     -
+     - 0
+     - Read 0 and ignore writes.
+   * - 31 to 28
+     - ``REVISION``
+     - RO
+     - 1
+     - Base-layer revision. A write leaves it as it is and does not fail.
+
+An access to ``TABLE_CTRL`` while the core domain is in reset or clearing
+fails like every other access.
+
+The bar acts on candidacy. A table whose ``ALLOC_OFF`` bit is set is removed
+from the candidates of Update rules, section Allocation, before the LFSR
+choice. The choice then works on the candidates that remain, with the same
+LFSR step as before. It takes the first remaining candidate when r is not 0,
+and the second remaining one when r is 0 and there is a second. When no
+candidate remains, the block makes no allocation attempt. Nothing is written,
+``ALLOCS`` and ``ALLOC_DROP`` do not count and the LFSR does not step, just as
+when no longer table had a clear useful field. An attempt at a table that is
+not barred is still dropped and counted in ``ALLOC_DROP`` when the live useful
+field is no longer 0.
+
+For example, take a block whose first mispredicted slot lies in group 1, with
+T2 as provider and the useful-was-zero bit of group 1 set in T3 and T5. On B0
+the candidates are T3 and T5. As the first attempt after reset, the LFSR steps
+from 0xACE1 to 0x59C3, r is 3, and entry 1 of T3 receives the allocation.
+With ``ALLOC_OFF`` = 0x04 (T3 barred) the only candidate is T5. The same
+attempt steps the LFSR to 0x59C3 and allocates into T5, and T5 would be chosen
+for any r. With ``ALLOC_OFF`` = 0x14 (T3 and T5 barred) no candidate remains.
+The block allocates nothing, the LFSR stays at 0xACE1, and the next block with
+a candidate makes the attempt that this one would have made.
+
+The bar changes nothing else. Entries already in a barred table stay there.
+They are updated when their table provides, their useful fields step and are
+aged, and predictions read them as before. A barred table can still be the
+provider, and the candidates are still the tables longer than the provider.
+The bar is therefore an allocation policy, not a way to take a table out of
+service. With ``ALLOC_OFF`` at 0, C0 behaves exactly as B0 at every port,
+except that an access to 0x040 succeeds.
+
+A write of ``TABLE_CTRL`` takes effect like one of ``CTRL``, for the blocks
+that ``btq_train`` decodes after the write reached the core domain. A block
+decoded before keeps its choice, and its allocation is written even if it
+reaches the lane after the access has completed.
+
+``ALLOC_OFF`` is reset like every other register. A core reset clears it
+together with the tables, and an APB reset alone keeps it. After a core reset
+every APB access fails until clearing has ended, and the first blocks can
+retire soon after, before software has had a chance to write. If a barred
+table must stay empty, software therefore writes ``TABLE_CTRL`` before the
+core's first retire record after the core reset, and the core holds its ROB
+until that write has completed. Otherwise mispredicts allocate into the table, and once the bar is
+set nothing replaces those entries (design review C2). Oder-BTQ integration
+notes give this boot order.
+
+RTL change and sources
+----------------------
+
+The logic is small. ``btq_csr`` gets seven flops beside its other writable
+registers, on the same clock and synchronous reset, with their address decode
+and a field in the read multiplexer. Seven wires carry the bar to
+``btq_train`` beside ``alloc_enable``, and each candidate bit gets one more
+term in its AND.
+
+The released RTL, testbench and reference model stay as they are. ``eco/``
+holds three patches: one for the RTL, one for the reference model, which
+removes barred tables from its candidates, and one for the testbench, which
+adds the scoreboard's model of the register and the bar and the new run
+``test=table_ctrl``. ``make c0-sources`` copies ``rtl/``, ``tb/`` and
+``model/`` to ``build/c0_src`` and applies the three patches there, and it
+stops when a patch does not apply. The description of the C0 level names these
+patched copies, so its bench, coverage, mutant and equivalence checks read
+C0's sources while the other levels read the released ones.
+
+The released testbench never addresses 0x040, and the unmapped offsets that
+its register run probes stay unmapped, so its ten runs run unchanged on the
+patched RTL. The new run checks the following against the scoreboard:
+
+- every bit of ``ALLOC_OFF`` alone, all tables longer than the provider
+  barred, and a change of the bar between bursts of training,
+- a core reset alone with the bar set, after which the bar reads 0 and the
+  table receives allocations until the bar is written again,
+- the bar written before the first retire record after a core reset, after
+  which the table stays empty,
+- an APB reset alone, which keeps the bar,
+- the read-back of both fields, and of the unmapped offsets 0x03C and 0x044.
+
+ECO method
+----------
+
+No tool computes a functional patch for a routed database, so the ECO script
+finds the change itself. The patched RTL is synthesized with A0's synthesis
+script and settings. The ECO script reads B0's routed netlist and this
+synthesis netlist and simulates both on the same random patterns, 512 or more.
+Each pattern gives every register, every macro output and every input port a
+random value, the same in both netlists, with registers paired by name, and
+the script evaluates every net of both. The clocks and the scan pins that
+layout added to B0's flops are left out, because the two netlists need only
+agree in functional mode.
+
+A net of the new netlist whose values equal those of a B0 net on every
+pattern is taken from B0. Only the cells whose outputs match no B0 net are
+copied in. These are the new flops, the decode and read multiplexer of
+``TABLE_CTRL`` and the part of the allocation choice downstream of the bar.
+Everything upstream of them is reused. The script then moves the inputs of
+every register, clock gate, macro and output port whose function changed onto
+the new nets, and removes the B0 cells that are left without a load.
+
+Random patterns can pair two nets that differ only on patterns that were not
+drawn. The two equivalence proofs, the C0 netlist against the synthesized
+patched RTL and the patched RTL against the C0 netlist, are what shows that
+the matching paired no such nets.
+
+The new flops become scan flops. Like the other ``btq_csr`` registers they are
+not gated, and each joins the existing leaf of the ungated ``clk`` tree
+nearest to it, where the clock check lists it as an added sink. They are
+stitched into the shortest scan chains, on the ``clk`` side of any lockup
+latch, so that the 16 chains stay within 10% of each other. New cells are
+placed at the centre of the pins that they connect to and legalized with
+every B0 cell locked. The nets whose pins changed are rerouted in an
+incremental routing session. Setup, hold and transitions are then repaired by
+sizing and buffering as in B0, with the clock tree and the macros kept from
+change, and the script ends with filler cells and the GDS.
+
+We do not copy whole cones. Copying the fan-in cone of every register whose
+function changed (the request registers of every tagged lane, the LFSR and
+the APB read data among them) would add about 500 cells, close to the cap of
+1% of B0's 59,784 instances (about 598), and would give the router many more
+nets. Matching by value copies only the cells that compute something new.
+
+Targets and frozen items
+------------------------
+
+C0 has its own sign-off configuration with B0's limits, a frozen table against
+B0's routed database and goals for the shares of added and moved instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - C0 target
+   * - Limits
+     - B0's: 1176 ps at SS with 5% OCV, 35 ps setup and 10 ps hold
+       uncertainty, 120 ps data transition, the port budgets, 3% static IR
+       drop, the training rate and the outline.
+   * - Frozen against B0's routed database
+     - Macros, pins, pin order and outline. Every clock-tree cell and its
+       place, with the new flops joining leaves and listed as added sinks. No
+       B0 cell moved except by legalization, and cells removed only inside the
+       replaced logic.
+   * - Instances added and moved
+     - At most 1% of B0's instances added and at most 0.5% moved.
+   * - Equivalence
+     - The C0 netlist proved equal to the synthesized patched RTL, and the
+       patched RTL proved equal to the C0 netlist.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over every sink at
+       every corner, clock transition at most 80 ps.
+   * - Scan
+     - 16 chains within 10% of each other in length, and the shift
+       simulation through every chain.
+   * - Cells and reset
+     - SLVT at most 28% of the cells, hold buffers under 10% of the cell
+       area, and the four-state reset simulation.
+   * - Testbench
+     - The ten released runs, unchanged, and ``test=table_ctrl`` pass on the
+       patched RTL and on the C0 netlist. Coverage and mutants meet the
+       released bars on the patched RTL.
+   * - Hand-off
+     - Pin order and abstract equal to B0's.

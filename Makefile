@@ -15,11 +15,19 @@ endif
 ifeq ($(NUM_TABLES),)
 $(error NUM_TABLES is neither given nor found in rtl/oder_btq.sv)
 endif
-# The level that the stages build: A0 by default, or the 1.0 GHz grade with LEVEL=1g (see below)
+# The level that the stages build: A0 by default, or the 1.0 GHz grade with LEVEL=1g (see below).
+# LEVEL=c0 synthesizes the patched RTL of the C0 functional ECO, whose layout is the ECO's own.
 LEVEL ?= a0
 GRADE_DIR = build/flow_1g
+C0_DIR = build/flow_c0
+C0_SRC = build/c0_src
+C0_RTL_FILES = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ifeq ($(LEVEL),1g)
 FLOW_DIR ?= $(GRADE_DIR)
+else ifeq ($(LEVEL),c0)
+FLOW_DIR ?= $(C0_DIR)
+RTL_FILES ?= $(C0_RTL_FILES)
+EQUIV_NETLIST ?= $(FLOW_DIR)/synth/synth.v
 else
 FLOW_DIR ?= build/flow
 endif
@@ -88,8 +96,9 @@ LEVEL_INPUTS = $(sort $(wildcard flow/grade_1g/*.tcl))
 CONSTRAINTS += constraints/func_1g.sdc constraints/flow_1g.sdc
 endif
 
-# The B0 ECO rules name the stage inputs above, so they come after them
+# The B0 ECO rules name the stage inputs above, so they come after them, and the C0 ECO rules after B0's
 include tools/eco.mk
+-include tools/eco_c0.mk
 
 $(FLOW_DIR)/stamps/synth.inputs: $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v $(LEVEL_INPUTS)
@@ -110,6 +119,14 @@ $(FLOW_DIR)/stamps/%.inputs: FORCE
 	@mkdir -p $(@D)
 	@{ echo "$(TOOL_VERSIONS) NUM_TABLES=$(NUM_TABLES) SYNTH_EFFORT=$(SYNTH_EFFORT) $(filter-out FORCE,$^)"; cat $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+# C0's layout is the ECO's on the B0 database, so at LEVEL=c0 the layout stages refuse to run, and
+# their outputs in C0_DIR are never replaced by a layout built from the netlist
+ifeq ($(LEVEL),c0)
+C0_REFUSED_STAGES = floorplan pdn taps scan place stitch repair dplace cts postcts groute droute final
+$(C0_REFUSED_STAGES:%=$(FLOW_DIR)/stamps/%.inputs): FORCE
+	@echo "FAIL: the C0 layout comes from the ECO on the B0 database, not from the $(basename $(@F)) stage"; exit 1
+endif
 
 $(FLOW_DIR)/scan.def: $(FLOW_DIR)/scan.odb ;
 $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb ;
@@ -138,18 +155,19 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$${picture}$(PICTURE_SUFFIX).png -rd height=600 -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of the three levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# Sign-off of the four levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
-# 1.0 GHz grade to GDS with its own checks and sign-off run. Each sign-off run takes about half an hour
-# and 36 GB, so they run one after the other with nothing else heavy beside them. Every level runs
-# even when one before it fails, and the target fails unless each level says SIGNOFF PASS and every
-# own check passes. SIGNOFF_FLAGS passes --record or --release through.
+# 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
+# its own checks, its equivalence with the patched RTL and its sign-off run. Each sign-off run takes
+# about half an hour and 36 GB, so they run one after the other with nothing else heavy beside them.
+# Every level runs even when one before it fails, and the target fails unless each level says
+# SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
 SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
 
-.PHONY: signoff-a0 signoff-b0 signoff-1g
+.PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0
 
 # Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
 final-checks: $(FLOW_DIR)/final.gds
@@ -167,13 +185,15 @@ signoff-b0: b0-checks
 	@if [ -s $(ECO_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(ECO_DIR)/logs/final_checks.failed; exit 1; fi
 
 signoff:
-	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log
+	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
+	  $(C0_DIR)/logs/signoff.log
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g || status=1; \
+	$(MAKE) --no-print-directory signoff-c0 || status=1; \
 	mkdir -p build/signoff; \
-	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR); do \
+	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -248,3 +268,71 @@ grade-checks-bad:
 	  status=$$?; cat build/grade_design_bad.log; \
 	  [ $$status -eq 1 ] && grep -q "differs from design.json" build/grade_design_bad.log
 	@echo "PASS: both checks failed on their bad inputs"
+
+# C0, the functional ECO on B0: the released RTL, testbench and reference model copied to C0_SRC
+# with the patches of eco/ applied. The released files stay as they are.
+C0_PATCHES = eco/c0_rtl.patch eco/c0_model.patch eco/c0_tb.patch
+.PHONY: c0-sources
+
+c0-sources: $(C0_SRC)/patched
+
+$(C0_SRC)/patched: $(sort $(wildcard rtl/*.sv tb/* model/*.py)) $(C0_PATCHES)
+	rm -rf $(C0_SRC)
+	mkdir -p $(C0_SRC)
+	cp -r rtl tb model $(C0_SRC)/
+	for patch in $(C0_PATCHES); do \
+	  patch -d $(C0_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+# The patched RTL comes from c0-sources
+$(C0_RTL_FILES): $(C0_SRC)/patched ;
+
+# Its synthesis: A0's script and settings on the patched RTL, in C0_DIR (make c0-synth, or make
+# LEVEL=c0 synth). The other levels reach the netlist through a make of its own, so that the ECO rules
+# can name it.
+C0_MAKE = $(MAKE) --no-print-directory LEVEL=c0 FLOW_DIR=$(C0_DIR)
+.PHONY: c0-synth c0-design c0-design-bad c0-equivalence-rtl early-c0
+
+c0-synth: $(C0_DIR)/synth/synth.v
+
+ifneq ($(LEVEL),c0)
+$(C0_DIR)/synth/synth.v: FORCE
+	$(C0_MAKE) synth
+endif
+
+# Its description for sign-off is design.json with the patched sources and the run of the new register
+C0_DESIGN = designs/oder_btq_c0.json
+C0_DESIGN_ARGS = --period-ns 1.176 --sources $(C0_SRC) --run +test=table_ctrl
+
+c0-design:
+	python3 scripts/level_design.py $(C0_DESIGN) $(C0_DESIGN_ARGS) --check
+
+# The same check on a copy of the description whose bench top is the released one. It must fail.
+c0-design-bad:
+	mkdir -p $(C0_DIR)/design_bad
+	sed 's#"$(C0_SRC)/tb/tb_oder_btq.sv"#"tb/tb_oder_btq.sv"#' $(C0_DESIGN) > $(C0_DIR)/design_bad/oder_btq_c0.json
+	! cmp -s $(C0_DESIGN) $(C0_DIR)/design_bad/oder_btq_c0.json
+	python3 scripts/level_design.py $(C0_DIR)/design_bad/oder_btq_c0.json $(C0_DESIGN_ARGS) --check \
+	  > $(C0_DIR)/design_bad/check.log 2>&1; \
+	  status=$$?; cat $(C0_DIR)/design_bad/check.log; \
+	  [ $$status -eq 1 ] && grep -q "differs from design.json" $(C0_DIR)/design_bad/check.log
+	@echo "PASS: the check failed on the released bench top"
+
+# The patched synthesis netlist proved equal to the patched RTL
+c0-equivalence-rtl:
+	$(C0_MAKE) equivalence EQUIV_NETLIST=$(C0_DIR)/synth/synth.v EQUIV_DIR=$(C0_DIR)/equivalence_rtl \
+	  EQUIV_LOG=$(C0_DIR)/logs/equivalence_rtl.log
+
+# Constraints of C0 on its synthesized netlist, since CI does not run the ECO
+early-c0: $(C0_DIR)/synth/synth.v
+	signoff run signoff/oder_btq_c0.toml --early $(C0_DIR)/synth/synth.v
+
+# The C0 ECO, its own checks and its sign-off run. The checks run even when one fails, and their
+# failures are read after sign-off, as at the other levels.
+signoff-c0: c0-design c0-sources $(C0_DIR)/synth/synth.v c0
+	rm -f $(C0_DIR)/logs/signoff.log
+	$(MAKE) --no-print-directory c0-checks || [ -s $(C0_DIR)/logs/final_checks.failed ] \
+	  || echo c0-checks >> $(C0_DIR)/logs/final_checks.failed
+	signoff run signoff/oder_btq_c0.toml -j 4 --out build/signoff/oder_btq_c0 $(SIGNOFF_FLAGS) 2>&1 | tee $(C0_DIR)/logs/signoff.log
+	@if [ -s $(C0_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(C0_DIR)/logs/final_checks.failed; exit 1; fi

@@ -61,3 +61,36 @@ ir-estimate:
 	  $(PNR) -exit scripts/cell_power.tcl > $(CHECKS_DIR)/power/cell_power.log 2>&1 || { tail -15 $(CHECKS_DIR)/power/cell_power.log; exit 1; }
 	python3 scripts/ir_estimate.py $(CHECKS_DEF) --power-report $(CHECKS_DIR)/power/cell_power.txt --feed-pitch $(IR_FEED_PITCH) \
 	  > $(CHECKS_DIR)/ir_estimate.txt; status=$$?; cat $(CHECKS_DIR)/ir_estimate.txt; exit $$status
+
+# The project's own checks on the C0 layout, as on B0, with the chains that the ECO wrote, A0's starting
+# DEF, whose floorplan C0 keeps, and the patched RTL. They read the ECO's files as they stand, and -o
+# keeps make from remaking the C0 netlist for the proof. Every check runs, and the target fails at the
+# end if one did.
+.PHONY: c0-checks
+
+c0-checks:
+	mkdir -p $(C0_DIR)/logs $(C0_DIR)/clock
+	rm -f $(C0_DIR)/logs/final_checks.failed
+	python3 scripts/check_floorplan.py $(C0_DIR)/final.def --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl \
+	  --tables $(NUM_TABLES) 2>&1 | tee $(C0_DIR)/logs/check_floorplan.log || echo check-floorplan >> $(C0_DIR)/logs/final_checks.failed
+	python3 scripts/check_scan_shift.py $(C0_DIR)/final.v --chains $(C0_DIR)/reports/scan_chains.txt \
+	  --models $(wildcard sim/models/*.v) --work $(C0_DIR)/scan_shift \
+	  --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(C0_DIR)/logs/scan_shift.log \
+	  || echo check-scan >> $(C0_DIR)/logs/final_checks.failed
+	for corner in $(CORNERS); do \
+	  CLOCK_CORNER=$$corner CLOCK_DEF=$(C0_DIR)/final.def CLOCK_SPEF=$(C0_DIR)/final.spef \
+	    CLOCK_REPORT=$(C0_DIR)/clock/final_$$corner.txt \
+	    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(C0_DIR)/logs/clock_$$corner.log 2>&1 \
+	    || echo check-clock-$$corner >> $(C0_DIR)/logs/final_checks.failed; \
+	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(C0_DIR)/logs/clock_$$corner.log; \
+	done
+	for check in check-vt check-hold-buffers reset-sim; do \
+	  $(C0_MAKE) $$check CHECKS_DEF=$(C0_DIR)/final.def RESET_SIM_NETLIST=$(C0_DIR)/final.v \
+	    CHECKS_DIR=$(C0_DIR)/checks || echo $$check >> $(C0_DIR)/logs/final_checks.failed; \
+	done
+	$(C0_MAKE) -o $(C0_DIR)/final.v equivalence EQUIV_NETLIST=$(C0_DIR)/final.v \
+	  || echo c0-equivalence >> $(C0_DIR)/logs/final_checks.failed
+	python3 scripts/frozen_except.py $(C0_DIR)/reports/eco_c0_changes.txt signoff/oder_btq_c0.toml --check \
+	  || echo c0-frozen-except >> $(C0_DIR)/logs/final_checks.failed
+	@if [ -s $(C0_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(C0_DIR)/logs/final_checks.failed; exit 1; fi
+	@echo "PASS: every own check of C0"

@@ -1,6 +1,6 @@
 # Hand-off views of the routed block for chip integration, one folder a level
 #
-# B0 and the 1.0 GHz grade each replace A0 in the core, so the views of every level name the cell
+# B0, the 1.0 GHz grade and C0 each replace A0 in the core, so the views of every level name the cell
 # oder_btq and only the folder tells them apart. Each level is made by a make of its own, with
 # HANDOFF_LEVEL choosing its layout and modes, one after the other.
 
@@ -21,8 +21,12 @@ else ifeq ($(HANDOFF_LEVEL),1g)
 HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_1g
 HANDOFF_LAYOUT = $(GRADE_DIR)
 HANDOFF_MODE_SUFFIX = _1g
+else ifeq ($(HANDOFF_LEVEL),c0)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_c0
+HANDOFF_LAYOUT = $(C0_DIR)
+HANDOFF_MODE_SUFFIX = _b0
 else
-$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0 or 1g)
+$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g or c0)
 endif
 
 HANDOFF_PNR = FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
@@ -31,15 +35,16 @@ HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(HANDOFF_LAYOUT)/final.odb $(HANDOF
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-level handoff-frozen handoff-frozen-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-level handoff-frozen handoff-frozen-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=a0
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=b0
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1g
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=c0
 	$(MAKE) --no-print-directory handoff-frozen
 
-handoff-a0 handoff-b0 handoff-1g: handoff-%:
+handoff-a0 handoff-b0 handoff-1g handoff-c0: handoff-%:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
 
 handoff-level: $(HANDOFF_FOLDER)/logs/check.log
@@ -65,8 +70,8 @@ $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN).lef: $(HANDOFF_INPUTS)
 	mkdir -p $(HANDOFF_FOLDER)/logs
 	HANDOFF_STEP=abstract $(HANDOFF_PNR) 2>&1 | tee $(HANDOFF_FOLDER)/logs/abstract.log
 
-# Each mode from the level's own SDC: constraints/func.sdc for A0, func_b0.sdc for B0, func_1g.sdc for
-# the grade
+# Each mode from the level's own SDC: constraints/func.sdc for A0, func_b0.sdc for B0 and C0, which adds
+# no port, and func_1g.sdc for the grade
 $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_func.sdc $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_shift.sdc: \
   $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN)_%.sdc: constraints/%$(HANDOFF_MODE_SUFFIX).sdc $(HANDOFF_INPUTS) $(CONSTRAINTS)
 	mkdir -p $(HANDOFF_FOLDER)/logs
@@ -83,18 +88,23 @@ $(HANDOFF_FOLDER)/logs/check.log: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def f
 	HANDOFF_STEP=check FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) \
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 | tee $@
 
-# B0 and the grade keep A0's pins and outline, so their pin order and abstract must equal A0's. Both
-# targets read the views as they stand and rebuild nothing, and a missing view fails them.
+# B0 and the grade keep A0's pins and outline, so their pin order and abstract must equal A0's, and C0
+# keeps B0's. Both targets read the views as they stand and rebuild nothing, and a missing view fails
+# them.
 HANDOFF_A0 = $(HANDOFF_DIR)/oder_btq
 HANDOFF_B0 = $(HANDOFF_DIR)/oder_btq_b0
 HANDOFF_1G = $(HANDOFF_DIR)/oder_btq_1g
-HANDOFF_COMPARE = python3 scripts/compare_frozen_views.py --design $(HANDOFF_DESIGN) $(HANDOFF_A0)
+HANDOFF_C0 = $(HANDOFF_DIR)/oder_btq_c0
+HANDOFF_COMPARE_TO = python3 scripts/compare_frozen_views.py --design $(HANDOFF_DESIGN)
+HANDOFF_COMPARE = $(HANDOFF_COMPARE_TO) $(HANDOFF_A0)
 
 handoff-frozen:
 	rm -f $(HANDOFF_DIR)/frozen.log
 	status=0; for level in $(HANDOFF_B0) $(HANDOFF_1G); do \
 	  $(HANDOFF_COMPARE) $$level 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
-	done; exit $$status
+	done; \
+	$(HANDOFF_COMPARE_TO) $(HANDOFF_B0) $(HANDOFF_C0) 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
+	exit $$status
 
 # The comparison on copies of the B0 views with clk moved 10 um west, once in the pin order and once
 # in the abstract. It passes only when the comparison fails on each copy and names clk.

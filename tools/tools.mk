@@ -8,6 +8,14 @@ EQUIV = eqcheck
 SYNTH_EFFORT ?= high
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
 
+# C0 synthesizes with A0's script and settings, which ask gatesyn for eight threads, so its runs are held
+# to four cores. gatesyn writes the same netlist at any thread count. The equivalence jobs of C0 take
+# four threads.
+ifeq ($(LEVEL),c0)
+SYNTH := taskset -c 0-3 $(SYNTH)
+EQUIV_JOB_ARGS = --threads 4
+endif
+
 # Synthesis
 $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	rm -rf $(FLOW_DIR)/synth
@@ -62,14 +70,16 @@ EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF_$(vt)_SS_nldm_22012
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7_LIBS)/asap7sc7p5t_$(kind))) \
   $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(ASAP7_LIBS)/$(macro).lib)
 
+EQUIV_LOG = $(FLOW_DIR)/logs/eqcheck.log
+
 equivalence: $(EQUIV_NETLIST) $(FLOW_DIR)/synth/synth.v
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH) ref --top oder_btq -G NUM_TABLES=$(NUM_TABLES) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --remove-port scan_out --findings $(EQUIV_DIR)/in/reference.findings -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES)
 	python3 tools/eqcheck_job.py --netlist $(EQUIV_NETLIST) --stages $(FLOW_DIR)/synth/stages \
-	  --folder $(EQUIV_DIR) $(addprefix --lib ,$(EQUIV_LIBS))
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee $(CURDIR)/$(FLOW_DIR)/logs/eqcheck.log
+	  --folder $(EQUIV_DIR) $(addprefix --lib ,$(EQUIV_LIBS))$(if $(EQUIV_JOB_ARGS), $(EQUIV_JOB_ARGS))
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml 2>&1 | tee $(CURDIR)/$(EQUIV_LOG)
 
 
 # Scan shift through every chain of a netlist, in the simulator with the kit's cell models

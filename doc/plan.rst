@@ -1598,8 +1598,7 @@ and aging go on as before. C0 is an all-layer functional ECO on the routed B0
 database, because B0 carries the hold uncertainty and transition limit that
 came from A0 silicon correlation. It is a fourth sign-off level,
 ``oder_btq_c0``, with B0's limits. A0, B0 and the 1.0 GHz grade stay as
-released and keep building the same databases. Nothing of C0 has run yet, so
-this section is the plan, and the figures will come from its run record.
+released and keep building the same databases.
 
 Allocation bar
 --------------
@@ -1718,43 +1717,53 @@ ECO method
 
 No tool computes a functional patch for a routed database, so the ECO script
 finds the change itself. The patched RTL is synthesized with A0's synthesis
-script and settings. The ECO script reads B0's routed netlist and this
-synthesis netlist and simulates both on the same random patterns, 512 or more.
+script and settings. ``scripts/eco_patch.py`` reads B0's routed netlist and
+this synthesis netlist and simulates both on the same 32,768 random patterns.
 Each pattern gives every register, every macro output and every input port a
 random value, the same in both netlists, with registers paired by name, and
 the script evaluates every net of both. The clocks and the scan pins that
 layout added to B0's flops are left out, because the two netlists need only
 agree in functional mode.
 
-A net of the new netlist whose values equal those of a B0 net on every
-pattern is taken from B0. Only the cells whose outputs match no B0 net are
-copied in. These are the new flops, the decode and read multiplexer of
-``TABLE_CTRL`` and the part of the allocation choice downstream of the bar.
-Everything upstream of them is reused. The script then moves the inputs of
-every register, clock gate, macro and output port whose function changed onto
-the new nets, and removes the B0 cells that are left without a load.
+The sinks whose values differ (registers, clock gates, macro inputs and
+output ports) take a copy of the synthesized logic that feeds them. The copy goes back from each sink to the nets of the new netlist whose
+values equal those of a B0 net. A net that depends on a new register, or that
+no B0 net matches, is never taken from B0, since a match there could hide a
+difference on patterns that were not drawn (a new address decode, say).
+Synthesis buffers are not copied. The inputs of the changed sinks are then
+moved onto the new nets, and the B0 cells that are left without a load are
+removed.
 
-Random patterns can pair two nets that differ only on patterns that were not
-drawn. The two equivalence proofs, the C0 netlist against the synthesized
-patched RTL and the patched RTL against the C0 netlist, are what shows that
-the matching paired no such nets.
+The edited netlist is then proved equal to the patched synthesis, register by
+register, with ``scan_en`` held at 0. Random patterns seldom reach the read of
+``TABLE_CTRL``, which needs the clearing done and a read of one address, so
+the first proof names the APB response registers. Their inputs are added to
+the changed sinks and the patch is made again from B0, up to four rounds, and
+only a proved edit is kept.
 
 The new flops become scan flops. Like the other ``btq_csr`` registers they are
-not gated, and each joins the existing leaf of the ungated ``clk`` tree
-nearest to it, where the clock check lists it as an added sink. They are
-stitched into the shortest scan chains, on the ``clk`` side of any lockup
-latch, so that the 16 chains stay within 10% of each other. New cells are
-placed at the centre of the pins that they connect to and legalized with
-every B0 cell locked. The nets whose pins changed are rerouted in an
-incremental routing session. Setup, hold and transitions are then repaired by
-sizing and buffering as in B0, with the clock tree and the macros kept from
-change, and the script ends with filler cells and the GDS.
+not gated, and each joins the driver of the ungated ``clk`` tree leaf nearest
+to it, where the clock check lists it as an added sink. Each is stitched into
+the shortest scan chain at the time, between two ``clk`` flops where it adds
+the least wire, so that the 16 chains stay within 10% of each other. New
+cells are placed at the centre of the pins that they connect to and legalized
+with every B0 cell locked.
+
+Routing comes in two rounds. The nets of the edit are routed in an incremental
+session and extracted first, because before that the new nets have no wires
+and repair would see them as free. Setup, hold and transitions are then
+repaired on those parasitics by sizing (threshold swaps included) and
+buffering, with the B0 cells locked, the clock tree and the macros kept from
+change, and only the new cells free to be sized. The nets that repair touched
+are rerouted in a second incremental session, and the script ends with filler
+cells, the views and the GDS.
 
 We do not copy whole cones. Copying the fan-in cone of every register whose
 function changed (the request registers of every tagged lane, the LFSR and
 the APB read data among them) would add about 500 cells, close to the cap of
 1% of B0's 59,784 instances (about 598), and would give the router many more
-nets. Matching by value copies only the cells that compute something new.
+nets. The copy above takes only the logic between the bar and the changed
+registers, and the register decode and read path of ``TABLE_CTRL``.
 
 Targets and frozen items
 ------------------------

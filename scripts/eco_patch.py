@@ -2,17 +2,16 @@
 """Logical patch of a functional ECO: the cells of a new netlist that the routed netlist lacks."""
 
 # The routed netlist (B0) and the new synthesis netlist (C0) are simulated on the same random values
-# of every register, macro output and input port. A new register that bars a B0 signal is added as an
-# AND on that signal (a bar point). Sinks (register, clock-gate and macro inputs, output ports) that
-# still differ take a copy of the C0 logic that feeds them, down to the C0 nets that equal B0 nets,
-# and B0 cells left without a load are removed. The equivalence proof of the patched netlist decides
-# whether the value matching was right; the sinks that it finds changed come back through --changed.
+# of every register, macro output and input port. Sinks (register, clock-gate and macro inputs, output
+# ports) whose values differ take a copy of the C0 logic that feeds them, down to the C0 nets that
+# equal B0 nets, and B0 cells left without a load are removed. The equivalence proof of the patched
+# netlist decides whether the value matching was right; the sinks that it finds changed come back
+# through --changed.
 
 import argparse
 import fnmatch
 import gzip
 import hashlib
-import heapq
 import pathlib
 import random
 import re
@@ -25,8 +24,6 @@ PATTERNS = 1 << 15
 MIN_INFORMATION = 24
 # Inputs that the functional comparison leaves out: clocks, and the scan pins that layout added
 SCAN_AND_CLOCK_PINS = ("CLK", "clk", "SE", "SI")
-# Routed nets tried as the bar point of one new register
-BAR_CANDIDATES = 60
 
 
 class Unreadable(Exception):
@@ -245,15 +242,13 @@ def source_value(key):
     return random.Random(seed).getrandbits(PATTERNS)
 
 
-def simulate(netlist, cells, driver, compiled, forced=None):
-    """Values of every net, from registers, macros, ports and tie cells, with FORCED nets held."""
+def simulate(netlist, cells, driver, compiled):
+    """Values of every net, from registers, macros, ports and tie cells."""
     mask = (1 << PATTERNS) - 1
-    values = dict(forced or {})
+    values = {}
     pending = {}
     order = []
     for net, (instance, pin) in driver.items():
-        if forced and net in forced:
-            continue
         if instance == "port":
             values[net] = source_value("port:" + net)
             continue
@@ -293,8 +288,6 @@ def simulate(netlist, cells, driver, compiled, forced=None):
                 continue
             if function is None:
                 raise Unreadable(f"{master}/{pin} has no function")
-            if forced and net in forced:
-                continue
             values[net] = eval(compiled[(master, pin)], {"MASK": mask}, {"v": local})
             for load in waiting.pop(net, []):
                 pending[load] -= 1
@@ -379,7 +372,7 @@ def main():
         compiled = compile_cells(cells, [routed, new])
         routed_driver, routed_loads = classify(routed, cells)
         new_driver, new_loads = classify(new, cells)
-        routed_values, routed_order = simulate(routed, cells, routed_driver, compiled)
+        routed_values, _ = simulate(routed, cells, routed_driver, compiled)
         new_values, new_order = simulate(new, cells, new_driver, compiled)
     except (Unreadable, OSError, KeyError) as error:
         print(f"eco_patch: {error}")
@@ -419,197 +412,12 @@ def main():
                 index[key] = (net, is_buffer)
         return index
 
-    # Bar points. A new register that bars a signal of the routed netlist is best added as one AND
-    # gate on that signal, which then takes the signal's loads. The candidates are the routed nets that
-    # are high on every pattern where the register, set alone, changes a sink. Each is tried, most
-    # specific first, by simulating the routed logic that it reaches with the bar applied to it and to
-    # its copies (a complement gets a NAND). Every sink is compared again afterwards, and the copy
-    # below takes up whatever the bar points do not.
     new_register_outputs = {}
     for instance, (master, pins) in new.instances.items():
         if pins and cells[master]["sequential"] and instance not in routed.instances:
             for pin, net in pins.items():
                 if cells[master]["pins"][base_pin(pin)][0] == "output":
                     new_register_outputs[net] = instance
-    cells_from_bars, moves_from_bars, bar_notes = [], [], []
-    made_from_bars = {}
-
-    def resimulate(netlist, order, loads, base, changes):
-        """Values after CHANGES (net -> value), evaluating only the logic that they reach."""
-        values = dict(changes)
-        position = {instance: index for index, instance in enumerate(order)}
-        pending = set()
-        for net in changes:
-            for instance, _ in loads.get(net, []):
-                if instance in position:
-                    pending.add(instance)
-        seen = set(pending)
-        heap = [(position[instance], instance) for instance in pending]
-        heapq.heapify(heap)
-        while heap:
-            _, instance = heapq.heappop(heap)
-            master, pins = netlist.instances[instance]
-            cell = cells[master]
-            local = {base_pin(pin): values.get(net, base.get(net)) for pin, net in pins.items()
-                     if cell["pins"][base_pin(pin)][0] != "output"}
-            for pin, net in pins.items():
-                if cell["pins"][base_pin(pin)][0] != "output" or net in changes:
-                    continue
-                value = eval(compiled[(master, pin)], {"MASK": mask}, {"v": local})
-                if value == base.get(net) and net not in values:
-                    continue
-                values[net] = value
-                for load, _ in loads.get(net, []):
-                    if load in position and load not in seen:
-                        seen.add(load)
-                        heapq.heappush(heap, (position[load], load))
-        return values
-
-    if new_register_outputs:
-        # Reset value of a register with only QN: QN high. Where a new register bars a signal, the
-        # patterns on which it changes a sink all have that signal high; the routed nets that are high
-        # on all of them are tried, most specific first, by giving them an AND with the register.
-        neutral = {net: mask for net in new_register_outputs}
-        neutral_values = resimulate(new, new_order, new_loads, new_values, neutral)
-        neutral_values = {**new_values, **neutral_values}
-        routed_sink_keys = {}
-        for instance, (master, pins) in routed.instances.items():
-            cell = cells.get(master)
-            if not pins or cell is None:
-                continue
-            if cell["sequential"] or master.startswith("fake"):
-                for pin, net in pins.items():
-                    if cell["pins"][base_pin(pin)][0] != "output" and base_pin(pin) not in SCAN_AND_CLOCK_PINS:
-                        routed_sink_keys[(instance, pin)] = net
-        new_sink_nets = {}
-        for instance, (master, pins) in new.instances.items():
-            cell = cells.get(master)
-            if not pins or cell is None or instance not in routed.instances:
-                continue
-            if cell["sequential"] or master.startswith("fake"):
-                for pin, net in pins.items():
-                    if (instance, pin) in routed_sink_keys:
-                        new_sink_nets[(instance, pin)] = net
-        taken = set()
-        substitutions = {}
-        by_first_value = {}
-        for net, value in routed_values.items():
-            if informative(value) and routed_driver.get(net, ("port",))[0] != "port":
-                by_first_value.setdefault(hash(value), []).append(net)
-        for qn_net, register in sorted(new_register_outputs.items(), key=lambda item: item[1]):
-            single = resimulate(new, new_order, new_loads, neutral_values, {qn_net: new_values[qn_net]})
-            sensitive = 0
-            affected = []
-            for key, net in new_sink_nets.items():
-                if net in single:
-                    difference = single[net] ^ neutral_values[net]
-                    if difference:
-                        sensitive |= difference
-                        affected.append(key)
-            if not informative(sensitive):
-                bar_notes.append(f"  no bar point for {register}: it changes too few patterns")
-                continue
-            candidates = [net for net, value in routed_values.items()
-                          if net not in taken and (value & sensitive) == sensitive and informative(value)
-                          and routed_driver.get(net, ("port",))[0] != "port"
-                          and not cells[routed.instances[routed_driver[net][0]][0]]["sequential"]
-                          and not routed.instances[routed_driver[net][0]][0].startswith("fake")]
-            candidates.sort(key=lambda net: bin(routed_values[net]).count("1"))
-            def copies(net):
-                value = routed_values[net]
-                equal = [other for other in by_first_value.get(hash(value), []) if routed_values[other] == value]
-                complement = [other for other in by_first_value.get(hash(mask ^ value), []) if routed_values[other] == mask ^ value]
-                return equal, complement
-
-            # A bar point that leaves a few sinks wrong still serves: the copy takes up those sinks.
-            # The candidate with the fewest wrong sinks wins, an exact one at once.
-            best = None
-            for net in candidates[:BAR_CANDIDATES]:
-                barred = routed_values[net] & new_values[qn_net]
-                equal, complement = copies(net)
-                if set(equal) & taken or set(complement) & taken:
-                    continue
-                changes = {other: barred for other in equal}
-                changes.update({other: mask ^ barred for other in complement})
-                after = resimulate(routed, routed_order, routed_loads, routed_values, changes)
-                wrong = 0
-                for key, sink_net in routed_sink_keys.items():
-                    if sink_net in after or key in affected:
-                        expected = single.get(new_sink_nets.get(key), neutral_values.get(new_sink_nets.get(key)))
-                        if after.get(sink_net, routed_values[sink_net]) != expected:
-                            wrong += 1
-                if best is None or wrong < best[1]:
-                    best = (net, wrong)
-                if wrong == 0:
-                    break
-            if best is None or best[1] * 4 > len(affected):
-                bar_notes.append(f"  no bar point for {register} among {min(len(candidates), BAR_CANDIDATES)} routed nets"
-                                 + (f", the best, {best[0]}, leaves {best[1]} of {len(affected)} changed sinks wrong" if best else ""))
-                continue
-            found = best[0]
-            equal, complement = copies(found)
-            taken.update(equal)
-            taken.update(complement)
-            substitutions[qn_net] = (found, equal, complement)
-            bar_notes.append(f"  bar point for {register}: {found} and {len(equal) - 1} equal nets, {len(complement)} complements, "
-                             f"{best[1]} of {len(affected)} changed sinks left to the copy")
-
-        # Each bar point becomes an AND of the routed net and the register's QN, which takes the net's
-        # loads; the routed netlist is then simulated again with every register free
-        order_position = {instance: index for index, instance in enumerate(routed_order)}
-
-        def fan_in(net):
-            """Cells that drive NET, directly or through other logic."""
-            seen, stack = set(), [net]
-            while stack:
-                instance = routed_driver.get(stack.pop(), ("port",))[0]
-                if instance == "port" or instance in seen or instance not in order_position:
-                    continue
-                seen.add(instance)
-                master, pins = routed.instances[instance]
-                stack.extend(other for pin, other in pins.items() if cells[master]["pins"][base_pin(pin)][0] != "output")
-            return seen
-
-        for qn_net, (found, equal, complement) in substitutions.items():
-            made_from_bars[qn_net] = fresh("net")
-            # The gate reads the earliest of the equal nets; cells on the way to it keep their inputs
-            target = min(equal, key=lambda net: order_position.get(routed_driver[net][0], -1))
-            upstream = fan_in(target)
-            for kind, group in (("AND2x2_ASAP7_75t_R", equal), ("NAND2x1_ASAP7_75t_R", complement)):
-                if not group:
-                    continue
-                loads = [(load_instance, load_pin) for other in group for load_instance, load_pin in routed_loads.get(other, [])
-                         if load_instance not in upstream]
-                if not loads:
-                    continue
-                output = fresh("net")
-                name = fresh("bar")
-                cells_from_bars.append((name, kind, {"A": target, "B": made_from_bars[qn_net], "Y": output}))
-                for other in group:
-                    for load_instance, load_pin in routed_loads.get(other, []):
-                        if load_instance in upstream:
-                            continue
-                        if load_instance == "port":
-                            print(f"eco_patch: bar point {other} drives a port")
-                            return 1
-                        moves_from_bars.append({"instance": load_instance, "pin": load_pin, "net": output, "old": other})
-        if cells_from_bars:
-            patched = Netlist.__new__(Netlist)
-            patched.path = routed.path
-            patched.ports = routed.ports
-            patched.instances = dict(routed.instances)
-            for move in moves_from_bars:
-                master, pins = patched.instances[move["instance"]]
-                pins = dict(pins)
-                pins[move["pin"]] = move["net"]
-                patched.instances[move["instance"]] = (master, pins)
-            for name, master, connections in cells_from_bars:
-                patched.instances[name] = (master, connections)
-            forced = {made_from_bars[net]: new_values[net] for net in made_from_bars}
-            routed = patched
-            routed_driver, routed_loads = classify(routed, cells)
-            routed_values, routed_order = simulate(routed, cells, routed_driver, compiled, forced=forced)
-    report.extend(bar_notes)
 
     # Routed nets by value
     by_value = index_values(routed, routed_driver, routed_values)
@@ -706,10 +514,9 @@ def main():
         return 1
 
     # Copy the new logic, from each changed or new sink back to matched nets
-    made = dict(made_from_bars)     # new net -> routed net name (existing or new)
-    new_cells = list(cells_from_bars)  # (name, master, {pin: net})
-    new_nets = list(made_from_bars.values()) + [connections[pin] for _, master, connections in cells_from_bars
-                                                 for pin in connections if cells[master]["pins"][base_pin(pin)][0] == "output"]
+    made = {}          # new net -> routed net name (existing or new)
+    new_cells = []     # (name, master, {pin: net})
+    new_nets = []
 
     def materialize(net):
         if net in made:
@@ -718,7 +525,14 @@ def main():
         instance, pin = new_driver[net]
         match, inverted = (None, False)
         if instance == "port":
+            # an input port is read behind its port buffer in the routed netlist, as every port must be
             match = net
+            for load_instance, _ in routed_loads.get(net, []):
+                if load_instance != "port" and routed.instances[load_instance][0] in buffer_like:
+                    load_master, load_pins = routed.instances[load_instance]
+                    match = [other for other_pin, other in load_pins.items()
+                             if cells[load_master]["pins"][base_pin(other_pin)][0] == "output"][0]
+                    break
         elif new.instances[instance][0].startswith(("TIEHI", "TIELO")):
             match = constants.get(value)
         elif not new.instances[instance][0].startswith("fake") and not cells[new.instances[instance][0]]["sequential"]:
@@ -779,20 +593,6 @@ def main():
                     if cells[new.instances[instance][0]]["pins"][base_pin(output_pin)][0] == "output":
                         materialize(output_net)
                         break
-        # the new registers that the bar points read: their inputs now
-        for net, register in new_register_outputs.items():
-            if net not in made_from_bars:
-                continue
-            master, pins = new.instances[register]
-            connections = {}
-            for pin, pin_net in pins.items():
-                if cells[master]["pins"][base_pin(pin)][0] == "output":
-                    connections[pin] = made_from_bars[net] if pin_net == net else None
-                elif pin == "CLK":
-                    connections[pin] = "@clock"
-                else:
-                    connections[pin] = materialize(pin_net)
-            new_cells.append((register, master, connections))
     except Unreadable as error:
         print(f"eco_patch: {error}")
         return 1
@@ -806,7 +606,7 @@ def main():
 
     # Routed sink pins moved onto the new nets. A sink behind buffers that drive only it is moved at
     # the buffers' input, so that the hold buffers in front of it stay.
-    moves = list(moves_from_bars)
+    moves = []
     for (instance, pin), net in rewired:
         if instance == "port":
             routed_net = routed_sinks[(instance, pin)]
@@ -826,27 +626,23 @@ def main():
         moves.append({"instance": at_instance, "pin": at_pin, "net": net, "old": routed_net})
 
     # Routed cells left without a load, found again after each removal
-    # The routed netlist here already has the bar cells and their moves; the moves of the copy are
-    # applied on top of it.
-    copy_moves = moves[len(moves_from_bars):]
     users = {net: set(f"{instance}/{pin}" for instance, pin in loads_) for net, loads_ in routed_loads.items()}
-    for move in copy_moves:
+    for move in moves:
         pin_name = f"{move['instance']}/{move['pin']}" if move["instance"] else f"port/{move['pin']}"
         users.setdefault(move["old"], set()).discard(pin_name)
         users.setdefault(move["net"], set()).add(pin_name)
-    for name, master, connections in new_cells[len(cells_from_bars):]:
+    for name, master, connections in new_cells:
         for pin, net in connections.items():
             if net is not None and net != "@clock" and cells[master]["pins"][base_pin(pin)][0] != "output":
                 users.setdefault(net, set()).add(f"{name}/{pin}")
     removed = []
-    dropped = set()
     candidates = [move["old"] for move in moves]
     while candidates:
         net = candidates.pop()
         if users.get(net):
             continue
         instance, pin = routed_driver.get(net, ("port", net))
-        if instance == "port" or instance in removed or instance in dropped:
+        if instance == "port" or instance in removed:
             continue
         master, pins = routed.instances[instance]
         cell = cells[master]
@@ -855,10 +651,7 @@ def main():
         outputs = [n for p, n in pins.items() if cell["pins"][base_pin(p)][0] == "output"]
         if any(users.get(n) for n in outputs):
             continue
-        if instance.startswith(arguments.prefix):
-            dropped.add(instance)
-        else:
-            removed.append(instance)
+        removed.append(instance)
         for input_pin, input_net in pins.items():
             if cell["pins"][base_pin(input_pin)][0] != "output":
                 users[input_net].discard(f"{instance}/{input_pin}")
@@ -879,29 +672,6 @@ def main():
             print(f"eco_patch: no routed register shares the clock of {name}")
             return 1
         leaves[name] = sorted(nets)
-
-    # Bar cells whose loads all moved on to copied logic are not made
-    if dropped:
-        dropped_nets = {connections[pin] for name, master, connections in new_cells if name in dropped
-                        for pin in connections if cells[master]["pins"][base_pin(pin)][0] == "output"}
-        new_cells = [entry for entry in new_cells if entry[0] not in dropped]
-        new_nets = [net for net in new_nets if net not in dropped_nets]
-        report.append(f"bar cells left without a load and not made: {len(dropped)}")
-    else:
-        dropped_nets = set()
-
-    # A pin moved twice, first to a bar cell and then to copied logic, is moved once
-    collapsed = {}
-    for move in moves:
-        key = (move["instance"], move["pin"])
-        if key in collapsed:
-            collapsed[key]["net"] = move["net"]
-        else:
-            collapsed[key] = dict(move)
-    moves = [move for move in collapsed.values() if move["instance"] not in removed]
-    if any(move["net"] in dropped_nets for move in moves):
-        print("eco_patch: a pin is moved to a bar cell that is not made:", [move for move in moves if move["net"] in dropped_nets][:3])
-        return 1
 
     patch = {
         "leaves": leaves,

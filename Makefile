@@ -336,3 +336,18 @@ signoff-c0: c0-design c0-sources $(C0_DIR)/synth/synth.v c0
 	  || echo c0-checks >> $(C0_DIR)/logs/final_checks.failed
 	signoff run signoff/oder_btq_c0.toml -j 4 --out build/signoff/oder_btq_c0 $(SIGNOFF_FLAGS) 2>&1 | tee $(C0_DIR)/logs/signoff.log
 	@if [ -s $(C0_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(C0_DIR)/logs/final_checks.failed; exit 1; fi
+
+# C0's picture for the documents: the placed cells of the routed C0 layout, with every cell that the
+# ECO added (logic, bar gates, registers and repair buffers) outlined in red
+.PHONY: c0-picture
+c0-picture: $(C0_DIR)/final.def
+	mkdir -p $(C0_DIR)/pictures
+	awk '$$1 == "added" {print $$2}' $(C0_DIR)/reports/eco_c0_changes.txt > $(C0_DIR)/pictures/added.txt
+	PICTURE_DEF=$(C0_DIR)/final.def PICTURE_PNG=$(C0_DIR)/pictures/layout.png PICTURE_ROUTING=0 \
+	  PICTURE_MARK=$(C0_DIR)/pictures/added.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(C0_DIR)/logs/picture_layout.log 2>&1 \
+	  || { tail -5 $(C0_DIR)/logs/picture_layout.log; exit 1; }
+	klayout -zz -rd source=$(C0_DIR)/pictures/layout.png -rd marks=$(C0_DIR)/pictures/layout.png.marks \
+	  -rd target=$(C0_DIR)/pictures/layout_marked.png -r scripts/mark_picture.py
+	klayout -zz -rd source=$(C0_DIR)/pictures/layout_marked.png -rd target=doc/layout_c0.png -rd height=600 \
+	  -r scripts/scale_picture.py

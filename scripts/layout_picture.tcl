@@ -4,6 +4,7 @@
 #   PICTURE_DEF     the DEF
 #   PICTURE_PNG     the picture to write
 #   PICTURE_ROUTING 1 to show the signal wiring, 0 for the cells alone
+#   PICTURE_MARK    optional: a file of instance names, one a line, drawn highlighted
 foreach name {PICTURE_DEF PICTURE_PNG PICTURE_ROUTING FLOW_HOME} {
   if {![info exists ::env($name)]} {
     puts "layout_picture: $name is not set"
@@ -30,4 +31,30 @@ if {!$::env(PICTURE_ROUTING)} {
     lappend options -display_option [list $control false]
   }
 }
+# Marked cells, such as those that an ECO added: their boxes in um, with the die's, go beside the
+# picture for scripts/mark_picture.py, since highlights need the interactive viewer
+if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set marks [open $::env(PICTURE_MARK) r]
+  set boxes [open $::env(PICTURE_PNG).marks w]
+  puts $boxes [format "die %.3f %.3f %.3f %.3f" {*}[lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]]
+  set marked 0
+  while {[gets $marks name] >= 0} {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      puts "layout_picture: $name is not in $::env(PICTURE_DEF)"
+      exit 2
+    }
+    set box [$inst getBBox]
+    puts $boxes [format "cell %.3f %.3f %.3f %.3f" {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]]
+    incr marked
+  }
+  close $marks
+  close $boxes
+  puts "layout_picture: $marked cells marked"
+}
+
 save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

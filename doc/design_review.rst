@@ -9,7 +9,7 @@ or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
 project's own findings. S1 and S2 come from the review of the plan for the
 1.0 GHz grade, and C1 and C2 from the review of the plan for the functional
-ECO C0, whose runs have not been made yet. Testbench runs are named by their
+ECO C0. Testbench runs are named by their
 plusargs, and runs by their number in runs/.
 
 .. list-table::
@@ -265,7 +265,8 @@ plusargs, and runs by their number in runs/.
        model of the register are a patch applied to a copy.
      - The ten released runs on the patched RTL and on the C0 netlist.
        ``test=table_ctrl``, with the read-back of both fields and of the
-       unmapped offsets 0x03C and 0x044. Not run yet.
+       unmapped offsets 0x03C and 0x044. Runs 013 and 014 (the C0 sign-off
+       runs: the bench on the patched RTL and every run on the C0 netlist).
    * - C2
      - Software bars T1. A core reset clears the bar with the tables, and the
        core trains before boot software can write the bar again, because APB
@@ -284,4 +285,5 @@ plusargs, and runs by their number in runs/.
      - ``test=table_ctrl``, with a core reset alone while the bar is set (the
        bar reads 0 and the table receives allocations until the bar is
        written), the bar written before the first retire record (the table
-       stays empty) and an APB reset alone (the bar is kept). Not run yet.
+       stays empty) and an APB reset alone (the bar is kept). Runs 013 and
+       014.

@@ -4,7 +4,7 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at three levels. A0 is the routed layout at
+its north edge. The block exists at four levels. A0 is the routed layout at
 850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
 keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
 1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
@@ -15,17 +15,18 @@ wrote and checked these views; A0 and B0 had passed in run 008 and release 1.0
 so the views of every level name the cell ``oder_btq`` and only their folder
 tells them apart.
 
-A fourth level, C0, is planned and not yet built. It is a functional ECO on
-the B0 database that adds an allocation bar for each tagged table (section
-Revision C0).
+C0 is a functional ECO on the routed B0 database that adds an allocation bar
+for each tagged table (section Revision C0). It passed sign-off in run 013 and
+in the release 1.2 run, run 014, which also wrote and checked its views. C0
+replaces B0 in the core.
 
 Views
 =====
 
-``make handoff`` writes the views of the three levels, reads each view back,
+``make handoff`` writes the views of the four levels, reads each view back,
 and then compares the pin order and abstract of B0 and of the grade with those
-of A0. ``make handoff-a0``, ``make handoff-b0`` and ``make handoff-1g`` write
-and check one level alone.
+of A0, and those of C0 with B0's. ``make handoff-a0``, ``make handoff-b0``,
+``make handoff-1g`` and ``make handoff-c0`` write and check one level alone.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,10 @@ and check one level alone.
      - the grade's routed database in ``build/flow_1g`` (run 012)
      - functional mode at 1000 ps with A0's port delays, B0's 10 ps hold
        uncertainty and 120 ps transition limit; scan shift as B0's
+   * - C0
+     - ``build/handoff/oder_btq_c0``
+     - the C0 ECO database in ``build/flow_c0`` (run 014)
+     - B0's modes, since C0 adds no port
 
 Each folder holds the same set of views.
 
@@ -92,7 +97,8 @@ M7, the supply pins on M9 and obstructions on M1 to M8 only. Each timing model
 must parse and hold all ports and timing arcs, and the pin order must list
 each port once. Because the ECO keeps pins and outline, and the grade is built
 in the released outline with the released pins, the pin order and abstract of
-B0 and of the grade must then equal A0's pin by pin and shape by shape. This
+B0 and of the grade must then equal A0's pin by pin and shape by shape, and
+C0's must equal B0's. This
 comparison failed as it should on copies of the B0 views with ``clk`` moved
 10 um west, once in the pin order and once in the abstract, and named ``clk``
 both times. ``make handoff-frozen-bad`` repeats that test.
@@ -312,12 +318,14 @@ Revision C0
 ===========
 
 C0 replaces B0 in the core with the same pins and abstract. It keeps B0's
-outline, macros, pins, pin order and clock tree. Its seven new flops join
-leaves of that tree, and it adds at most 1% of B0's instances in all. Its views will name the
-cell ``oder_btq`` like those of the other levels, and their pin order and
-abstract must equal B0's. None of them has been written yet, and the clock
-latency, IR and hold figures above are those of the released levels, not
-C0's.
+outline, macros, pins, pin order and clock tree. Its seven new flops join two
+leaves of that tree, and it adds 357 cells (0.60% of B0's instances) and
+removes 242 (run 013). Its views name the cell ``oder_btq`` like those of the
+other levels, and their pin order and abstract equal B0's. Its clock insertion
+(at most 303.4 ps at SS), IR drop (1.77%) and setup slack (+32.6 ps) are B0's
+within 0.5 ps, and its hold slack at FF is +5.9 ps against B0's +6.1 ps, so
+the margin that the core's flat timing should leave at the block's inner
+paths is the same as for B0.
 
 C0 adds one register, ``TABLE_CTRL`` at 0x040, whose ``ALLOC_OFF`` bits bar
 tagged tables from allocation. Every other register, ``CTRL`` and ``ID``

@@ -30,3 +30,7 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 012-release,f055c68,7,release 1.1: make signoff with release runs on A0,32.6,0,11.0,2,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); figures as runs 008 and 010
 012-release,f055c68,7,release 1.1: make signoff with release runs on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (30 checks); 675 cells added (1.14%) and none moved
 012-release,f055c68,7,release 1.1: make signoff with release runs on the 1.0 GHz grade,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS with --release (29 checks); figures as run 011; hand-off views of the three levels written and checked
+013-c0-eco,pre-4ddc7f5,7,C0 ECO flow: repair before routing,-124.1,-2941.8,6.1,,0,59867,8435,55.9,flow timing after extraction; repair saw no wires on the new nets; 181 transition misses; not kept
+013-c0-eco,01ae7b6,7,C0 ECO flow: edit routed and extracted then repaired,20.5,0,6.1,,0,59899,8437,56.4,flow timing; edit proved in two rounds; 357 added (0.60%) 242 removed 0 moved; 39 repair buffers
+013-c0-eco,6fc876e,7,C0 sign-off (first),32.6,0,5.9,,0,59898,8437,56.4,SIGNOFF FAIL: electrical port_buffers on rst_n and record; 28 checks passed
+013-c0-eco,008a694,7,C0 sign-off with --record,32.6,0,5.9,,0,59899,8437,56.4,SIGNOFF PASS (29 checks); IR 1.77%; 102.43 mW; worst data transition 113.4 ps

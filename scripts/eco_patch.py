@@ -268,12 +268,15 @@ def simulate(netlist, cells, driver, compiled):
         if not pins or cell is None or cell["sequential"] or master.startswith("fake"):
             continue
         inputs = [net for pin, net in pins.items() if cell["pins"][base_pin(pin)][0] != "output"]
-        missing = sum(1 for net in set(inputs) if net not in values)
+        # unique inputs in pin order: a set's order would follow Python's string hashing, which
+        # changes from run to run, and with it the order of evaluation and of nets of equal value
+        unique = list(dict.fromkeys(inputs))
+        missing = sum(1 for net in unique if net not in values)
         if missing == 0:
             ready.append(instance)
         else:
             pending[instance] = missing
-            for net in set(inputs):
+            for net in unique:
                 if net not in values:
                     waiting.setdefault(net, []).append(instance)
     while ready:
@@ -392,8 +395,8 @@ def main():
             buffer_like.add(master)
 
     def index_values(netlist, driver, values):
-        """Nets by value, preferring one that a buffer does not drive; clock nets and nets whose values
-        say too little are left out."""
+        """Nets by value, preferring one that a buffer does not drive, then the first by name; clock
+        nets and nets whose values say too little are left out."""
         clock_nets = set()
         for instance, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
@@ -408,7 +411,7 @@ def main():
             key = hash(value)
             instance = driver[net][0]
             is_buffer = instance != "port" and netlist.instances[instance][0] in buffer_like
-            if key not in index or (index[key][1] and not is_buffer):
+            if key not in index or (is_buffer, net) < (index[key][1], index[key][0]):
                 index[key] = (net, is_buffer)
         return index
 

@@ -34,3 +34,7 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 013-c0-eco,01ae7b6,7,C0 ECO flow: edit routed and extracted then repaired,20.5,0,6.1,,0,59899,8437,56.4,flow timing; edit proved in two rounds; 357 added (0.60%) 242 removed 0 moved; 39 repair buffers
 013-c0-eco,6fc876e,7,C0 sign-off (first),32.6,0,5.9,,0,59898,8437,56.4,SIGNOFF FAIL: electrical port_buffers on rst_n and record; 28 checks passed
 013-c0-eco,008a694,7,C0 sign-off with --record,32.6,0,5.9,,0,59899,8437,56.4,SIGNOFF PASS (29 checks); IR 1.77%; 102.43 mW; worst data transition 113.4 ps
+014-release,ffb502c,7,release 1.2: make signoff with release runs on A0,32.6,0,11.0,2,0,59109,8376,56.3,SIGNOFF PASS with --release (29 checks); figures as runs 008 and 012
+014-release,ffb502c,7,release 1.2: make signoff with release runs on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (30 checks); figures as run 012
+014-release,ffb502c,7,release 1.2: make signoff with release runs on the 1.0 GHz grade,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS with --release (29 checks); figures as run 012
+014-release,ffb502c,7,release 1.2: make signoff with release runs on C0,32.6,0,5.9,,0,59899,8437,56.4,SIGNOFF PASS with --release (30 checks); 357 added (0.60%) 242 removed 0 moved; hand-off views of the four levels written and checked

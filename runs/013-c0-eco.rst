@@ -57,8 +57,9 @@ The edit (``make c0-edit``, commit 01ae7b6) took two rounds:
    * - 1
      - 259
      - 184
-     - NOT-EQUIVALENT: the data of ``response_rdata`` bits 6 to 0 and 28 and of
-       ``response_error``, and of the request registers of T1 (16 points listed)
+     - NOT-EQUIVALENT: the data of the nine APB response registers, ``response_rdata``
+       bits 6 to 0 and 28 and ``response_error`` (as in runs 014 and 015, whose logs are kept;
+       run 013's round logs were replaced by the later runs in the same folder)
    * - 2
      - 318
      - 242

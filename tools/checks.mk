@@ -62,6 +62,35 @@ ir-estimate:
 	python3 scripts/ir_estimate.py $(CHECKS_DEF) --power-report $(CHECKS_DIR)/power/cell_power.txt --feed-pitch $(IR_FEED_PITCH) \
 	  > $(CHECKS_DIR)/ir_estimate.txt; status=$$?; cat $(CHECKS_DIR)/ir_estimate.txt; exit $$status
 
+# The own checks that the ECO levels share, on the layout in $(1): the floorplan targets against A0's
+# starting DEF, the shift through the chains that $(2) lists and the clock tree at every corner. The
+# threshold share, hold buffers and reset simulation follow by the make that is $(2) of
+# eco_cell_checks, a line of its own, since make runs a line that names a make even under -n. Every
+# check runs, and each failure is added to $(1)/logs/final_checks.failed.
+define eco_layout_checks
+mkdir -p $(1)/logs $(1)/clock
+python3 scripts/check_floorplan.py $(1)/final.def --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl \
+  --tables $(NUM_TABLES) 2>&1 | tee $(1)/logs/check_floorplan.log || echo check-floorplan >> $(1)/logs/final_checks.failed
+python3 scripts/check_scan_shift.py $(1)/final.v --chains $(2) \
+  --models $(wildcard sim/models/*.v) --work $(1)/scan_shift \
+  --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(1)/logs/scan_shift.log \
+  || echo check-scan >> $(1)/logs/final_checks.failed
+for corner in $(CORNERS); do \
+  CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/final.spef \
+    CLOCK_REPORT=$(1)/clock/final_$$corner.txt \
+    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(1)/logs/clock_$$corner.log 2>&1 \
+    || echo check-clock-$$corner >> $(1)/logs/final_checks.failed; \
+  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(1)/logs/clock_$$corner.log; \
+done
+endef
+
+define eco_cell_checks
+for check in check-vt check-hold-buffers reset-sim; do \
+  $(2) $$check CHECKS_DEF=$(1)/final.def RESET_SIM_NETLIST=$(1)/final.v \
+    CHECKS_DIR=$(1)/checks || echo $$check >> $(1)/logs/final_checks.failed; \
+done
+endef
+
 # The project's own checks on the C0 layout, as on B0, with the chains that the ECO wrote, A0's starting
 # DEF, whose floorplan C0 keeps, and the patched RTL. They read the ECO's files as they stand, and -o
 # keeps make from remaking the C0 netlist for the proof. Every check runs, and the target fails at the
@@ -69,25 +98,10 @@ ir-estimate:
 .PHONY: c0-checks
 
 c0-checks:
-	mkdir -p $(C0_DIR)/logs $(C0_DIR)/clock
+	mkdir -p $(C0_DIR)/logs
 	rm -f $(C0_DIR)/logs/final_checks.failed
-	python3 scripts/check_floorplan.py $(C0_DIR)/final.def --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl \
-	  --tables $(NUM_TABLES) 2>&1 | tee $(C0_DIR)/logs/check_floorplan.log || echo check-floorplan >> $(C0_DIR)/logs/final_checks.failed
-	python3 scripts/check_scan_shift.py $(C0_DIR)/final.v --chains $(C0_DIR)/reports/scan_chains.txt \
-	  --models $(wildcard sim/models/*.v) --work $(C0_DIR)/scan_shift \
-	  --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(C0_DIR)/logs/scan_shift.log \
-	  || echo check-scan >> $(C0_DIR)/logs/final_checks.failed
-	for corner in $(CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(C0_DIR)/final.def CLOCK_SPEF=$(C0_DIR)/final.spef \
-	    CLOCK_REPORT=$(C0_DIR)/clock/final_$$corner.txt \
-	    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(C0_DIR)/logs/clock_$$corner.log 2>&1 \
-	    || echo check-clock-$$corner >> $(C0_DIR)/logs/final_checks.failed; \
-	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(C0_DIR)/logs/clock_$$corner.log; \
-	done
-	for check in check-vt check-hold-buffers reset-sim; do \
-	  $(C0_MAKE) $$check CHECKS_DEF=$(C0_DIR)/final.def RESET_SIM_NETLIST=$(C0_DIR)/final.v \
-	    CHECKS_DIR=$(C0_DIR)/checks || echo $$check >> $(C0_DIR)/logs/final_checks.failed; \
-	done
+	$(call eco_layout_checks,$(C0_DIR),$(C0_DIR)/reports/scan_chains.txt)
+	$(call eco_cell_checks,$(C0_DIR),$(C0_MAKE))
 	$(C0_MAKE) -o $(C0_DIR)/final.v equivalence EQUIV_NETLIST=$(C0_DIR)/final.v \
 	  || echo c0-equivalence >> $(C0_DIR)/logs/final_checks.failed
 	python3 scripts/frozen_except.py $(C0_DIR)/reports/eco_c0_changes.txt signoff/oder_btq_c0.toml --check \

@@ -44,22 +44,6 @@ b0-equivalence: $(ECO_DIR)/final.v $(FLOW_DIR)/final.v
 # and the starting DEF are A0's, since B0 keeps its scan chains and floorplan.
 b0-checks: $(ECO_DIR)/final.gds
 	rm -f $(ECO_DIR)/logs/final_checks.failed
-	python3 scripts/check_floorplan.py $(ECO_DIR)/final.def --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl \
-	  --tables $(NUM_TABLES) 2>&1 | tee $(ECO_DIR)/logs/check_floorplan.log || echo check-floorplan >> $(ECO_DIR)/logs/final_checks.failed
-	python3 scripts/check_scan_shift.py $(ECO_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.txt \
-	  --models $(wildcard sim/models/*.v) --work $(ECO_DIR)/scan_shift \
-	  --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(ECO_DIR)/logs/scan_shift.log \
-	  || echo check-scan >> $(ECO_DIR)/logs/final_checks.failed
-	mkdir -p $(ECO_DIR)/clock
-	for corner in $(CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(ECO_DIR)/final.def CLOCK_SPEF=$(ECO_DIR)/final.spef \
-	    CLOCK_REPORT=$(ECO_DIR)/clock/final_$$corner.txt \
-	    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(ECO_DIR)/logs/clock_$$corner.log 2>&1 \
-	    || echo check-clock-$$corner >> $(ECO_DIR)/logs/final_checks.failed; \
-	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(ECO_DIR)/logs/clock_$$corner.log; \
-	done
-	for check in check-vt check-hold-buffers reset-sim; do \
-	  $(MAKE) --no-print-directory $$check CHECKS_DEF=$(ECO_DIR)/final.def RESET_SIM_NETLIST=$(ECO_DIR)/final.v \
-	    CHECKS_DIR=$(ECO_DIR)/checks || echo $$check >> $(ECO_DIR)/logs/final_checks.failed; \
-	done
+	$(call eco_layout_checks,$(ECO_DIR),$(FLOW_DIR)/reports/scan_chains.txt)
+	$(call eco_cell_checks,$(ECO_DIR),$(MAKE) --no-print-directory)
 	$(MAKE) --no-print-directory b0-equivalence || echo b0-equivalence >> $(ECO_DIR)/logs/final_checks.failed

@@ -8,48 +8,28 @@ import pathlib
 import re
 import sys
 
-# Tap cells have no pins and no timing view, so the checker would refuse them
-TAP_CELL = re.compile(r"^\s*TAPCELL_\S+\s+\S+\s*\(\);\n", re.M)
+from eqcheck_eco_job import paired_job
+from eqcheck_job import netlist_copy
+
 LOCKUP = re.compile(r"\n\s*DLLx1_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", re.S)
 
 
-def without_scan_out(text, source):
-    header_end = text.index(");")
-    header = text[:header_end]
-    ports = [port.strip() for port in header[header.index("(") + 1:].split(",")]
-    if "scan_out" not in ports:
-        sys.exit(f"eqcheck c0 job: {source} has no scan_out port")
-    kept = [port for port in ports if port != "scan_out"]
-    header = header[:header.index("(") + 1] + ",\n    ".join(kept)
-    body = text[header_end:]
-    body, count = re.subn(r"^\s*output\s+\[15:0\]\s+scan_out;", " wire [15:0] scan_out;", body, flags=re.M)
-    if count != 1:
-        sys.exit(f"eqcheck c0 job: no declaration of scan_out in {source}")
-    return header + body
-
-
-def netlist_copy(source, target, layout):
-    """The scan outputs, which synthesis ties low, come off both netlists. In the layout's netlist the
-    scan lockup latches, which sit on the scan path alone and have no partner in synthesis, are
-    taken out and their output nets joined to their inputs; with scan_en held at 0 nothing reads them."""
-    if not source.exists():
-        sys.exit(f"eqcheck c0 job: {source} is missing")
-    text = source.read_text()
-    if "module oder_btq" not in text:
-        sys.exit(f"eqcheck c0 job: {source} holds no module oder_btq")
-    text = TAP_CELL.sub("", without_scan_out(text, source))
-    if layout:
-        while True:
-            match = LOCKUP.search(text)
-            if not match:
-                break
-            data = re.search(r"\.D\(([^()]+?)\)", match.group(2))
-            output = re.search(r"\.Q\(([^()]+?)\)", match.group(2))
-            if not data or not output:
-                sys.exit(f"eqcheck c0 job: cannot read the lockup latch {match.group(1)}")
-            text = text[:match.start()] + text[match.end():]
-            text = re.sub(r"\(\s*" + re.escape(output.group(1).strip()) + r"\s*\)", f"({data.group(1).strip()})", text)
-    target.write_text(text)
+def without_lockups(path):
+    """The scan lockup latches sit on the scan path alone and have no partner in synthesis: they are
+    taken out of the layout's netlist and their output nets joined to their inputs. With scan_en held
+    at 0 nothing reads them."""
+    text = path.read_text()
+    while True:
+        match = LOCKUP.search(text)
+        if not match:
+            break
+        data = re.search(r"\.D\(([^()]+?)\)", match.group(2))
+        output = re.search(r"\.Q\(([^()]+?)\)", match.group(2))
+        if not data or not output:
+            sys.exit(f"eqcheck c0 job: cannot read the lockup latch {match.group(1)}")
+        text = text[:match.start()] + text[match.end():]
+        text = re.sub(r"\(\s*" + re.escape(output.group(1).strip()) + r"\s*\)", f"({data.group(1).strip()})", text)
+    path.write_text(text)
 
 
 def points(report_path):
@@ -88,22 +68,14 @@ def main():
         sys.exit("eqcheck c0 job: --reference, --netlist, --folder and --lib are needed")
     inputs = arguments.folder / "in"
     inputs.mkdir(parents=True, exist_ok=True)
-    netlist_copy(arguments.reference, inputs / "reference.v", layout=False)
-    netlist_copy(arguments.netlist, inputs / "netlist.v", layout=True)
-    libraries = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in arguments.lib)
-    job = f"""input_paths: ['in/reference.v', 'in/netlist.v']
-verilog_design1_top: 'oder_btq'
-verilog_design2_top: 'oder_btq'
-liberty_files: [{libraries}]
-registers: paired
-mode: strict
-clock: ['clk', 'apb_clk']
-control_rule: off
-constants: {{scan_en: 0}}
-budget_wall_s: {arguments.wall}
-threads: {arguments.threads}
-report_json: 'report.json'
-"""
+    # Synthesis ties the scan outputs low, so they come off both netlists, as for the RTL's proof
+    for source, target in ((arguments.reference, inputs / "reference.v"), (arguments.netlist, inputs / "netlist.v")):
+        if not source.exists():
+            sys.exit(f"eqcheck c0 job: {source} is missing")
+        netlist_copy(source, target)
+    without_lockups(inputs / "netlist.v")
+    job = paired_job("in/reference.v", "in/netlist.v", arguments.lib, arguments.wall, arguments.threads,
+                     constants={"scan_en": 0})
     (arguments.folder / "job.yaml").write_text(job)
     print(f"eqcheck c0 job: {arguments.folder / 'job.yaml'}")
 

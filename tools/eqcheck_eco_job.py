@@ -19,6 +19,25 @@ def netlist_copy(source, target):
     target.write_text(TAP_CELL.sub("", text))
 
 
+def paired_job(golden, candidate, libraries, wall, threads, constants=None):
+    """The job text of a register-by-register proof of CANDIDATE against GOLDEN (paths in the job's
+    folder), with the inputs in CONSTANTS held."""
+    names = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in libraries)
+    held = f"constants: {{{', '.join(f'{name}: {value}' for name, value in constants.items())}}}\n" if constants else ""
+    return f"""input_paths: ['{golden}', '{candidate}']
+verilog_design1_top: 'oder_btq'
+verilog_design2_top: 'oder_btq'
+liberty_files: [{names}]
+registers: paired
+mode: strict
+clock: ['clk', 'apb_clk']
+control_rule: off
+{held}budget_wall_s: {wall}
+threads: {threads}
+report_json: 'report.json'
+"""
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--frozen", required=True, type=pathlib.Path)
@@ -35,19 +54,7 @@ def main():
     netlist_copy(arguments.netlist, inputs / "netlist.v")
 
     # Both netlists hold the same scan chains, so scan_en stays free and the scan paths are compared too
-    libraries = ", ".join(f"'{pathlib.Path(lib).resolve()}'" for lib in arguments.lib)
-    job = f"""input_paths: ['in/frozen.v', 'in/netlist.v']
-verilog_design1_top: 'oder_btq'
-verilog_design2_top: 'oder_btq'
-liberty_files: [{libraries}]
-registers: paired
-mode: strict
-clock: ['clk', 'apb_clk']
-control_rule: off
-budget_wall_s: {arguments.wall}
-threads: {arguments.threads}
-report_json: 'report.json'
-"""
+    job = paired_job("in/frozen.v", "in/netlist.v", arguments.lib, arguments.wall, arguments.threads)
     (arguments.folder / "job.yaml").write_text(job)
     print(f"eqcheck eco job: {arguments.folder / 'job.yaml'}")
 

@@ -101,8 +101,8 @@ foreach move $eco_moves {
   dict set touched $net 1
 }
 
-# B0 cells left without a load. Each must have no load left; its nets go with it when they are
-# left with no pin.
+# B0 cells left without a load. Afterwards every touched net must have one driver and a load, and a
+# net left with no pin goes too.
 set removed_masters [dict create]
 foreach name $eco_removed {
   set inst [find_inst $block $name]

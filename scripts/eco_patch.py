@@ -214,8 +214,8 @@ def base_pin(pin):
     return pin.split("[")[0]
 
 
-def classify(netlist, cells, clock_pins=("CLK",)):
-    """Drivers and loads of every net, and the list of combinational cells."""
+def classify(netlist, cells):
+    """Drivers and loads of every net."""
     driver, loads = {}, {}
     for name, direction in netlist.ports.items():
         if direction == "input":
@@ -506,7 +506,9 @@ def main():
         if key not in changed:
             changed.append(key)
         report.append(f"  changed by the equivalence checker: {key[0]}/{key[1]}")
-    new_registers = sorted({instance for instance, _ in added_sinks if instance != "port"})
+    # in name order, since the checker lists its points in an order of its own, and the order of the
+    # copy sets the names of the new cells and, through them, what repair does
+    changed.sort()
     report.append(f"sinks: {len(new_sinks)} in the new netlist, {len(changed)} changed, {len(added_sinks)} new, "
                   f"{len(missing)} routed sinks without a counterpart")
     for key in missing:
@@ -588,10 +590,9 @@ def main():
         for key in added_sinks:
             if key[0] == "port":
                 raise Unreadable(f"output port {key[1]} is new")
-            # a new register or macro input: materializing its input creates the register too
+            # a new register: copying it, from its output, copies its input logic too
             instance, pin = key
             if instance not in routed.instances:
-                # the register itself is made when its output is first needed, or here
                 for output_pin, output_net in new.instances[instance][1].items():
                     if cells[new.instances[instance][0]]["pins"][base_pin(output_pin)][0] == "output":
                         materialize(output_net)

@@ -39,3 +39,4 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 014-release,ffb502c,7,release 1.2: make signoff with release runs on the 1.0 GHz grade,35.1,0,12.8,2,0,65475,8919,57.3,SIGNOFF PASS with --release (29 checks); figures as run 012
 014-release,ffb502c,7,release 1.2: make signoff with release runs on C0,32.6,0,5.9,,0,59899,8437,56.4,SIGNOFF PASS with --release (30 checks); 357 added (0.60%) 242 removed 0 moved; hand-off views of the four levels written and checked
 015-c0-hash-order,71de8c6,7,C0 sign-off with --record after the hash-order fix,32.6,0,5.9,,0,59899,8438,56.4,SIGNOFF PASS (29 checks); 357 added 242 removed 0 moved; worst data transition 115.4 ps
+016-c0-point-order,33c62ed,7,C0 sign-off with --record after the point-order fix,32.6,0,5.9,,0,59900,8438,56.4,SIGNOFF PASS (29 checks); 358 added 242 removed 0 moved; worst data transition 111.1 ps

@@ -58,20 +58,20 @@ oder_btq_b0,wire_length_um,404541
 oder_btq_c0,bench_cycles,20169
 oder_btq_c0,bench_train_cycles,11310
 oder_btq_c0,bench_trained_blocks,8189
-oder_btq_c0,cell_area_um2,8437.53
+oder_btq_c0,cell_area_um2,8437.5
 oder_btq_c0,core_area_um2,35948.7
 oder_btq_c0,die_area_um2,37116.4
 oder_btq_c0,die_aspect,1.9996
-oder_btq_c0,eco_added_share,0.0059715
+oder_btq_c0,eco_added_share,0.00598822
 oder_btq_c0,eco_moved_share,0
 oder_btq_c0,excepted_endpoints,4022
 oder_btq_c0,exceptions,14
-oder_btq_c0,hold_slack_ns,0.005896
+oder_btq_c0,hold_slack_ns,0.005852
 oder_btq_c0,max_delays_ns,11.176
 oder_btq_c0,period_ns,1.176
-oder_btq_c0,power_mw,102.431
+oder_btq_c0,power_mw,102.43
 oder_btq_c0,setup_slack_ns,0.032567
 oder_btq_c0,synth_cells,46867
 oder_btq_c0,timed_endpoints,47574
 oder_btq_c0,train_rate,0.72405
-oder_btq_c0,wire_length_um,410318
+oder_btq_c0,wire_length_um,410296

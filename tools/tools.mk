@@ -16,12 +16,14 @@ SYNTH := taskset -c 0-3 $(SYNTH)
 EQUIV_JOB_ARGS = --threads 4
 endif
 
-# Synthesis
+# Synthesis. The compact derivative synthesizes nothing of its own: it takes C0's netlist (Makefile).
+ifneq ($(LEVEL),compact)
 $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
 	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(FLOW_DIR)/logs/synth.log
+endif
 
 # Synthesis with each unit kept as a module, and the size of each unit beside the flat netlist of
 # `make synth`, which it reads but does not rebuild
@@ -40,17 +42,36 @@ unit-size:
 # Every testbench run of design.json in the simulator. Its known fault 1357 (a late cell result
 # beside an always block of btq_pub.sv that waits on it) can make values part from run to run, so
 # the linking that it names is turned off, as the simulator's note advises.
-.PHONY: bench
+BENCH_SIM = $(SIM) sim --top tb_oder_btq --seed 1
+.PHONY: bench c0-bench c0-bench-bad
 bench: export POPPY_OFF = link
 bench:
 	mkdir -p build
-	bash tests/run_bench.sh --simulator "$(SIM) sim --top tb_oder_btq --seed 1" 2>&1 | tee build/bench_sim.log
+	bash tests/run_bench.sh --simulator "$(BENCH_SIM)" 2>&1 | tee build/bench_sim.log
+
+# C0's eleven runs from its description, on the patched testbench and RTL with build/c0_src as the
+# include folder, in build/bench_sim_c0
+c0-bench: export POPPY_OFF = link
+c0-bench: $(C0_SRC)/patched
+	bash tests/run_bench.sh --design $(C0_DESIGN) --simulator "$(BENCH_SIM)" 2>&1 | tee build/bench_sim_c0.log
+
+# The same runs from a copy of the description without the include folder. The patched top then
+# includes the released list of tests, so the run of the new register must fail.
+C0_BENCH_BAD = tests/cases/oder_btq_c0_no_include.json
+c0-bench-bad: export POPPY_OFF = link
+c0-bench-bad: $(C0_SRC)/patched
+	bash tests/run_bench.sh --design $(C0_BENCH_BAD) --simulator "$(BENCH_SIM)" > build/bench_sim_c0_no_include.log 2>&1; \
+	  status=$$?; cat build/bench_sim_c0_no_include.log; \
+	  [ $$status -eq 1 ] && grep -q "^FAIL test=table_ctrl " build/bench_sim_c0_no_include.log \
+	  && grep -q "unknown run table_ctrl" "build/bench_sim_c0_no_include/test=table_ctrl.log"
+	@echo "PASS: the bench failed on the description without the include folder"
 
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script
 # through flow/grade_1g/stage.tcl.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40
-STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(PNR) -exit flow/$(1).tcl)
+# The compact derivative runs each through flow/compact/stage.tcl.
+STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(if $(filter compact,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/compact/stage.tcl,$(PNR) -exit flow/$(1).tcl))
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 	rm -f $@
 	mkdir -p $(FLOW_DIR)/logs

@@ -17,13 +17,18 @@ $(error NUM_TABLES is neither given nor found in rtl/oder_btq.sv)
 endif
 # The level that the stages build: A0 by default, or the 1.0 GHz grade with LEVEL=1g (see below).
 # LEVEL=c0 synthesizes the patched RTL of the C0 functional ECO, whose layout is the ECO's own.
+# LEVEL=compact lays out C0's netlist in the compact derivative's smaller die (see below).
 LEVEL ?= a0
 GRADE_DIR = build/flow_1g
 C0_DIR = build/flow_c0
 C0_SRC = build/c0_src
 C0_RTL_FILES = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+COMPACT_DIR = build/flow_compact
 ifeq ($(LEVEL),1g)
 FLOW_DIR ?= $(GRADE_DIR)
+else ifeq ($(LEVEL),compact)
+FLOW_DIR ?= $(COMPACT_DIR)
+RTL_FILES ?= $(C0_RTL_FILES)
 else ifeq ($(LEVEL),c0)
 FLOW_DIR ?= $(C0_DIR)
 RTL_FILES ?= $(C0_RTL_FILES)
@@ -74,10 +79,14 @@ early: $(FLOW_DIR)/stitch.def
 
 check-scan: scan-shift
 
-# The grade keeps the released outline, which its settings give, in place of one sized from its cells
+# The grade keeps the released outline, which its settings give, in place of one sized from its cells.
+# The compact derivative's settings replace some of A0's, and it aims at its own utilization.
+COMPACT_UTILIZATION = 0.68
+COMPACT_SETTINGS ?= flow/compact/settings.tcl
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES) \
-	  $(if $(filter 1g,$(LEVEL)),--outline-settings flow/grade_1g/settings.tcl)
+	  $(if $(filter 1g,$(LEVEL)),--outline-settings flow/grade_1g/settings.tcl) \
+	  $(if $(filter compact,$(LEVEL)),--level-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION))
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds the hash of the
 # inputs and is rewritten only when that hash differs, so its date moves only then.
@@ -94,6 +103,12 @@ ifeq ($(LEVEL),1g)
 SYNTH_SCRIPT = tools/synth_1g.tcl
 LEVEL_INPUTS = $(sort $(wildcard flow/grade_1g/*.tcl))
 CONSTRAINTS += constraints/func_1g.sdc constraints/flow_1g.sdc
+endif
+# The compact derivative runs A0's stage scripts through flow/compact/stage.tcl, which applies its
+# settings and B0's layout constraints, in the same way
+ifeq ($(LEVEL),compact)
+LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl))
+CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
 endif
 
 # The B0 ECO rules name the stage inputs above, so they come after them, and the C0 ECO rules after B0's
@@ -143,8 +158,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $@ --empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
 # Pictures of the placed and the routed block for the documents, drawn large and scaled down
-# The grade's pictures are doc/layout_1g.png and doc/placement_1g.png
-PICTURE_SUFFIX = $(if $(filter 1g,$(LEVEL)),_1g)
+# The grade's pictures are doc/layout_1g.png and doc/placement_1g.png, the derivative's
+# doc/layout_compact.png and doc/placement_compact.png
+PICTURE_SUFFIX = $(if $(filter 1g compact,$(LEVEL)),_$(LEVEL))
 pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	mkdir -p $(FLOW_DIR)/pictures
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/pictures/layout.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
@@ -166,6 +182,12 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
 SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
+# The compact derivative's routed netlist is also proved equal to the patched RTL
+ifeq ($(LEVEL),compact)
+SIGNOFF_CHECKS += equivalence
+SIGNOFF_CHECK_VARS += EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(FLOW_DIR)/equivalence_final \
+  EQUIV_LOG=$(FLOW_DIR)/logs/equivalence_final.log
+endif
 
 .PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0
 
@@ -351,3 +373,56 @@ c0-picture: $(C0_DIR)/final.def
 	  -rd target=$(C0_DIR)/pictures/layout_marked.png -r scripts/mark_picture.py
 	klayout -zz -rd source=$(C0_DIR)/pictures/layout_marked.png -rd target=doc/layout_c0.png -rd height=600 \
 	  -r scripts/scale_picture.py
+
+# The compact derivative, oder_btq_compact: C0's function (its patched RTL and synthesis) laid out from
+# the netlist to GDS in a die at 68% starting utilization, by A0's stage scripts with the derivative's
+# settings (flow/compact/), in its own folder (COMPACT_DIR). `make compact-STAGE` runs any target
+# above for it, such as compact-place, compact-gds or compact-final-checks.
+COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=compact FLOW_DIR=$(COMPACT_DIR)
+
+compact-%: FORCE
+	$(COMPACT_MAKE) $*
+
+# Its synthesis is C0's, copied with the stage files that the equivalence job reads. The copy's date
+# moves on every call, but the floorplan's stamp hashes its content, so the layout reruns only when
+# C0's netlist changes.
+ifeq ($(LEVEL),compact)
+$(FLOW_DIR)/synth/synth.v: $(C0_DIR)/synth/synth.v
+	rm -rf $(FLOW_DIR)/synth
+	mkdir -p $(FLOW_DIR)/logs
+	cp -r $(C0_DIR)/synth $(FLOW_DIR)/synth
+endif
+
+# Constraints and taps of the derivative on its placed design, and the equivalence of its stitched
+# netlist with the patched RTL
+.PHONY: early-compact signoff-compact compact-checks-bad compact-regions
+
+early-compact:
+	$(COMPACT_MAKE) stitch
+	signoff run signoff/oder_btq_compact.toml --early $(COMPACT_DIR)/stitch.def
+
+# The derivative to GDS, its own checks and its sign-off run. Its description is C0's.
+signoff-compact: c0-design c0-sources
+	rm -f $(COMPACT_DIR)/logs/signoff.log
+	$(COMPACT_MAKE) final-checks
+	signoff run signoff/oder_btq_compact.toml -j 4 --out build/signoff/oder_btq_compact $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(COMPACT_DIR)/logs/signoff.log
+	@if [ -s $(COMPACT_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(COMPACT_DIR)/logs/final_checks.failed; exit 1; fi
+
+# Placed-cell density of each floorplan region (lane channels, queue channel, north-east, the gap over
+# the west column, beside the queue) on one stage's DEF (REGIONS_STAGE, dplace by default)
+REGIONS_STAGE ?= dplace
+compact-regions: $(COMPACT_DIR)/$(REGIONS_STAGE).def
+	mkdir -p $(COMPACT_DIR)/reports
+	python3 scripts/region_density.py $< --csv $(COMPACT_DIR)/reports/regions_$(REGIONS_STAGE).csv \
+	  | tee $(COMPACT_DIR)/reports/regions_$(REGIONS_STAGE).txt
+
+# The floorplan check on the derivative's placed design with settings that aim at 66%. It must fail
+# and name the target.
+compact-checks-bad:
+	mkdir -p $(COMPACT_DIR)/checks_bad
+	$(COMPACT_MAKE) check-floorplan CHECK_DEF=$(COMPACT_DIR)/stitch.def COMPACT_SETTINGS=tests/cases/compact_utilization_66.tcl \
+	  > $(COMPACT_DIR)/checks_bad/floorplan.log 2>&1; \
+	  status=$$?; cat $(COMPACT_DIR)/checks_bad/floorplan.log; \
+	  [ $$status -ne 0 ] && grep -q "aim at 0.66 starting utilization, not 0.68" $(COMPACT_DIR)/checks_bad/floorplan.log
+	@echo "PASS: the floorplan check failed on settings that aim at 66%"

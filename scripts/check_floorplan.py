@@ -28,14 +28,17 @@ class Unreadable(Exception):
     pass
 
 
-def read_settings(path):
+REQUIRED_SETTINGS = ("target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "lane_channel",
+                     "macro_halo_x", "macro_halo_y", "signal_layers", "pin_layers_west_east", "pin_layers_north")
+
+
+def read_settings(path, required=REQUIRED_SETTINGS):
     settings = {}
     for line in path.read_text().splitlines():
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
-    for key in ("target_utilization", "aspect_ratio", "core_margin_x", "core_margin_y", "lane_channel",
-                "macro_halo_x", "macro_halo_y", "signal_layers", "pin_layers_west_east", "pin_layers_north"):
+    for key in required:
         if key not in settings:
             raise Unreadable(f"{path} sets no {key}")
     return settings
@@ -232,7 +235,7 @@ def read_outline(path):
     raise Unreadable(f"{path} sets no grade_die_area")
 
 
-def check(placed, start, settings, sizes, tables, outline=None):
+def check(placed, start, settings, sizes, tables, outline=None, utilization_target=0.53):
     misses = []
     notes = []
     die_x0, die_y0, die_x1, die_y1 = placed["die"]
@@ -253,8 +256,8 @@ def check(placed, start, settings, sizes, tables, outline=None):
     used = sum(area_of(master, sizes) for master, *_ in start["components"].values() if not master.startswith("TAPCELL"))
     utilization = used / core_area
     target = float(settings["target_utilization"])
-    if target != 0.53:
-        misses.append(f"settings aim at {target:.2f} starting utilization, not 0.53")
+    if target != utilization_target:
+        misses.append(f"settings aim at {target:.2f} starting utilization, not {utilization_target:.2f}")
     if outline is None:
         if abs(utilization - target) > UTILIZATION_TOLERANCE:
             misses.append(f"starting utilization {100 * utilization:.2f}% is not {100 * target:.0f}%")
@@ -403,6 +406,10 @@ def main():
     parser.add_argument("--start", type=pathlib.Path, required=True, help="DEF before placement, for the starting utilization")
     parser.add_argument("--settings", type=pathlib.Path, required=True)
     parser.add_argument("--tables", type=int, required=True, help="tagged tables (NUM_TABLES)")
+    parser.add_argument("--level-settings", type=pathlib.Path,
+                        help="settings of a level that replace some of --settings, as its stages apply them")
+    parser.add_argument("--utilization", type=float, default=0.53,
+                        help="the level's starting utilization by the specification (default A0's 0.53)")
     parser.add_argument("--outline-settings", type=pathlib.Path,
                         help="settings of a level that keeps the released outline (grade_die_area): the die must "
                              "equal it, and the starting utilization is only reported")
@@ -414,11 +421,15 @@ def main():
         if not arguments.settings.exists():
             raise Unreadable(f"{arguments.settings} is missing")
         settings = read_settings(arguments.settings)
+        if arguments.level_settings:
+            if not arguments.level_settings.exists():
+                raise Unreadable(f"{arguments.level_settings} is missing")
+            settings.update(read_settings(arguments.level_settings, required=()))
         sizes = read_lef_sizes(pathlib.Path(flow_home) / "platforms" / "asap7" / "lef")
         placed = read_def(arguments.placed)
         start = read_def(arguments.start)
         outline = read_outline(arguments.outline_settings) if arguments.outline_settings else None
-        misses, notes = check(placed, start, settings, sizes, arguments.tables, outline)
+        misses, notes = check(placed, start, settings, sizes, arguments.tables, outline, arguments.utilization)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         print(f"check_floorplan: cannot check: {error}")
         return 2

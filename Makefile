@@ -426,3 +426,27 @@ compact-checks-bad:
 	  status=$$?; cat $(COMPACT_DIR)/checks_bad/floorplan.log; \
 	  [ $$status -ne 0 ] && grep -q "aim at 0.66 starting utilization, not 0.68" $(COMPACT_DIR)/checks_bad/floorplan.log
 	@echo "PASS: the floorplan check failed on settings that aim at 66%"
+
+# Congestion map of the global routes of any level (make congestion-map, or compact-congestion-map):
+# the fill of every gcell on the horizontal and the vertical layers, with the macros outlined. The
+# rails and pins fill M2 and M3 nearly everywhere, and the router counts the macros' own grid over
+# them as used, so the picture draws M4 to M7 beside the macros, and the report counts every layer
+# everywhere.
+CONGESTION_LAYERS = M4 M5 M6 M7
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(FLOW_DIR)/groute.odb
+	mkdir -p $(FLOW_DIR)/pictures $(FLOW_DIR)/reports
+	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_DIR)/reports/congestion.csv $(PNR) -exit scripts/congestion_map.tcl \
+	  > $(FLOW_DIR)/logs/congestion_map.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/congestion_map.log; exit 1; }
+	python3 scripts/congestion_map.py $(FLOW_DIR)/reports/congestion.csv $(FLOW_DIR)/pictures/congestion_all.png \
+	  | tee $(FLOW_DIR)/reports/congestion.txt
+	python3 scripts/congestion_map.py $(FLOW_DIR)/reports/congestion.csv $(FLOW_DIR)/pictures/congestion.png \
+	  --layers $(CONGESTION_LAYERS) --over-macros > $(FLOW_DIR)/reports/congestion_upper.txt
+
+# The map of a database before global routing. It must fail, since there is no gcell grid.
+congestion-map-bad: $(FLOW_DIR)/place.odb
+	mkdir -p $(FLOW_DIR)/logs
+	CONGESTION_DB=$< CONGESTION_CSV=$(FLOW_DIR)/reports/congestion_bad.csv $(PNR) -exit scripts/congestion_map.tcl \
+	  > $(FLOW_DIR)/logs/congestion_map_bad.log 2>&1; status=$$?; tail -2 $(FLOW_DIR)/logs/congestion_map_bad.log; \
+	  [ $$status -ne 0 ] && grep -q "has no gcell grid" $(FLOW_DIR)/logs/congestion_map_bad.log
+	@echo "PASS: the map failed on a database before global routing"

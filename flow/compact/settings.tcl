@@ -1,12 +1,21 @@
 # Compact derivative: the settings that differ from A0's. flow/compact/stage.tcl applies them right
 # after flow/settings.tcl, so everything not named here is A0's.
 
-# Starting utilization by the floorplan script's own count (flops at scan-flop area, plus macros,
-# over the core). The floorplan sizes the die from it, twice as tall as wide as at A0.
+# Run: four threads a stage, so that two runs go side by side and repeat exactly
+set threads 4
+
+# Floorplan
+#
+# The floorplan sizes the die for this starting utilization by its own count (flops at scan-flop
+# area, plus macros, over the core), twice as tall as wide as at A0.
 set target_utilization 0.68
 
-# Four threads a stage, so that two runs go side by side and repeat exactly
-set threads 4
+# The queue channel is 2.16 um wider than A0's, a whole number of the M3, M5 and site pitches, so that
+# the east words keep their place on every track. The read data of the east words leave their pins
+# westward and turn back east to the retire unit, and with 22 um the first global route overflowed
+# by 3 or 4 tracks on M6 at that pin edge, against 1 with 24.16 um. 24.0 um moved the words off the
+# M3 phase and left 265 detailed-routing faults there, and 26.32 um gained nothing more.
+set queue_channel 24.16
 
 # Clock trees: the SRAM clock buffers are BUFx12, whose input loads the tree half as much as BUFx12f's
 # for nearly the same drive. In the shorter field the SRAM hook-up put seven of them on one tree net
@@ -20,8 +29,3 @@ set compact_route_setup_margin 40
 
 # Transition repair after global routing keeps this percentage below the limit
 set compact_route_slew_margin 10
-
-# Floorplan: the queue channel is 2 um wider than A0's. It is the densest region after hold repair
-# (59% of its rows, with the hold buffers of the queue words' inputs), and the only global-route
-# overflow of the first layouts stood on M6 at the pin edge of its east words.
-set queue_channel 24.16

@@ -1,7 +1,7 @@
 # Hand-off views of the routed block for chip integration, one folder a level
 #
-# B0, the 1.0 GHz grade and C0 each replace A0 in the core, so the views of every level name the cell
-# oder_btq and only the folder tells them apart. Each level is made by a make of its own, with
+# B0, the 1.0 GHz grade, C0 and the compact derivative each replace A0 in the core, so the views of
+# every level name the cell oder_btq and only the folder tells them apart. Each level is made by a make of its own, with
 # HANDOFF_LEVEL choosing its layout and modes, one after the other.
 
 HANDOFF_DIR ?= build/handoff
@@ -25,8 +25,12 @@ else ifeq ($(HANDOFF_LEVEL),c0)
 HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_c0
 HANDOFF_LAYOUT = $(C0_DIR)
 HANDOFF_MODE_SUFFIX = _b0
+else ifeq ($(HANDOFF_LEVEL),compact)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_compact
+HANDOFF_LAYOUT = $(COMPACT_DIR)
+HANDOFF_MODE_SUFFIX = _b0
 else
-$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g or c0)
+$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g, c0 or compact)
 endif
 
 HANDOFF_PNR = FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
@@ -35,16 +39,17 @@ HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(HANDOFF_LAYOUT)/final.odb $(HANDOF
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-level handoff-frozen handoff-frozen-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-level handoff-frozen handoff-frozen-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=a0
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=b0
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=1g
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=c0
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=compact
 	$(MAKE) --no-print-directory handoff-frozen
 
-handoff-a0 handoff-b0 handoff-1g handoff-c0: handoff-%:
+handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact: handoff-%:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
 
 handoff-level: $(HANDOFF_FOLDER)/logs/check.log
@@ -89,12 +94,14 @@ $(HANDOFF_FOLDER)/logs/check.log: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def f
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/handoff.tcl 2>&1 | tee $@
 
 # B0 and the grade keep A0's pins and outline, so their pin order and abstract must equal A0's, and C0
-# keeps B0's. Both targets read the views as they stand and rebuild nothing, and a missing view fails
-# them.
+# keeps B0's. The compact derivative keeps A0's tile arrangement in its smaller die, so each of its
+# pins must stand on A0's edge at A0's place in the order along it. Both targets read the views as
+# they stand and rebuild nothing, and a missing view fails them.
 HANDOFF_A0 = $(HANDOFF_DIR)/oder_btq
 HANDOFF_B0 = $(HANDOFF_DIR)/oder_btq_b0
 HANDOFF_1G = $(HANDOFF_DIR)/oder_btq_1g
 HANDOFF_C0 = $(HANDOFF_DIR)/oder_btq_c0
+HANDOFF_COMPACT = $(HANDOFF_DIR)/oder_btq_compact
 HANDOFF_COMPARE_TO = python3 scripts/compare_frozen_views.py --design $(HANDOFF_DESIGN)
 HANDOFF_COMPARE = $(HANDOFF_COMPARE_TO) $(HANDOFF_A0)
 
@@ -104,10 +111,12 @@ handoff-frozen:
 	  $(HANDOFF_COMPARE) $$level 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
 	done; \
 	$(HANDOFF_COMPARE_TO) $(HANDOFF_B0) $(HANDOFF_C0) 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
+	$(HANDOFF_COMPARE) $(HANDOFF_COMPACT) --order-only 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
 	exit $$status
 
 # The comparison on copies of the B0 views with clk moved 10 um west, once in the pin order and once
-# in the abstract. It passes only when the comparison fails on each copy and names clk.
+# in the abstract, and the order comparison on a copy of the derivative's pin order with clk moved just
+# west of its neighbour on the north edge. It passes only when each comparison fails and names clk.
 HANDOFF_BAD = $(HANDOFF_DIR)/frozen_bad
 
 handoff-frozen-bad:
@@ -124,4 +133,12 @@ handoff-frozen-bad:
 	  if [ $$status -ne 1 ] || ! grep -q "MISS.*\bclk\b" $(HANDOFF_BAD)/$$copy.log; then \
 	    echo "FAIL: the comparison did not fail on clk moved in the $$copy copy"; exit 1; fi; \
 	done
-	@echo "PASS: the comparison failed on clk moved in the pin order and in the abstract"
+	mkdir -p $(HANDOFF_BAD)/order
+	awk -F, -v OFS=, 'NR == FNR { if ($$3 == "north" && $$1 != "clk" && $$5 > last) last = $$5; next } \
+	  $$1 == "clk" { $$5 = sprintf("%.3f", last - 0.01) } 1' \
+	  $(HANDOFF_COMPACT)/$(HANDOFF_DESIGN)_pins.csv $(HANDOFF_COMPACT)/$(HANDOFF_DESIGN)_pins.csv \
+	  > $(HANDOFF_BAD)/order/$(HANDOFF_DESIGN)_pins.csv
+	$(HANDOFF_COMPARE) $(HANDOFF_BAD)/order --order-only > $(HANDOFF_BAD)/order.log 2>&1; status=$$?; cat $(HANDOFF_BAD)/order.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "MISS.*\bclk\b" $(HANDOFF_BAD)/order.log; then \
+	    echo "FAIL: the order comparison did not fail on clk moved past its neighbour"; exit 1; fi
+	@echo "PASS: the comparison failed on clk moved in the pin order and in the abstract, and the order comparison on clk moved along its edge"

@@ -163,6 +163,33 @@ def compare_pin_order(reference, level, reference_name, level_name):
     return misses
 
 
+def edge_ranks(rows):
+    # Each signal pin's edge and its place along that edge, counted from the south or the west. The
+    # supply straps are pins over the core's area, whose number follows the die's width.
+    along = collections.defaultdict(list)
+    for row in rows:
+        name, _, edge, _, x, y = row
+        if edge == "area":
+            continue
+        along[edge].append((float(y) if edge in ("west", "east") else float(x), name))
+    ranks = {}
+    for edge, pins in along.items():
+        for rank, (_, name) in enumerate(sorted(pins), 1):
+            ranks.setdefault(name, []).append(f"{edge} {rank}")
+    return ranks
+
+
+def compare_sequence(reference, level, reference_name, level_name):
+    misses = []
+    ranks = [edge_ranks(reference), edge_ranks(level)]
+    for name in sorted(set(ranks[0]) | set(ranks[1])):
+        places = [table.get(name, []) for table in ranks]
+        if places[0] != places[1]:
+            misses.append(f"pin order: {name} is {' and '.join(places[0]) or 'missing'} in {reference_name}, "
+                          f"{' and '.join(places[1]) or 'missing'} in {level_name}")
+    return misses
+
+
 def compare_abstracts(reference, level, reference_name, level_name):
     misses = []
     labels = ("library statements", "macro statements")
@@ -191,8 +218,25 @@ def main():
     parser.add_argument("reference", type=pathlib.Path, help="folder of the views whose pins and outline are kept")
     parser.add_argument("level", type=pathlib.Path, help="folder of the views to hold to them")
     parser.add_argument("--design", required=True, help="cell name, which names the view files")
+    parser.add_argument("--order-only", action="store_true",
+                        help="hold only each pin's edge and its place along the edge, for a level with another outline")
     arguments = parser.parse_args()
     names = (str(arguments.reference), str(arguments.level))
+    if arguments.order_only:
+        try:
+            orders = [read_pin_order(folder / f"{arguments.design}_pins.csv") for folder in (arguments.reference, arguments.level)]
+        except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
+            print(f"compare_frozen_views: cannot compare: {error}")
+            return 2
+        misses = compare_sequence(*orders, *names)
+        for miss in misses[:SHOWN_MISSES]:
+            print(f"compare_frozen_views: MISS {miss}")
+        if misses:
+            print(f"compare_frozen_views: FAIL, {len(misses)} pins out of order")
+            return 1
+        signals = sum(row[2] != "area" for row in orders[0])
+        print(f"compare_frozen_views: PASS, {signals} signal pins on the same edges in the same order")
+        return 0
     try:
         orders = [read_pin_order(folder / f"{arguments.design}_pins.csv") for folder in (arguments.reference, arguments.level)]
         abstracts = [read_abstract(folder / f"{arguments.design}.lef", arguments.design)

@@ -171,10 +171,11 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$${picture}$(PICTURE_SUFFIX).png -rd height=600 -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of the four levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# Sign-off of the five levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
 # 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
-# its own checks, its equivalence with the patched RTL and its sign-off run. Each sign-off run takes
+# its own checks, its equivalence with the patched RTL and its sign-off run, then the compact
+# derivative to GDS with its own checks, the routed netlist's proof among them, and its sign-off run. Each sign-off run takes
 # about half an hour and 36 GB, so they run one after the other with nothing else heavy beside them.
 # Every level runs even when one before it fails, and the target fails unless each level says
 # SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
@@ -189,7 +190,7 @@ SIGNOFF_CHECK_VARS += EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(FLOW_DIR)/eq
   EQUIV_LOG=$(FLOW_DIR)/logs/equivalence_final.log
 endif
 
-.PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0
+.PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0 signoff-compact
 
 # Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
 final-checks: $(FLOW_DIR)/final.gds
@@ -208,14 +209,16 @@ signoff-b0: b0-checks
 
 signoff:
 	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
-	  $(C0_DIR)/logs/signoff.log
+	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g || status=1; \
 	$(MAKE) --no-print-directory signoff-c0 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	mkdir -p build/signoff; \
-	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR); do \
+	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR) \
+	  oder_btq_compact:$(COMPACT_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -395,7 +398,7 @@ endif
 
 # Constraints and taps of the derivative on its placed design, and the equivalence of its stitched
 # netlist with the patched RTL
-.PHONY: early-compact signoff-compact compact-checks-bad compact-regions
+.PHONY: early-compact compact-checks-bad compact-regions
 
 early-compact:
 	$(COMPACT_MAKE) stitch

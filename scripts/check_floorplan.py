@@ -143,7 +143,9 @@ def macro_role(name):
     return None
 
 
-PASS_THROUGH = ("BUF", "HB", "INV")
+# Cells that repair puts on a chain between flops. Transition repair on the compact derivative's routes
+# took a CKINVDCx20 for one scan output.
+PASS_THROUGH = ("BUF", "HB", "INV", "CKINV")
 
 
 def chain_lengths(placed):

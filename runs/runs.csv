@@ -40,3 +40,13 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 014-release,ffb502c,7,release 1.2: make signoff with release runs on C0,32.6,0,5.9,,0,59899,8437,56.4,SIGNOFF PASS with --release (30 checks); 357 added (0.60%) 242 removed 0 moved; hand-off views of the four levels written and checked
 015-c0-hash-order,71de8c6,7,C0 sign-off with --record after the hash-order fix,32.6,0,5.9,,0,59899,8438,56.4,SIGNOFF PASS (29 checks); 357 added 242 removed 0 moved; worst data transition 115.4 ps
 016-c0-point-order,33c62ed,7,C0 sign-off with --record after the point-order fix,32.6,0,5.9,,0,59900,8438,56.4,SIGNOFF PASS (29 checks); 358 added 242 removed 0 moved; worst data transition 111.1 ps
+017-compact-floorplan,working tree,7,final step 1: 0.68 with A0's settings,-0.4,-0.4,5.9,6,0,,,,10 clock pins over 80 ps (90.3 ps)
+017-compact-floorplan,working tree,7,final step 2: SRAM clock buffers BUFx8,64.6,0,8.7,3,0,,,,7 data pins at 126.2 ps
+017-compact-floorplan,working tree,7,final step 3: step after global routing: transitions and hold,63.1,0,13.6,3,0,,,,no electrical miss
+017-compact-floorplan,working tree,7,final step 4: queue channel 24.0 um,,,,1,265,,,,detailed route failed on M4 at the east queue words
+017-compact-floorplan,working tree,7,final step 5: queue channel 24.16 um,12.6,0,14.5,1,0,,,,sign-off of a copy: setup 29.2 hold 14.0; record only failed
+017-compact-floorplan,working tree,7,final step 6: setup repair after global routing,47.9,0,15.0,1,0,,,,clock transition 78.7 ps at the register files
+017-compact-floorplan,4a93d30,7,final step 7: SRAM clock buffers BUFx12,66.7,0,12.1,1,0,,,,kept; 0 gcells over capacity after the incremental route
+017-compact-floorplan,working tree,7,final step 8: queue channel 22.0 um with step 7's settings,48.7,0,14.8,4,0,,,,confirms 24.16
+017-compact-floorplan,working tree,7,final step 9: queue channel 26.32 um,67.9,0,13.8,1,0,,,,one pin at 125.2 ps; not kept
+018-compact-closure,88409cb,7,compact derivative sign-off with --record,82.5,0,15.4,0,0,65503,8895,73.8,SIGNOFF PASS (28 checks); own checks passed after commit 6a9b5be; IR 1.59%; 102.58 mW

@@ -157,7 +157,8 @@ GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 	$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_DIR)/final.def $@ --empty 'fake.*' 2>&1 | tee $(FLOW_DIR)/logs/gds.log
 
-# Pictures of the placed and the routed block for the documents, drawn large and scaled down
+# Pictures of the placed and the routed block for the documents, drawn large and scaled down to one
+# scale at every level, 600 px for A0's die height of 272.43 um
 # The grade's pictures are doc/layout_1g.png and doc/placement_1g.png, the derivative's
 # doc/layout_compact.png and doc/placement_compact.png
 PICTURE_SUFFIX = $(if $(filter 1g compact,$(LEVEL)),_$(LEVEL))
@@ -167,8 +168,10 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture_layout.log 2>&1
 	PICTURE_DEF=$(FLOW_DIR)/dplace.def PICTURE_PNG=$(FLOW_DIR)/pictures/placement.png PICTURE_ROUTING=0 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init scripts/layout_picture.tcl > $(FLOW_DIR)/logs/picture_placement.log 2>&1
+	height=$$(awk '$$1 == "DIEAREA" { print int(600 * $$8 / 272430 + 0.5) }' $(FLOW_DIR)/final.def); \
 	for picture in layout placement; do \
-	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$${picture}$(PICTURE_SUFFIX).png -rd height=600 -r scripts/scale_picture.py || exit 1; \
+	  klayout -zz -rd source=$(FLOW_DIR)/pictures/$$picture.png -rd target=doc/$${picture}$(PICTURE_SUFFIX).png -rd height=$$height \
+	    -r scripts/scale_picture.py || exit 1; \
 	done
 
 # Sign-off of the five levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0

@@ -8,8 +8,8 @@ runs turned up, with the fix that the design now carries and the test, model
 or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
 project's own findings. S1 and S2 come from the review of the plan for the
-1.0 GHz grade, and C1 and C2 from the review of the plan for the functional
-ECO C0. Testbench runs are named by their
+1.0 GHz grade, C1 and C2 from the review of the plan for the functional
+ECO C0, and D1 and D2 from the review of the plan for the compact derivative. Testbench runs are named by their
 plusargs, and runs by their number in runs/.
 
 .. list-table::
@@ -287,3 +287,38 @@ plusargs, and runs by their number in runs/.
        written), the bar written before the first retire record (the table
        stays empty) and an APB reset alone (the bar is kept). Runs 013 and
        014.
+   * - D1
+     - The plan set 70% utilization. With A0's channel densities the lanes
+       hold about 3,600 um2 of placed cells, so about 4,800 um2 lie outside
+       them. At 70% those get about 7,100 um2 (67%, 70% after B0-style hold
+       repair), and the units that must stay near the north-east pins (about
+       2,900 um2) get about 3,650 um2 above the east column, about 80%. Moving
+       tiles keeps the free area, the queue tile fits only above the shorter
+       column, swapping tiles broke the rule that the west-edge pin order stays
+       A0's, and narrowing channels frees only strips too short for rows.
+     - high
+     - The target is 68% (die at most 29,100 um2, about 78% of A0's). Logic
+       that need not sit in the north-east may use the channel tops and the
+       gap over the west column. The west-edge pin order follows the tile
+       arrangement, and a moved tile's new order goes into the integration
+       notes.
+     - Run 017: each region's free area and density after global and
+       detailed placement (54.0% in the lanes, 53.3% outside them, 52.5% in
+       the north-east), the congestion map and the worst paths by class before
+       any detailed route; the sign-off goal on ``die_area_um2`` in the
+       derivative's sign-off runs (run 018).
+   * - D2
+     - The plan built the derivative from the released RTL without C0's
+       patch. Software written for C0 that writes ``TABLE_CTRL`` (0x040) on the
+       derivative gets ``apb_pslverr``, no table is barred, and ``REVISION``
+       reads as a block before C0, a silent step back for the core that takes
+       the derivative.
+     - medium
+     - The derivative carries C0's function. It is built from the released RTL
+       with C0's patch applied to a copy, synthesized as C0 is, and its bench
+       is C0's eleven runs.
+     - All eleven runs, ``test=table_ctrl`` among them, on the derivative's
+       synthesized and routed netlists in its sign-off (run 018), and the
+       routed netlist proved equal to the patched RTL (``make
+       compact-final-checks``). ``make c0-bench`` runs the eleven runs in the
+       team's simulator.

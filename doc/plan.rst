@@ -1806,3 +1806,351 @@ B0's routed database and goals for the shares of added and moved instances.
        released bars on the patched RTL.
    * - Hand-off
      - Pin order and abstract equal to B0's.
+
+Compact derivative
+==================
+
+The core's next floorplan wants the block in less area. The compact derivative,
+``oder_btq_compact``, is a fifth sign-off level that puts C0's function into a
+new die of about 78% of A0's area, at 68% starting utilization instead of 53%.
+It is built from the released RTL with C0's patch, synthesized as C0 is, and
+laid out from that netlist to GDS. The clocks, ports and pin sides are A0's,
+and it is signed off at B0's limits, which carry the values from A0 silicon
+correlation. It carries C0's function because it is the newest revision of the
+850 MHz block, so software written for C0 finds ``TABLE_CTRL`` on it (design
+review D2). A0, B0, the grade and C0 stay as released and keep building the
+same databases.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Item
+     - Compact derivative
+     - A0
+   * - Function
+     - C0's: the ten released runs and ``test=table_ctrl`` on the patched RTL
+       and on the synthesized and routed netlists, and the routed netlist
+       proved equal to the patched RTL
+     - the released RTL and its ten runs
+   * - Outline
+     - 68% starting utilization by the floorplan script's count, height over
+       width 1.98 to 2.02, die at most 29,100 um2
+     - 53%, 136.24 x 272.43 um, 37,116 um2
+   * - Limits
+     - B0's: 1176 ps at SS with 5% OCV, 35 ps setup and 10 ps hold
+       uncertainty, 120 ps data transition, A0's port budgets
+     - 35 and 5 ps uncertainty, 160 ps data transition
+   * - Clock
+     - insertion at most 350 ps and skew at most 80 ps over every sink at
+       every corner, clock transition at most 80 ps
+     - the same
+   * - Scan, cells, supply
+     - 16 chains within 10% in length; SLVT at most 28% of the cells, hold
+       buffers under 10% of the cell area; static IR at most 3% a rail
+     - the same
+   * - Pins
+     - A0's sides, ``pred_`` beside their tile, ``clk`` at the north-east
+       corner, signals on M1 to M7
+     - the same
+   * - Power on the workload
+     - recorded against A0's
+     - 102.4 mW
+
+Build
+-----
+
+``make compact-STAGE`` runs any stage or check for the derivative in
+``build/flow_compact``. Its synthesis folder is a copy of C0's, so C0's
+description and proofs serve it, and its sign-off configuration names C0's
+description rather than a copy of it. Every layout stage runs A0's script
+through ``flow/compact/stage.tcl``, which applies the derivative's settings
+(``flow/compact/settings.tcl``) after A0's and reads B0's layout constraints
+where A0's are read. The floorplan sizes the die from the netlist, as A0's
+does. The derivative adds one step to global routing
+(``flow/compact/groute_after.tcl``), described under Timing below.
+
+.. list-table:: Settings that differ from A0's
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Setting
+     - Derivative
+     - A0
+     - Reason
+   * - Starting utilization
+     - 0.68
+     - 0.53
+     - the target
+   * - Queue channel
+     - 24.16 um
+     - 22.0 um
+     - overflow at the east words' pin edge (below)
+   * - SRAM clock buffer
+     - BUFx12 (1.2 fF input)
+     - BUFx12f (2.3 fF)
+     - clock transition on a shared tree net (below)
+   * - Repair after global routing
+     - setup to 40 ps by threshold swap and sizing, transitions with a 10%
+       margin, hold at the ends that then miss
+     - none
+     - setup and transitions on the routes (below)
+   * - Threads a stage
+     - 4
+     - 8
+     - two runs side by side, each repeatable
+
+Outline
+-------
+
+For the netlist of run 017 the floorplan script counts 7,379.8 um2 of cells,
+each flop at the area of the scan flop that replaces it, and 11,677.2 um2 of
+macros. At 68% it sizes a core of 118.37 by 236.79 um in a die of 120.53 by
+241.11 um, which is 29,061 um2, 2.000 to 1 and 78.3% of A0's die, at a starting
+utilization of 67.99% by its own count. The core margins, macro keep-outs,
+orientations and stacking gaps are A0's.
+
+The table field keeps A0's arrangement. Two columns of tiles stand against the
+west edge from the south, the base tile and T1 to T3 in the west column
+(148.2 um with the gaps) and T4 to T7 in the east column (168.8 um). Four
+banks of 16.72 um leave 51.5 um of the core's width for the two channels,
+too little for a tapped strip east of the field, so the script widens each
+lane channel from 22 to about 25.7 um and the field fills the core's width.
+The queue tile stands flush with the north-west corner as at A0, 40.92 by
+67.39 um with its 24.16 um channel. It fits only above the west column, whose
+top is 21.2 um below it. Above the east column the core has 68.2 um of rows,
+the north-east region.
+
+Region budgets
+--------------
+
+Area outside the lanes sets the utilization, so each region's free area and
+the density that it must take were measured on the first placements, before
+any detailed route (``make compact-regions``, ``scripts/region_density.py``).
+Free area is the area of the rows inside the region, after the keep-outs.
+
+.. list-table:: Regions of run 017's chosen floorplan (step 7) after global placement and after detailed placement
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Region
+     - Free (um2)
+     - Cells placed (um2)
+     - Density
+     - Cells after repair (um2)
+     - Density after repair
+   * - Eight lane channels
+     - 7,473.6
+     - 4,033.9
+     - 54.0%
+     - 4,108.7
+     - 55.0%
+   * - Queue channel
+     - 1,492.1
+     - 822.5
+     - 55.1%
+     - 896.1
+     - 60.1%
+   * - North-east, over the east column
+     - 3,965.0
+     - 2,081.0
+     - 52.5%
+     - 2,081.1
+     - 52.5%
+   * - Gap over the west column
+     - 1,112.7
+     - 595.7
+     - 53.5%
+     - 598.9
+     - 53.8%
+   * - Beside the queue tile
+     - 1,158.7
+     - 608.3
+     - 52.5%
+     - 610.5
+     - 52.7%
+   * - All outside the lanes
+     - 7,755.8
+     - 4,134.5
+     - 53.3%
+     - 4,201.1
+     - 54.2%
+
+The plan had estimated 3,600 um2 in the lanes and 4,800 um2 outside them from
+A0's channel densities. At the real netlist the lanes hold 4,034 um2 and the
+rest 4,135 um2, and the free area outside the lanes is 7,756 um2 against the
+7,600 estimated. The tagged lane channels take 46.5% to 56.1% and the base lane
+56.5% at global placement, and up to 58.0% once their SRAM inputs have hold
+buffers at 10 ps hold uncertainty, so the channels are not narrowed.
+
+The north-east was the region where routing would close or fail. If
+``btq_retire``, ``btq_train``, ``btq_csr``, ``btq_apb`` and the transport
+registers all stood above the east column they would fill about 73% of it.
+Timing-driven placement at a target density of 60% does not put them all
+there. It keeps ``btq_train``, ``btq_csr`` and ``btq_apb`` near the pins and
+the clock root, and places part of ``btq_retire`` and of the queue logic
+beside the queue tile and in the gap over the west column, next to the queue
+words whose read data the retire entries take. Every region outside the lanes
+then lies between 52% and 55% after global placement, and the fullest is the
+queue channel at 60% after repair, with the hold buffers of the queue words'
+inputs. No fence is needed.
+
+.. list-table:: Placed cell area of the main units by region after detailed placement (um2, run 017 step 7)
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Region
+     - ``btq_retire``
+     - ``btq_train``
+     - ``btq_mdq``
+     - ``btq_csr``
+     - ``btq_apb``
+     - T7's lane
+   * - North-east
+     - 190
+     - 252
+     - 188
+     - 124
+     - 40
+     - 199
+   * - Beside the queue tile
+     - 175
+     - 79
+     - 152
+     -
+     -
+     -
+   * - Gap over the west column
+     - 20
+     - 56
+     - 1
+     - 3
+     -
+     - 5
+   * - Queue channel
+     - 123
+     - 29
+     - 347
+     -
+     -
+     -
+
+Most cells of the flat netlist carry no unit name, so the table lists only the
+registers and named cells of each unit. The rest follows them.
+
+Queue channel
+-------------
+
+The first global routes of the derivative overflowed on M6 at the pin edge of
+the east queue words, 3 to 4 tracks with A0's 22 um channel. The east words'
+read data leave their pins westward into the channel and turn back east, over
+the words on M6, to the retire entries beside the tile, because M2 and M4 are
+blocked over the macros. A0's first route overflows at the same edge by 2
+tracks. A channel of 24.16 um, 2.16 um wider and a whole number of the M3, M5
+and site pitches so that the east words keep their place on every track, left
+1 track, and the incremental route after the repair left no gcell over
+capacity. A channel of 24.0 um moved the words off the M3 pitch and detailed
+routing left 265 faults on M4 at their pins, and 26.32 um gained nothing more.
+Mirroring the east words would face their pins to the retire logic but breaks
+the tile's orientation rule and puts their write data across the words.
+
+Pins
+----
+
+The pins follow A0's rules on the new outline. Because the tiles keep A0's
+arrangement, every signal pin stands on A0's edge in A0's order along it, which
+``make handoff`` checks (``scripts/compare_frozen_views.py --order-only``).
+
+.. list-table:: Pin positions along their edge (um, from the south or the west)
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Pins
+     - Edge
+     - Derivative
+     - A0
+   * - ``pred_`` of each tile, ``pred_valid``, ``pred_rsp_valid``
+     - west
+     - 2.32 to 170.45, as at A0
+     - 2.32 to 170.46
+   * - ``md_``
+     - west
+     - 171.66 to 226.32
+     - 202.96 to 257.62
+   * - ``rdr_``
+     - west
+     - 226.51 to 238.86
+     - 257.81 to 270.16
+   * - ``ret_``
+     - east
+     - 219.85 to 236.84
+     - 251.20 to 268.19
+   * - Scan and test
+     - north
+     - 46.00 to 62.48
+     - 53.05 to 69.58
+   * - Resets, ``apb_clk``, ``apb_``
+     - north
+     - 69.66 to 111.12
+     - 81.42 to 122.96
+   * - ``clk``
+     - north
+     - 118.544 (1.98 um from the north-east corner)
+     - 134.224
+
+The ``md_`` and ``rdr_`` pins move down with the queue tile, the ``ret_`` pins
+stay at the north end of the east edge, and the north edge is 15.7 um shorter.
+
+Clock tree
+----------
+
+The tree is A0's: the tree builder from a BUFx24 root at the ``clk`` pin with a
+40 ps skew bound, SLVT buffers, the SRAM clock pins taken off before the tree
+is built and hung on it afterwards. The die is 31.3 um shorter and 15.7 um
+narrower, so every sink is nearer the pin than at A0, whose tree took 301.7 ps
+of the 350 ps insertion budget at SS (run 006).
+
+In the shorter field the builder made one net that drives eleven leaf buffers
+over the whole west column, and the SRAM hook-up put the buffers of seven SRAMs
+on it. With A0's BUFx12f, whose input is 2.3 fF, that net's sinks saw 90 ps
+against the 80 ps clock transition limit (step 1 of run 017). The derivative's
+SRAM buffers are BUFx12, with half the input load and nearly the same drive.
+BUFx8 cured the net too but drove the register files' 25 fF clock pins at
+78.7 ps. Step 7 measured at most 265.3 ps of insertion, 41.3 ps of skew and
+70.0 ps of clock transition at SS on the extracted layout.
+
+Power grid
+----------
+
+The grid is A0's. The table field draws the same power in the same area, so
+its density stays as it was, with M5 and M6 straps every 5.4 um for each net,
+M7 every 10.8 um, and M8 and M9 every 10.8 um across the whole core. The north
+region over the east column is smaller than A0's (68 um of rows against 100 um)
+and holds the same logic, so its current density is higher; the same straps
+serve it, since A0's drop was set by the queue words, not by the logic. The
+narrower die has eleven M9 straps of each net, and each is fed every 50 um
+along its length, five points a strap, as at A0.
+
+Scan
+----
+
+The scan swap and the stitching are A0's. The 10,757 flops form 16 chains of
+672 or 673 flops, stitched by location after global placement.
+
+Timing
+------
+
+The derivative starts from A0's setup margin with shorter field wires, but
+denser logic, B0's 120 ps transition limit and 10 ps hold uncertainty. At
+10 ps the hold repair after the trees puts hold buffers on the outputs of lane
+queue entries that also start the lane's compare-and-merge paths, and the
+routes then take up to 50 ps more of those paths. The step after global
+routing therefore repairs setup on the global routes by threshold swap and
+sizing, which moves no cell, then transitions with a 10% margin, since A0's
+stages repair them on placement wires only and the first routed layout had a
+repair buffer's net at 126 ps, and then hold at the ends that miss. In step 7
+of run 017 this took the worst setup slack at global routing from 44.9 to
+72.4 ps.

@@ -2132,7 +2132,8 @@ region over the east column is smaller than A0's (68 um of rows against 100 um)
 and holds the same logic, so its current density is higher; the same straps
 serve it, since A0's drop was set by the queue words, not by the logic. The
 narrower die has eleven M9 straps of each net, and each is fed every 50 um
-along its length, five points a strap, as at A0.
+along its length, five points a strap, as at A0. Sign-off read 1.59% on VDD and
+1.40% on VSS at 102.58 mW, both at queue word 1 as at A0 (run 018).
 
 Scan
 ----
@@ -2153,4 +2154,5 @@ sizing, which moves no cell, then transitions with a 10% margin, since A0's
 stages repair them on placement wires only and the first routed layout had a
 repair buffer's net at 126 ps, and then hold at the ends that miss. In step 7
 of run 017 this took the worst setup slack at global routing from 44.9 to
-72.4 ps.
+72.4 ps. Sign-off read +82.5 ps of setup at SS, on a retire pairing path, and
++15.4 ps of hold at FF (run 018).

@@ -20,13 +20,19 @@ for each tagged table (section Revision C0). It passed sign-off in run 013 and
 in the release 1.2 run, run 014, which also wrote and checked its views. C0
 replaces B0 in the core.
 
+The compact derivative, ``oder_btq_compact``, has C0's function in a smaller
+die of 120.528 by 241.110 um (section Compact derivative). It passed sign-off in
+run 018. It replaces C0 in a core floorplan that has the smaller hole for it.
+
 Views
 =====
 
-``make handoff`` writes the views of the four levels, reads each view back,
+``make handoff`` writes the views of the five levels, reads each view back,
 and then compares the pin order and abstract of B0 and of the grade with those
-of A0, and those of C0 with B0's. ``make handoff-a0``, ``make handoff-b0``,
-``make handoff-1g`` and ``make handoff-c0`` write and check one level alone.
+of A0, those of C0 with B0's, and the order of the derivative's signal pins
+along each edge with A0's. ``make handoff-a0``, ``make handoff-b0``, ``make
+handoff-1g``, ``make handoff-c0`` and ``make handoff-compact`` write and check
+one level alone.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +60,10 @@ of A0, and those of C0 with B0's. ``make handoff-a0``, ``make handoff-b0``,
      - ``build/handoff/oder_btq_c0``
      - the C0 ECO database in ``build/flow_c0`` (run 014)
      - B0's modes, since C0 adds no port
+   * - Compact derivative
+     - ``build/handoff/oder_btq_compact``
+     - the derivative's routed database in ``build/flow_compact`` (run 018)
+     - B0's modes, since the derivative adds no port
 
 Each folder holds the same set of views.
 
@@ -101,7 +111,10 @@ B0 and of the grade must then equal A0's pin by pin and shape by shape, and
 C0's must equal B0's. This
 comparison failed as it should on copies of the B0 views with ``clk`` moved
 10 um west, once in the pin order and once in the abstract, and named ``clk``
-both times. ``make handoff-frozen-bad`` repeats that test.
+both times. The derivative has another outline, so only its order is held: each
+signal pin must stand on A0's edge at A0's place along it. That comparison
+failed as it should, naming ``clk``, on a copy with ``clk`` moved just west of
+its neighbour. ``make handoff-frozen-bad`` repeats these tests.
 
 Pins
 ====
@@ -352,6 +365,75 @@ into the barred table, and once the bar is set nothing replaces that entry.
 Where the tables need not stay empty, the bar may be written at any time and
 applies to the blocks trained after it (Oder-BTQ specification, section
 Functional ECO C0). An APB reset alone needs no new write.
+
+Compact derivative
+==================
+
+The derivative replaces C0 where the core's floorplan gives the block a hole of
+120.528 by 241.110 um (29,061 um2, 78% of A0's 37,116 um2) instead of A0's
+136.242 by 272.430 um. Its function, registers and boot order are C0's, and
+software tells it apart from B0 as it does C0, by ``TABLE_CTRL``. Its tiles keep
+A0's arrangement, so every signal pin stands on A0's edge in A0's order along
+it, and only the positions of the pins above the table field and on the north
+and east edges change. The order file lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 29 28
+
+   * - Interface
+     - Edge
+     - Derivative (um)
+     - A0, B0, grade and C0 (um)
+   * - ``md_``
+     - west
+     - 171.7 to 226.3
+     - 203.0 to 257.6
+   * - ``rdr_``
+     - west
+     - 226.5 to 238.9
+     - 257.8 to 270.2
+   * - ``pred_`` of every table, ``pred_valid``, ``pred_rsp_valid``
+     - west
+     - 2.3 to 170.4, the same places
+     - 2.3 to 170.5
+   * - ``ret_``
+     - east
+     - 219.9 to 236.8
+     - 251.2 to 268.2
+   * - Scan and test
+     - north
+     - 46.0 to 62.5
+     - 53.1 to 69.6
+   * - Resets and APB
+     - north
+     - 69.7 to 111.1
+     - 81.4 to 123.0
+   * - ``clk``
+     - north
+     - 118.5, 2 um from the north-east corner
+     - 134.2
+   * - ``VDD`` straps on M9
+     - over the core
+     - 11, at 5.68 and then every 10.8 up to 113.68
+     - 12, up to 124.48
+   * - ``VSS`` straps on M9
+     - over the core
+     - 11, at 3.08 and then every 10.8 up to 111.08
+     - 13, up to 132.68
+
+The straps run from 2.151 to 238.959 um, and the sign-off IR analysis fed each
+at 11, 61, 111, 161 and 211 um from the south edge. On that basis the static
+drop was 1.59% (11.1 mV) on VDD and 1.40% (9.8 mV) on VSS at 102.58 mW (run
+018). The core must feed every strap at least every 50 um, as for the other
+levels.
+
+The derivative is signed off at B0's limits. Its hold slack at FF is +15.4 ps
+and its setup slack at SS +82.5 ps (run 018), against B0's +6.1 and +32.6 ps,
+so it leaves the core's flat timing more margin at the block's inner paths than
+B0 and C0. Its clock tree is shorter, with at most 265.3 ps of insertion at SS
+against 303.4 ps for C0, so a top that balances its tree to the block's clock
+latency must use the derivative's own timing models.
 
 Limits of the views
 ===================

@@ -2129,8 +2129,13 @@ The grid is A0's. The table field draws the same power in the same area, so
 its density stays as it was, with M5 and M6 straps every 5.4 um for each net,
 M7 every 10.8 um, and M8 and M9 every 10.8 um across the whole core. The north
 region over the east column is smaller than A0's (68 um of rows against 100 um)
-and holds the same logic, so its current density is higher; the same straps
-serve it, since A0's drop was set by the queue words, not by the logic. The
+and holds the same logic, so we derived its load again. On the workload the
+standard cells draw 9.7 mW of the 102.58 mW (run 018), about 1.1 mW for each
+1,000 um2 of placed cells. The north-east holds 2,081 um2 of cells in about
+4,040 um2, some 0.57 W/mm2, against about 1.6 W/mm2 for the SRAMs of the table
+field alone, so A0's strap density there carries about a third of the load
+that it carries over the field, and the worst drop stays at the queue words.
+The
 narrower die has eleven M9 straps of each net, and each is fed every 50 um
 along its length, five points a strap, as at A0. Sign-off read 1.59% on VDD and
 1.40% on VSS at 102.58 mW, both at queue word 1 as at A0 (run 018).

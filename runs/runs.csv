@@ -50,3 +50,8 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 017-compact-floorplan,working tree,7,final step 8: queue channel 22.0 um with step 7's settings,48.7,0,14.8,4,0,,,,confirms 24.16
 017-compact-floorplan,working tree,7,final step 9: queue channel 26.32 um,67.9,0,13.8,1,0,,,,one pin at 125.2 ps; not kept
 018-compact-closure,88409cb,7,compact derivative sign-off with --record,82.5,0,15.4,0,0,65503,8895,73.8,SIGNOFF PASS (28 checks); own checks passed after commit 6a9b5be; IR 1.59%; 102.58 mW
+019-release,992db5e,7,release 1.3: make signoff with release runs on A0,32.6,0,11.0,,0,59109,8376,56.3,SIGNOFF PASS with --release (28 checks; lock run apart)
+019-release,992db5e,7,release 1.3: make signoff with release runs on B0,32.6,0,6.1,,0,59784,8425,56.4,SIGNOFF PASS with --release (29 checks; lock run apart)
+019-release,992db5e,7,release 1.3: make signoff with release runs on the 1.0 GHz grade,35.1,0,12.8,,0,65475,8919,57.8,SIGNOFF PASS with --release (29 checks)
+019-release,992db5e,7,release 1.3: make signoff with release runs on C0,32.6,0,5.9,,0,59900,8438,56.4,SIGNOFF PASS with --release (30 checks); 358 added 242 removed 0 moved as run 016
+019-release,992db5e,7,release 1.3: make signoff with release runs on the compact derivative,82.5,0,15.4,0,0,65503,8895,73.8,SIGNOFF PASS with --release (29 checks); as run 018; hand-off views of the five levels written and checked

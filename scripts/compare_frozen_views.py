@@ -222,41 +222,34 @@ def main():
                         help="hold only each pin's edge and its place along the edge, for a level with another outline")
     arguments = parser.parse_args()
     names = (str(arguments.reference), str(arguments.level))
-    if arguments.order_only:
-        try:
-            orders = [read_pin_order(folder / f"{arguments.design}_pins.csv") for folder in (arguments.reference, arguments.level)]
-        except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
-            print(f"compare_frozen_views: cannot compare: {error}")
-            return 2
-        misses = compare_sequence(*orders, *names)
-        for miss in misses[:SHOWN_MISSES]:
-            print(f"compare_frozen_views: MISS {miss}")
-        if misses:
-            print(f"compare_frozen_views: FAIL, {len(misses)} pins out of order")
-            return 1
-        signals = sum(row[2] != "area" for row in orders[0])
-        print(f"compare_frozen_views: PASS, {signals} signal pins on the same edges in the same order")
-        return 0
+    folders = (arguments.reference, arguments.level)
     try:
-        orders = [read_pin_order(folder / f"{arguments.design}_pins.csv") for folder in (arguments.reference, arguments.level)]
-        abstracts = [read_abstract(folder / f"{arguments.design}.lef", arguments.design)
-                     for folder in (arguments.reference, arguments.level)]
+        orders = [read_pin_order(folder / f"{arguments.design}_pins.csv") for folder in folders]
+        abstracts = [] if arguments.order_only else [read_abstract(folder / f"{arguments.design}.lef", arguments.design)
+                                                     for folder in folders]
     except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
         print(f"compare_frozen_views: cannot compare: {error}")
         return 2
 
-    misses = compare_pin_order(*orders, *names) + compare_abstracts(*abstracts, *names)
+    if arguments.order_only:
+        misses = compare_sequence(*orders, *names)
+        failed = f"{len(misses)} pins out of order"
+        signals = sum(row[2] != "area" for row in orders[0])
+        passed = f"{signals} signal pins on the same edges in the same order"
+    else:
+        misses = compare_pin_order(*orders, *names) + compare_abstracts(*abstracts, *names)
+        failed = f"{len(misses)} misses"
+        passed = (f"{len(orders[0])} pin order rows, {len(abstracts[0][2])} abstract pins, "
+                  f"{len(abstracts[0][3])} obstruction shapes and the outline equal")
     for miss in misses[:SHOWN_MISSES]:
         print(f"compare_frozen_views: MISS {miss}")
     if len(misses) > SHOWN_MISSES:
         print(f"compare_frozen_views: {len(misses) - SHOWN_MISSES} more misses not shown")
     if misses:
-        print(f"compare_frozen_views: FAIL, {len(misses)} misses")
+        print(f"compare_frozen_views: FAIL, {failed}")
         return 1
-    print(f"compare_frozen_views: PASS, {len(orders[0])} pin order rows, {len(abstracts[0][2])} abstract pins, "
-          f"{len(abstracts[0][3])} obstruction shapes and the outline equal")
+    print(f"compare_frozen_views: PASS, {passed}")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -59,6 +59,20 @@ def read_lef_sizes(folder):
     return sizes
 
 
+def kit_lef_sizes():
+    flow_home = os.environ.get("FLOW_HOME")
+    if not flow_home:
+        raise Unreadable("FLOW_HOME is not set, so the kit's LEF cannot be found")
+    return read_lef_sizes(pathlib.Path(flow_home) / "platforms" / "asap7" / "lef")
+
+
+def core_box(die, settings):
+    """The core inside the die's margins, as the floorplan draws it."""
+    margin_x = float(settings["core_margin_x"])
+    margin_y = float(settings["core_margin_y"])
+    return (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+
+
 def read_def(path):
     if not path.exists():
         raise Unreadable(f"{path} is missing")
@@ -251,9 +265,7 @@ def check(placed, start, settings, sizes, tables, outline=None, utilization_targ
     notes.append(f"outline {width:.2f} x {height:.2f} um ({aspect:.3f}:1)")
 
     # Starting utilization, on the design before placement: cells and macros, without taps
-    margin_x = float(settings["core_margin_x"])
-    margin_y = float(settings["core_margin_y"])
-    core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_x, die_y1 - margin_y)
+    core = core_box(placed["die"], settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     used = sum(area_of(master, sizes) for master, *_ in start["components"].values() if not master.startswith("TAPCELL"))
     utilization = used / core_area
@@ -417,9 +429,7 @@ def main():
                              "equal it, and the starting utilization is only reported")
     arguments = parser.parse_args()
     try:
-        flow_home = os.environ.get("FLOW_HOME")
-        if not flow_home:
-            raise Unreadable("FLOW_HOME is not set, so the kit's LEF cannot be found")
+        sizes = kit_lef_sizes()
         if not arguments.settings.exists():
             raise Unreadable(f"{arguments.settings} is missing")
         settings = read_settings(arguments.settings)
@@ -427,7 +437,6 @@ def main():
             if not arguments.level_settings.exists():
                 raise Unreadable(f"{arguments.level_settings} is missing")
             settings.update(read_settings(arguments.level_settings, required=()))
-        sizes = read_lef_sizes(pathlib.Path(flow_home) / "platforms" / "asap7" / "lef")
         placed = read_def(arguments.placed)
         start = read_def(arguments.start)
         outline = read_outline(arguments.outline_settings) if arguments.outline_settings else None

@@ -4,14 +4,13 @@
 import argparse
 import collections
 import csv
-import os
 import pathlib
 import re
 import sys
 import textwrap
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_floorplan import Unreadable, macro_role, read_def, read_lef_sizes, read_settings  # noqa: E402
+from check_floorplan import Unreadable, core_box, kit_lef_sizes, macro_role, read_def, read_settings  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 MACROS = ("fakeram", "fakeregfile")
@@ -234,18 +233,12 @@ def main():
             if not match:
                 raise Unreadable(f"--max-density {limit} is not REGION=PERCENT")
             limits[match.group(1)] = float(match.group(2))
-        flow_home = os.environ.get("FLOW_HOME")
-        if not flow_home:
-            raise Unreadable("FLOW_HOME is not set, so the kit's LEF cannot be found")
+        sizes = kit_lef_sizes()
         if not arguments.settings.exists():
             raise Unreadable(f"{arguments.settings} is missing")
         settings = read_settings(arguments.settings)
-        sizes = read_lef_sizes(pathlib.Path(flow_home) / "platforms" / "asap7" / "lef")
         design = read_def(arguments.placed)
-        die_x0, die_y0, die_x1, die_y1 = design["die"]
-        margin_x = float(settings["core_margin_x"])
-        margin_y = float(settings["core_margin_y"])
-        core = (die_x0 + margin_x, die_y0 + margin_y, die_x1 - margin_x, die_y1 - margin_y)
+        core = core_box(design["die"], settings)
         regions = find_regions(find_tiles(design, sizes), core)
         rows = summarize(tally(design, sizes, regions))
         unknown = set(limits) - {name for name, _ in rows}

@@ -178,8 +178,9 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
 # 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
 # its own checks, its equivalence with the patched RTL and its sign-off run, then the compact
-# derivative to GDS with its own checks, the routed netlist's proof among them, and its sign-off run. Each sign-off run takes
-# about half an hour and 36 GB, so they run one after the other with nothing else heavy beside them.
+# derivative to GDS with its own checks, the routed netlist's proof among them, and its sign-off run.
+# Each sign-off run takes about half an hour and 36 GB, so they run one after the other with nothing
+# else heavy beside them.
 # Every level runs even when one before it fails, and the target fails unless each level says
 # SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
@@ -399,8 +400,7 @@ $(FLOW_DIR)/synth/synth.v: $(C0_DIR)/synth/synth.v
 	cp -r $(C0_DIR)/synth $(FLOW_DIR)/synth
 endif
 
-# Constraints and taps of the derivative on its placed design, and the equivalence of its stitched
-# netlist with the patched RTL
+# Constraints and taps of the derivative on its placed design
 .PHONY: early-compact compact-checks-bad compact-regions
 
 early-compact:

@@ -1,8 +1,8 @@
 # Hand-off views of the routed block for chip integration, one folder a level
 #
 # B0, the 1.0 GHz grade, C0 and the compact derivative each replace A0 in the core, so the views of
-# every level name the cell oder_btq and only the folder tells them apart. Each level is made by a make of its own, with
-# HANDOFF_LEVEL choosing its layout and modes, one after the other.
+# every level name the cell oder_btq and only the folder tells them apart. Each level is made by a
+# make of its own, with HANDOFF_LEVEL choosing its layout and modes, one after the other.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4

@@ -11,6 +11,8 @@ CHECKS_DIR ?= build/checks
 CHECKS_DEF ?= $(FLOW_DIR)/dplace.def
 CHECKS_NETLIST ?= $(FLOW_DIR)/dplace.v
 RESET_SIM_NETLIST ?=
+USED_SPARES ?=
+SCAN_SHIFT_SIM = $(SIM) sim -nospecify --threads 4 --top scan_shift_tb -f
 IR_FEED_PITCH ?= 50
 
 .PHONY: own-checks check-vt check-hold-buffers reset-sim ir-estimate
@@ -26,7 +28,9 @@ check-hold-buffers:
 
 # Four-state reset simulation of the RTL and, when RESET_SIM_NETLIST names one, of a netlist. The kit's
 # cell models are written for the R flavour only, so the L and SL copies are made by renaming, in the
-# build folder. dff.v is left out, since it defines the SEQ file's flops a second time.
+# build folder. dff.v is left out, since it defines the SEQ file's flops a second time. The bench judges
+# control outputs only and never sees a spare flop, so the netlist's spare flops are counted apart first
+# and each must have its clock, data, scan-in and scan-enable on tie nets, except those in USED_SPARES.
 RESET_SIM_DIR = $(CHECKS_DIR)/reset_sim
 RESET_SIM_BENCH = tests/cases/reset_xcheck_tb.sv
 RESET_SIM_MODELS = $(sort $(wildcard sim/models/*.v))
@@ -40,6 +44,11 @@ reset-sim:
 	@for file in $(RESET_SIM_BENCH) $(RESET_SIM_MODELS) $(RTL_FILES) $(CELL_MODELS) $(RESET_SIM_NETLIST); do \
 	  test -f $$file || { echo "FAIL: missing $$file"; exit 1; }; done
 	mkdir -p $(RESET_SIM_DIR)
+	@if [ -n "$(RESET_SIM_NETLIST)" ]; then \
+	  python3 scripts/check_spares.py $(RESET_SIM_NETLIST) $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
+	    > $(RESET_SIM_DIR)/spares.log 2>&1; status=$$?; \
+	  grep -v "^check_spares: flop .* unused," $(RESET_SIM_DIR)/spares.log; exit $$status; \
+	fi
 	timeout 600 $(SIM) sim --top reset_xcheck_tb --seed 1 $(RTL_FILES) $(RESET_SIM_MODELS) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 	  $(RESET_SIM_BENCH) > $(RESET_SIM_DIR)/rtl.log 2>&1 || { tail -15 $(RESET_SIM_DIR)/rtl.log; exit 1; }
 	@grep "RESET XCHECK PASS" $(RESET_SIM_DIR)/rtl.log || { echo "FAIL: no verdict in $(RESET_SIM_DIR)/rtl.log"; exit 1; }
@@ -71,7 +80,7 @@ define eco_layout_checks
 mkdir -p $(1)/logs $(1)/clock
 python3 scripts/check_floorplan.py $(1)/final.def --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl \
   --tables $(NUM_TABLES) 2>&1 | tee $(1)/logs/check_floorplan.log || echo check-floorplan >> $(1)/logs/final_checks.failed
-python3 scripts/check_scan_shift.py $(1)/final.v --chains $(2) \
+python3 scripts/check_scan_shift.py $(1)/final.v --chains $(2) $(if $(USED_SPARES),--used-spares $(USED_SPARES)) \
   --models $(wildcard sim/models/*.v) --work $(1)/scan_shift \
   --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(1)/logs/scan_shift.log \
   || echo check-scan >> $(1)/logs/final_checks.failed
@@ -87,7 +96,7 @@ endef
 define eco_cell_checks
 for check in check-vt check-hold-buffers reset-sim; do \
   $(2) $$check CHECKS_DEF=$(1)/final.def RESET_SIM_NETLIST=$(1)/final.v \
-    CHECKS_DIR=$(1)/checks || echo $$check >> $(1)/logs/final_checks.failed; \
+    CHECKS_DIR=$(1)/checks $(if $(USED_SPARES),USED_SPARES=$(USED_SPARES)) || echo $$check >> $(1)/logs/final_checks.failed; \
 done
 endef
 

@@ -8,22 +8,20 @@ EQUIV = eqcheck
 SYNTH_EFFORT ?= high
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
 
-# C0 synthesizes with A0's script and settings, which ask gatesyn for eight threads, so its runs are held
-# to four cores. gatesyn writes the same netlist at any thread count. The equivalence jobs of C0 take
-# four threads.
-ifeq ($(LEVEL),c0)
+# C0 and the compact derivative synthesize with A0's script and settings, which ask gatesyn for eight
+# threads, so their runs are held to four cores. gatesyn writes the same netlist at any thread count.
+# Their equivalence jobs take four threads.
+ifneq ($(filter c0 compact,$(LEVEL)),)
 SYNTH := taskset -c 0-3 $(SYNTH)
 EQUIV_JOB_ARGS = --threads 4
 endif
 
-# Synthesis. The compact derivative synthesizes nothing of its own: it takes C0's netlist (Makefile).
-ifneq ($(LEVEL),compact)
+# Synthesis, of the RTL that the level's synthesis reads (Makefile)
 $(FLOW_DIR)/synth/synth.v: $(FLOW_DIR)/stamps/synth.inputs
 	rm -rf $(FLOW_DIR)/synth
 	mkdir -p $(FLOW_DIR)/synth $(FLOW_DIR)/logs
-	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	NUM_TABLES=$(NUM_TABLES) RTL_FILES="$(SYNTH_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(FLOW_DIR)/logs/synth.log
-endif
 
 # Synthesis with each unit kept as a module, and the size of each unit beside the flat netlist of
 # `make synth`, which it reads but does not rebuild
@@ -65,6 +63,52 @@ c0-bench-bad: $(C0_SRC)/patched
 	  [ $$status -eq 1 ] && grep -q "^FAIL test=table_ctrl " build/bench_sim_c0_no_include.log \
 	  && grep -q "unknown run table_ctrl" "build/bench_sim_c0_no_include/test=table_ctrl.log"
 	@echo "PASS: the bench failed on the description without the include folder"
+
+# E1's twelve runs from its description, on its patched testbench and RTL, in build/bench_sim_compact_e1
+.PHONY: e1-bench e1-bench-bad
+e1-bench: export POPPY_OFF = link
+e1-bench: e1-sources
+	bash tests/run_bench.sh --design $(E1_DESIGN) --simulator "$(BENCH_SIM)" 2>&1 | tee build/bench_sim_compact_e1.log
+
+# The run of AGE_CMD on C0's RTL and on every wrong variant of E1's RTL in tests/cases, each patched onto a
+# copy of E1's RTL in build/e1_variants. Every one must fail with the bench's own verdict, so a variant
+# that does not patch or build counts against the target.
+E1_VARIANTS = $(patsubst tests/cases/e1_variant_%.patch,%,$(sort $(wildcard tests/cases/e1_variant_*.patch)))
+E1_VARIANT_DIR = build/e1_variants
+e1-bench-bad: export POPPY_OFF = link
+e1-bench-bad: e1-sources
+	@[ -n "$(E1_VARIANTS)" ] || { echo "FAIL: no tests/cases/e1_variant_*.patch"; exit 1; }
+	status=0; \
+	for variant in c0_rtl $(E1_VARIANTS); do \
+	  folder=$(E1_VARIANT_DIR)/$$variant; \
+	  description=$$folder/oder_btq_compact_e1_$$variant.json; \
+	  rm -rf $$folder; \
+	  mkdir -p $$folder; \
+	  if [ $$variant = c0_rtl ]; then \
+	    rtl=$(C0_SRC)/rtl; \
+	  else \
+	    rtl=$$folder/rtl; \
+	    cp -r $(E1_SRC)/rtl $$folder/; \
+	    if ! patch -d $$folder -p1 --batch --no-backup-if-mismatch < tests/cases/e1_variant_$$variant.patch > $$folder/patch.log 2>&1; then \
+	      echo "FAIL $$variant: the patch does not apply (see $$folder/patch.log)"; status=1; continue; \
+	    fi; \
+	  fi; \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [path.replace(sys.argv[2], sys.argv[3], 1) for path in design["files"]]; \
+	    design["bench"]["plusargs"] = ["+test=age_cmd"]; \
+	    open(sys.argv[4], "w").write(json.dumps(design, indent=2) + "\n")' \
+	    $(E1_DESIGN) $(E1_SRC)/rtl/ $$rtl/ $$description || { status=1; continue; }; \
+	  bash tests/run_bench.sh --design $$description --simulator "$(BENCH_SIM)" > $$folder/bench.log 2>&1; \
+	  run_status=$$?; \
+	  log="build/bench_sim_compact_e1_$$variant/test=age_cmd.log"; \
+	  if [ $$run_status -eq 1 ] && grep -q "^FAIL test=age_cmd " $$folder/bench.log && grep -q "^BENCH FAIL" "$$log"; then \
+	    echo "caught $$variant: $$(grep -m 1 "^ERROR" "$$log")"; \
+	  else \
+	    echo "FAIL $$variant: the run did not fail on its own verdict (see $$folder/bench.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	@echo "PASS: the run of AGE_CMD failed on C0's RTL and on every variant"
 
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script

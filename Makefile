@@ -23,12 +23,15 @@ GRADE_DIR = build/flow_1g
 C0_DIR = build/flow_c0
 C0_SRC = build/c0_src
 C0_RTL_FILES = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+E1_SRC = build/e1_src
+E1_RTL_FILES = $(patsubst rtl/%,$(E1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 COMPACT_DIR = build/flow_compact
 ifeq ($(LEVEL),1g)
 FLOW_DIR ?= $(GRADE_DIR)
 else ifeq ($(LEVEL),compact)
 FLOW_DIR ?= $(COMPACT_DIR)
 RTL_FILES ?= $(C0_RTL_FILES)
+SYNTH_RTL_FILES ?= $(patsubst rtl/%,build/compact_src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else ifeq ($(LEVEL),c0)
 FLOW_DIR ?= $(C0_DIR)
 RTL_FILES ?= $(C0_RTL_FILES)
@@ -37,6 +40,8 @@ else
 FLOW_DIR ?= build/flow
 endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+# The RTL that synthesis reads: the level's own, except for the compact derivative's kept nets
+SYNTH_RTL_FILES ?= $(RTL_FILES)
 EQUIV_NETLIST ?= $(FLOW_DIR)/stitch.v
 CHECK_DEF ?= $(FLOW_DIR)/stitch.def
 SCAN_NETLIST ?= $(FLOW_DIR)/stitch.v
@@ -110,12 +115,15 @@ ifeq ($(LEVEL),compact)
 LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl))
 CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
 endif
+# The derivative's synthesis reads none of its layout settings
+SYNTH_LEVEL_INPUTS = $(if $(filter compact,$(LEVEL)),,$(LEVEL_INPUTS))
 
 # The B0 ECO rules name the stage inputs above, so they come after them, and the C0 ECO rules after B0's
 include tools/eco.mk
 -include tools/eco_c0.mk
+-include tools/eco_e1.mk
 
-$(FLOW_DIR)/stamps/synth.inputs: $(SYNTH_SCRIPT) $(RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/synth.inputs: $(SYNTH_SCRIPT) $(SYNTH_RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(SYNTH_LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_DIR)/floorplan.odb $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/taps.inputs: flow/taps.tcl $(COMMON) $(FLOW_DIR)/pdn.odb $(LEVEL_INPUTS)
@@ -174,11 +182,13 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	    -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of the five levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# Sign-off of the six levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
 # 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
 # its own checks, its equivalence with the patched RTL and its sign-off run, then the compact
-# derivative to GDS with its own checks, the routed netlist's proof among them, and its sign-off run.
+# derivative to GDS with its spares, its own checks, the routed netlist's proof among them, and its
+# sign-off run, and last the metal-only ECO E1 on the derivative's routed database with its own
+# checks and sign-off run (tools/eco_e1.mk).
 # Each sign-off run takes about half an hour and 36 GB, so they run one after the other with nothing
 # else heavy beside them.
 # Every level runs even when one before it fails, and the target fails unless each level says
@@ -213,16 +223,17 @@ signoff-b0: b0-checks
 
 signoff:
 	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
-	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log
+	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-a0 || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory signoff-1g || status=1; \
 	$(MAKE) --no-print-directory signoff-c0 || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-e1 || status=1; \
 	mkdir -p build/signoff; \
 	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR) \
-	  oder_btq_compact:$(COMPACT_DIR); do \
+	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -317,6 +328,34 @@ $(C0_SRC)/patched: $(sort $(wildcard rtl/*.sv tb/* model/*.py)) $(C0_PATCHES)
 # The patched RTL comes from c0-sources
 $(C0_RTL_FILES): $(C0_SRC)/patched ;
 
+# E1, the metal-only ECO on the compact derivative: C0's patched sources copied to E1_SRC with the
+# patches of E1 applied on top. C0's copy stays as it is.
+E1_PATCHES = eco/e1_rtl.patch eco/e1_model.patch eco/e1_tb.patch
+.PHONY: e1-sources
+
+e1-sources: $(E1_SRC)/patched
+
+$(E1_SRC)/patched: $(C0_SRC)/patched $(wildcard $(E1_PATCHES))
+	rm -rf $(E1_SRC)
+	mkdir -p $(E1_SRC)
+	cp -r $(C0_SRC)/rtl $(C0_SRC)/tb $(C0_SRC)/model $(E1_SRC)/
+	for patch in $(E1_PATCHES); do \
+	  test -f $$patch || { echo "missing $$patch"; exit 1; }; \
+	  patch -d $(E1_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(E1_RTL_FILES): $(E1_SRC)/patched ;
+
+# Its description for sign-off is design.json with E1's patched sources, C0's run and the run of the
+# new command register
+E1_DESIGN = designs/oder_btq_compact_e1.json
+E1_DESIGN_ARGS = --period-ns 1.176 --sources $(E1_SRC) --run +test=table_ctrl --run +test=age_cmd
+.PHONY: e1-design
+
+e1-design:
+	python3 scripts/level_design.py $(E1_DESIGN) $(E1_DESIGN_ARGS) --check
+
 # Its synthesis: A0's script and settings on the patched RTL, in C0_DIR (make c0-synth, or make
 # LEVEL=c0 synth). The other levels reach the netlist through a make of its own, so that the ECO rules
 # can name it.
@@ -390,15 +429,23 @@ COMPACT_MAKE = $(MAKE) --no-print-directory LEVEL=compact FLOW_DIR=$(COMPACT_DIR
 compact-%: FORCE
 	$(COMPACT_MAKE) $*
 
-# Its synthesis is C0's, copied with the stage files that the equivalence job reads. The copy's date
-# moves on every call, but the floorplan's stamp hashes its content, so the layout reruns only when
-# C0's netlist changes.
-ifeq ($(LEVEL),compact)
-$(FLOW_DIR)/synth/synth.v: $(C0_DIR)/synth/synth.v
-	rm -rf $(FLOW_DIR)/synth
-	mkdir -p $(FLOW_DIR)/logs
-	cp -r $(C0_DIR)/synth $(FLOW_DIR)/synth
-endif
+# Its synthesis is its own: A0's script on a copy of C0's patched RTL in which the nets where the
+# metal-only ECO E1 inserts its gates are kept (eco/compact_keep.patch), so that each is one net of
+# the netlist. The netlist is still proved against C0's patched RTL.
+COMPACT_SRC = build/compact_src
+COMPACT_RTL_FILES = $(patsubst rtl/%,$(COMPACT_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+.PHONY: compact-sources
+
+compact-sources: $(COMPACT_SRC)/patched
+
+$(COMPACT_SRC)/patched: $(C0_SRC)/patched eco/compact_keep.patch
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(C0_SRC)/rtl $(COMPACT_SRC)/
+	patch -d $(COMPACT_SRC) -p1 --forward --batch --no-backup-if-mismatch < eco/compact_keep.patch
+	touch $@
+
+$(COMPACT_RTL_FILES): $(COMPACT_SRC)/patched ;
 
 # Constraints and taps of the derivative on its placed design
 .PHONY: early-compact compact-checks-bad compact-regions
@@ -456,3 +503,90 @@ congestion-map-bad: $(FLOW_DIR)/place.odb
 	  > $(FLOW_DIR)/logs/congestion_map_bad.log 2>&1; status=$$?; tail -2 $(FLOW_DIR)/logs/congestion_map_bad.log; \
 	  [ $$status -ne 0 ] && grep -q "has no gcell grid" $(FLOW_DIR)/logs/congestion_map_bad.log
 	@echo "PASS: the map failed on a database before global routing"
+
+# Metal-only check of E1 against the derivative's routed database: every instance, the rows, pins and
+# outline equal in the DEF, every GDS layer below M1 equal by XOR, the changed metal and via layers
+# counted as masks. The checks read the layouts as they stand and rebuild nothing, and a missing
+# file fails them. Each run of the check takes 4 threads, so run these targets one at a time.
+METAL_ONLY_DIR = build/metal_only
+METAL_ONLY_BASE ?= $(COMPACT_DIR)
+METAL_ONLY_ECO ?= build/flow_e1
+METAL_ONLY_PYTHON ?= $(or $(PYTHON_EXE),python3)
+METAL_ONLY_CHECK = $(METAL_ONLY_PYTHON) scripts/check_metal_only.py --threads 4
+metal_only_inputs = --base-def $(1)/final.def --eco-def $(2)/final.def --base-gds $(1)/final.gds --eco-gds $(2)/final.gds
+
+# The abstracts are compared once both are named, e.g.
+# METAL_ONLY_BASE_LEF=build/handoff/oder_btq_compact/oder_btq.lef METAL_ONLY_ECO_LEF=<E1's hand-off>/oder_btq.lef
+METAL_ONLY_BASE_LEF ?=
+METAL_ONLY_ECO_LEF ?=
+METAL_ONLY_ABSTRACTS = $(if $(METAL_ONLY_BASE_LEF)$(METAL_ONLY_ECO_LEF),--base-lef $(METAL_ONLY_BASE_LEF) --eco-lef $(METAL_ONLY_ECO_LEF))
+
+.PHONY: metal-only metal-only-base metal-only-good metal-only-bad
+
+metal-only:
+	mkdir -p $(METAL_ONLY_DIR)
+	$(METAL_ONLY_CHECK) $(call metal_only_inputs,$(METAL_ONLY_BASE),$(METAL_ONLY_ECO)) $(METAL_ONLY_ABSTRACTS) \
+	  2>&1 | tee $(METAL_ONLY_DIR)/e1.log
+
+# The cases are made from a copy of the base, so that a layout rebuilt meanwhile cannot mix into them
+metal-only-base:
+	rm -rf $(METAL_ONLY_DIR)/base
+	mkdir -p $(METAL_ONLY_DIR)/base
+	cp $(METAL_ONLY_BASE)/final.def $(METAL_ONLY_BASE)/final.gds $(METAL_ONLY_DIR)/base/
+
+# The base against itself passes with no mask, and one M4 wire taken out passes with M4 as the one mask
+metal-only-good: metal-only-base
+	$(METAL_ONLY_CHECK) $(call metal_only_inputs,$(METAL_ONLY_DIR)/base,$(METAL_ONLY_DIR)/base) \
+	  2>&1 | tee $(METAL_ONLY_DIR)/self.log
+	grep -q "mask count 0$$" $(METAL_ONLY_DIR)/self.log
+	python3 tests/cases/metal_only_rerouted_net.py $(METAL_ONLY_DIR)/base $(METAL_ONLY_DIR)/rerouted_net
+	$(METAL_ONLY_PYTHON) scripts/merge_gds.py $(METAL_ONLY_DIR)/rerouted_net/final.def \
+	  $(METAL_ONLY_DIR)/rerouted_net/final.gds --empty 'fake.*' > $(METAL_ONLY_DIR)/rerouted_net/gds.log
+	$(METAL_ONLY_CHECK) $(call metal_only_inputs,$(METAL_ONLY_DIR)/base,$(METAL_ONLY_DIR)/rerouted_net) \
+	  2>&1 | tee $(METAL_ONLY_DIR)/rerouted_net.log
+	grep -q "mask count 1 (M4)$$" $(METAL_ONLY_DIR)/rerouted_net.log
+	@echo "PASS: the check passed on the base itself and on a rerouted net, with M4 counted"
+
+# Each bad case must fail with exit status 1 and name its fault
+metal-only-bad: metal-only-base
+	$(METAL_ONLY_PYTHON) tests/cases/metal_only_moved_cell.py $(METAL_ONLY_DIR)/base $(METAL_ONLY_DIR)/moved_cell
+	$(METAL_ONLY_PYTHON) tests/cases/metal_only_resized_cell.py $(METAL_ONLY_DIR)/base $(METAL_ONLY_DIR)/resized_cell
+	$(METAL_ONLY_PYTHON) tests/cases/metal_only_base_shape.py $(METAL_ONLY_DIR)/base $(METAL_ONLY_DIR)/base_shape
+	status=0; \
+	for entry in moved_cell:'DIFF moved: ' resized_cell:'DIFF resized: .* INVx1_ASAP7_75t_R -> INVx2_ASAP7_75t_R' \
+	  base_shape:'DIFF below M1: layer 7/0 Gate'; do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  $(METAL_ONLY_CHECK) $(call metal_only_inputs,$(METAL_ONLY_DIR)/base,$(METAL_ONLY_DIR)/$$case) \
+	    > $(METAL_ONLY_DIR)/$$case.log 2>&1; result=$$?; \
+	  if [ $$result -eq 1 ] && grep -q "$$fault" $(METAL_ONLY_DIR)/$$case.log; then \
+	    echo "metal-only-bad: $$case fails as it must: $$(grep -m1 "$$fault" $(METAL_ONLY_DIR)/$$case.log)"; \
+	  else \
+	    echo "metal-only-bad: $$case exits $$result without naming '$$fault', see $(METAL_ONLY_DIR)/$$case.log"; status=1; \
+	  fi; \
+	done; exit $$status
+	@echo "PASS: the check failed on a moved cell, a resized cell and a changed gate shape"
+
+# The spare checks on a copy of the derivative's routed netlist in which one spare flop has its clock on
+# a clock net. Three spare clusters are added first when the netlist has none. The scan check and the
+# reset simulation must each fail and name that flop and pin.
+SPARE_CHECKS_DIR = build/spare_checks
+SPARE_BASE_NETLIST ?= $(COMPACT_DIR)/final.v
+SPARE_BASE_CHAINS ?= $(COMPACT_DIR)/reports/scan_chains.txt
+SPARE_BAD_FLOP ?= spare_c002_flop0
+.PHONY: spare-checks-bad
+
+spare-checks-bad:
+	mkdir -p $(SPARE_CHECKS_DIR)
+	python3 tests/cases/spare_netlist.py clusters $(SPARE_BASE_NETLIST) $(SPARE_CHECKS_DIR)/spares.v --clusters 3
+	python3 tests/cases/spare_netlist.py clock-on-signal $(SPARE_CHECKS_DIR)/spares.v $(SPARE_CHECKS_DIR)/bad_clock.v \
+	  --flop $(SPARE_BAD_FLOP)
+	python3 scripts/check_scan_shift.py $(SPARE_CHECKS_DIR)/bad_clock.v --chains $(SPARE_BASE_CHAINS) \
+	  --models $(wildcard sim/models/*.v) --work $(SPARE_CHECKS_DIR)/scan_bad --simulator "$(SCAN_SHIFT_SIM)" \
+	  > $(SPARE_CHECKS_DIR)/scan_bad.log 2>&1; \
+	  status=$$?; cat $(SPARE_CHECKS_DIR)/scan_bad.log; \
+	  [ $$status -eq 1 ] && grep -q "MISS $(SPARE_BAD_FLOP) pin CLK is on" $(SPARE_CHECKS_DIR)/scan_bad.log
+	$(COMPACT_MAKE) reset-sim RESET_SIM_NETLIST=$(SPARE_CHECKS_DIR)/bad_clock.v CHECKS_DIR=$(SPARE_CHECKS_DIR)/checks_bad \
+	  > $(SPARE_CHECKS_DIR)/reset_bad.log 2>&1; \
+	  status=$$?; cat $(SPARE_CHECKS_DIR)/reset_bad.log; \
+	  [ $$status -ne 0 ] && grep -q "MISS $(SPARE_BAD_FLOP) pin CLK is on" $(SPARE_CHECKS_DIR)/reset_bad.log
+	@echo "PASS: the scan check and the reset simulation failed on $(SPARE_BAD_FLOP) with its clock on a clock net"

@@ -264,10 +264,19 @@ def check(placed, start, settings, sizes, tables, outline=None, utilization_targ
         misses.append(f"outline {width:.2f} x {height:.2f} um is {aspect:.3f}:1, not {settings['aspect_ratio']}:1")
     notes.append(f"outline {width:.2f} x {height:.2f} um ({aspect:.3f}:1)")
 
-    # Starting utilization, on the design before placement: cells and macros, without taps
+    # Starting utilization, on the design before placement: cells and macros, without taps. Spare cells
+    # come after the floorplan is sized, so they are counted apart.
     core = core_box(placed["die"], settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = sum(area_of(master, sizes) for master, *_ in start["components"].values() if not master.startswith("TAPCELL"))
+    used = 0.0
+    spare_area = 0.0
+    for name, (master, *_) in start["components"].items():
+        if master.startswith("TAPCELL"):
+            continue
+        if name.startswith("spare_c"):
+            spare_area += area_of(master, sizes)
+        else:
+            used += area_of(master, sizes)
     utilization = used / core_area
     target = float(settings["target_utilization"])
     if target != utilization_target:
@@ -282,6 +291,8 @@ def check(placed, start, settings, sizes, tables, outline=None, utilization_targ
             misses.append(f"die {placed['die']} is not the released outline {outline}")
         notes.append(f"die equals the released outline {outline}")
     notes.append(f"starting utilization {100 * utilization:.2f}%")
+    if spare_area:
+        notes.append(f"starting utilization with {spare_area:.2f} um2 of spare cells {100 * (used + spare_area) / core_area:.2f}%")
 
     # Macros: orientation by role, and each tile's channel
     halo_x = float(settings["macro_halo_x"])
@@ -397,7 +408,11 @@ def check(placed, start, settings, sizes, tables, outline=None, utilization_targ
         misses.append("no scan flops")
     if plain_flops:
         misses.append(f"{plain_flops} flops are not scan flops")
-    notes.append(f"{scan_flops} scan flops")
+    spare_flops = sum(master.startswith("SDFH") and name.startswith("spare_c") for name, (master, *_) in placed["components"].items())
+    if spare_flops:
+        notes.append(f"{scan_flops} scan flops, {spare_flops} of them spare")
+    else:
+        notes.append(f"{scan_flops} scan flops")
 
     # Chains, once stitched
     lengths, broken = chain_lengths(placed)

@@ -9,13 +9,11 @@ import shlex
 import subprocess
 import sys
 
+from check_spares import SCAN_FLOP, Netlist, Spares, Unreadable, read_used
+
 MARGIN_CYCLES = 48
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
 FLAVOURS = ("L", "SL")
-
-
-class Unreadable(Exception):
-    pass
 
 
 def read_ports(netlist):
@@ -29,8 +27,7 @@ def read_ports(netlist):
     for needed in ("clk", "apb_clk", "scan_en", "test_mode", "scan_in", "scan_out"):
         if needed not in ports:
             raise Unreadable(f"{netlist} has no port {needed}")
-    scan_flops = len(re.findall(r"^\s*SDFHx\d_ASAP7_75t_\w+\s", text, re.M))
-    return ports, scan_flops
+    return ports
 
 
 def read_chains(path):
@@ -150,6 +147,8 @@ def main():
     parser.add_argument("--work", type=pathlib.Path, required=True)
     parser.add_argument("--simulator", required=True, help="command that compiles and runs a file list given last")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--used-spares", type=pathlib.Path,
+                        help="spare instances that the ECO used, one a line; their flops count with the chains")
     arguments = parser.parse_args()
     try:
         flow_home = os.environ.get("FLOW_HOME")
@@ -157,7 +156,14 @@ def main():
             raise Unreadable("FLOW_HOME is not set, so the cell models cannot be found")
         if not arguments.netlist.exists():
             raise Unreadable(f"{arguments.netlist} is missing")
-        ports, scan_flops = read_ports(arguments.netlist)
+        ports = read_ports(arguments.netlist)
+        netlist = Netlist(arguments.netlist)
+        spares = Spares(netlist, read_used(arguments.used_spares) if arguments.used_spares else [])
+        scan_flops = sum(1 for cell in netlist.cells.values() if SCAN_FLOP.match(cell))
+        chained_flops = scan_flops - len(spares.unused_flops)
+        print(f"check_scan_shift: {scan_flops} scan flops, {spares.summary()}")
+        for name in spares.used_flops:
+            print(f"check_scan_shift: used spare flop {name} counts with the chains")
         chains = read_chains(arguments.chains)
         width = ports["scan_in"][1]
         if sorted(chains) != list(range(width)):
@@ -198,9 +204,13 @@ def main():
             seen = "no stable shift" if found is None else f"{found} flops"
             print(f"check_scan_shift: MISS chain {chain}: {seen}, {expected} stitched")
     total = sum(expected for expected, _ in results.values())
-    if total != scan_flops:
+    if total != chained_flops:
         failures += 1
-        print(f"check_scan_shift: MISS chains hold {total} flops, the netlist {scan_flops}")
+        apart = f" apart from {len(spares.unused_flops)} unused spares" if spares.unused_flops else ""
+        print(f"check_scan_shift: MISS chains hold {total} flops, the netlist {chained_flops}{apart}")
+    for miss in spares.misses:
+        failures += 1
+        print(f"check_scan_shift: MISS {miss}")
     if failures:
         print(f"check_scan_shift: FAIL, {failures} misses")
         return 1

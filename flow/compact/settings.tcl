@@ -29,3 +29,17 @@ set compact_route_setup_margin 40
 
 # Transition repair after global routing keeps this percentage below the limit
 set compact_route_slew_margin 10
+
+# Spare cells
+#
+# Clusters about 12 um apart, so that no point of a standard-cell region is more than about 9 um
+# from one, with a kind name, a cell (R flavour, sizes that the flow may use) and a count each
+set spare_pitch 12.0
+set spare_reach 9.0
+set spare_clock_clearance 10.0
+set spare_cells {inv INVx1 2 buf BUFx2 2 nand NAND2x1 2 nor NOR2x1 2 aoi AOI22x1 1 oai OAI22x1 1 xor XOR2x1 1 flop SDFHx1 1}
+
+# The nets where a metal-only change inserts its gates, or whose value it reads, each kept as one net
+# through layout. Repair may size their drivers but may neither buffer them nor fold them into
+# their neighbours, as it removed the inverter pair around the APB response's error otherwise.
+set spare_kept_nets {u_train.sweep_due u_csr.mapped u_csr.writable u_csr.rsp_error u_csr.read_value[0] u_csr.read_value[28] u_csr.read_value[29]}

@@ -5,7 +5,8 @@
 #    transition) are read where A0's are.
 # The floorplan sizes the outline from the derivative's own netlist and target utilization, as A0's
 # does. Where the derivative adds a step to a stage, flow/compact/STAGE_after.tcl runs in the same
-# session once A0's script has ended. A stage that opens the settings without the substitution, or
+# session once A0's script has ended, and flow/compact/STAGE_open.tcl once the script has opened its
+# database. A stage that opens the settings without the substitution, or
 # reads a constraint file other than A0's layout constraints, stops with an error.
 set compact_stage $::env(COMPACT_STAGE)
 set compact_dir [file dirname [info script]]
@@ -15,7 +16,12 @@ if {![file exists flow/$compact_stage.tcl]} {
 set compact_substitutions [dict create settings 0 sdc 0]
 
 proc compact_after_source {command code result op} {
-  if {[lindex $command end] ne "flow/settings.tcl"} return
+  set file [lindex $command end]
+  if {$file eq "flow/open.tcl" && [file exists $::compact_dir/${::compact_stage}_open.tcl]} {
+    puts "compact: $::compact_dir/${::compact_stage}_open.tcl after flow/open.tcl"
+    uplevel #0 [list source $::compact_dir/${::compact_stage}_open.tcl]
+  }
+  if {$file ne "flow/settings.tcl"} return
   uplevel #0 [list source $::compact_dir/settings.tcl]
   dict incr ::compact_substitutions settings
 }

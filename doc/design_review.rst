@@ -9,8 +9,10 @@ or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
 project's own findings. S1 and S2 come from the review of the plan for the
 1.0 GHz grade, C1 and C2 from the review of the plan for the functional
-ECO C0, and D1 and D2 from the review of the plan for the compact derivative. Testbench runs are named by their
-plusargs, and runs by their number in runs/.
+ECO C0, D1 and D2 from the review of the plan for the compact derivative, and
+E1-A to E1-E from the review of the plan for the derivative's spare cells and
+the metal-only ECO E1. Testbench runs are named by their plusargs, and runs by
+their number in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +324,93 @@ plusargs, and runs by their number in runs/.
        routed netlist proved equal to the patched RTL (``make
        compact-final-checks``). ``make c0-bench`` runs the eleven runs in the
        team's simulator.
+   * - E1-A
+     - The plan sampled ``AGE_NOW`` when a block is decoded but ORed it into
+       the sweep-due term, which ``btq_train`` evaluates when a trained block
+       issues. A periodic sweep starts as block N issues, N+1 is decoded in
+       that cycle and waits through the sweep, and software writes
+       ``AGE_NOW`` meanwhile. The OR starts the next sweep after N+1, the
+       stated rule after N+2. When N+2 allocates into an entry whose useful
+       field is 1, one order drops the allocation and the other ages the
+       field to 0 first and allocates, so the scoreboard's exact compare
+       fails. Built literally, the decode rule also gave two sweeps for one
+       write.
+     - medium
+     - ``AGE_NOW`` is sampled with ``AGE_EN`` and the aging count when a
+       trained block issues to the lanes. Oder-BTQ ports and registers gives
+       that point with a cycle example.
+     - ``test=age_cmd`` on E1's patched RTL and on the routed E1 netlist,
+       with a request written during a periodic sweep while N+1 waits
+       decoded and N+2 allocating into an entry that only the requested
+       sweep after N+1 frees, compared with the reference model. Its other
+       cases are a sweep after the next block with ``AGE_EN`` set and clear,
+       the count restarting, a request with ``TRAIN_EN`` clear, a block due
+       for both, the read-back and the offsets around 0x044, and each reset
+       alone. ``make e1-bench-bad``, in which the run fails on the variant
+       that samples at decode (``tests/cases/e1_variant_age_at_decode.patch``).
+   * - E1-B
+     - The plan had two rules for a write of 1 in the cycle that a sweep
+       starts with ``AGE_NOW`` already set. "A write while set changes
+       nothing" gives one sweep, and "a write in that cycle leaves it set"
+       gives two. ``SWEEPS`` and every useful field then differ by one
+       decrement.
+     - low
+     - A write of 1 sets the bit in every case and wins over the clear in the
+       cycle that the sweep starts, so a further sweep follows.
+     - ``test=age_cmd`` on E1's patched RTL and on the routed E1 netlist. It
+       finds the delay at which the write reaches the core domain in the
+       issue cycle, confirms it by a read of ``STATUS`` at that delay, and
+       checks a further sweep for a write in that cycle and none for a write
+       before it, against the model's ``SWEEPS`` and tables. ``make
+       e1-bench-bad``, in which the run fails on the variant where the clear
+       wins (``tests/cases/e1_variant_clear_wins.patch``).
+   * - E1-C
+     - The plan found E1's changed logic as C0's had been found. C0's patch
+       copied 311 cells for about 30 changed gates, because synthesis spread
+       the changed terms over many nets. Had the sweep-due term been folded
+       into the next-state logic of the 17-bit aging count and
+       ``sweep_active``, E1 would have needed a copied compare and
+       incrementer (about 34 XOR-type terms) against about 28 XOR2 spares in
+       the north region, and a metal-only change cannot add cells.
+     - medium
+     - E1 is made at single insertion points: the sweep-due term, the mapped
+       and writable decode, and read-data bits 0, 28 and 29. The derivative
+       synthesizes its own netlist from a copy of C0's patched sources that
+       keeps these nets and the few that E1 reads, and that netlist is proved
+       against C0's patched RTL. Layout keeps the insertion nets whole.
+     - The dry run of E1 on the derivative's placed database before its base
+       was final (``make e1-dry-run``), recorded in run 020: each insertion
+       net one net, the gates by spare type, the spares within reach, and the
+       edited netlist proved against E1's RTL. E1's report of the spares used
+       and left by type and cluster.
+   * - E1-D
+     - The plan joined the used spare flop to the nearest leaf of the
+       ``clk`` tree. ``btq_train`` has 11 clock gates behind about 1,050
+       flops against about 100 ungated ones, so the nearest leaf is likely
+       gated. On the leaf gated by ``pop``, a one-cycle write while the core
+       is idle is never captured, and the synchronous clear never acts during
+       reset. The four-state check judges control outputs with idle inputs
+       and would not see it.
+     - medium
+     - The flop's clock joins the ungated ``clk`` tree at the nearest leaf
+       driver, a buffer whose output clocks flops with no clock gate between
+       it and the ``clk`` pin, never a gated leaf. It is listed as an added
+       sink.
+     - ``test=age_cmd`` on the routed E1 netlist, with a request written
+       while the core is idle and a core reset alone with a request pending.
+       The clock check over every sink at every corner, with the added sink
+       named in E1's binding report and in the frozen table of its sign-off
+       (run 022).
+   * - E1-E
+     - The scan shift check fails unless the chains hold every scan flop of
+       the netlist. The derivative's 125 spare scan flops sit in no chain, so
+       it would fail on the derivative, and on E1 with one spare fewer.
+     - low
+     - The checks that count flops (scan shift and four-state reset) count
+       the spare flops apart by instance name, and fail unless each unused one
+       has its clock, data, scan-in and scan-enable on tie nets. The flop that
+       E1 uses is named to them and counts with the chains.
+     - The scan shift check and the reset check on the derivative and on E1
+       (``scripts/check_spares.py``). ``make spare-checks-bad``, in which
+       they fail on a copy of the netlist with one spare flop's clock on a
+       signal net.

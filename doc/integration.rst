@@ -4,7 +4,7 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at four levels. A0 is the routed layout at
+its north edge. The block exists at six levels. A0 is the routed layout at
 850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
 keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
 1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
@@ -24,15 +24,21 @@ The compact derivative, ``oder_btq_compact``, has C0's function in a smaller
 die of 120.528 by 241.110 um (section Compact derivative). It passed sign-off in
 run 018. It replaces C0 in a core floorplan that has the smaller hole for it.
 
+E1, ``oder_btq_compact_e1``, is a metal-only ECO on the routed database of the
+derivative with spare cells. It adds a register with which software requests
+an aging sweep (section Revision E1), and it replaces the derivative in the
+same hole.
+
 Views
 =====
 
-``make handoff`` writes the views of the five levels, reads each view back,
+``make handoff`` writes the views of the six levels, reads each view back,
 and then compares the pin order and abstract of B0 and of the grade with those
-of A0, those of C0 with B0's, and the order of the derivative's signal pins
-along each edge with A0's. ``make handoff-a0``, ``make handoff-b0``, ``make
-handoff-1g``, ``make handoff-c0`` and ``make handoff-compact`` write and check
-one level alone.
+of A0, those of C0 with B0's, the order of the derivative's signal pins along
+each edge with A0's, and the pin order and abstract of E1 with the
+derivative's. ``make handoff-a0``, ``make handoff-b0``, ``make handoff-1g``,
+``make handoff-c0``, ``make handoff-compact`` and ``make handoff-e1`` write
+and check one level alone.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +70,11 @@ one level alone.
      - ``build/handoff/oder_btq_compact``
      - the derivative's routed database in ``build/flow_compact`` (run 018)
      - B0's modes, since the derivative adds no port
+   * - E1
+     - ``build/handoff/oder_btq_compact_e1``
+     - the E1 ECO database in ``build/flow_e1``, made in metal on the
+       derivative's routed database
+     - B0's modes, since E1 adds no port
 
 Each folder holds the same set of views.
 
@@ -434,6 +445,56 @@ so it leaves the core's flat timing more margin at the block's inner paths than
 B0 and C0. Its clock tree is shorter, with at most 265.3 ps of insertion at SS
 against 303.4 ps for C0, so a top that balances its tree to the block's clock
 latency must use the derivative's own timing models.
+
+Revision E1
+===========
+
+E1 replaces the compact derivative in the core. It is made in metal and via
+layers alone on the derivative's routed database, which carries spare cells in
+no path for such a change (Oder-BTQ specification, section Spare cells in the
+compact derivative). E1 therefore keeps the derivative's die, macros, cells,
+pins, pin order and abstract, and its views are the same set, checked against
+the derivative's pin by pin and shape by shape. Only metal and via layers
+change, and its sign-off lists which ones, so the core knows the masks that
+the change needs. E1 adds one sink to the derivative's clock tree and moves
+no tree cell. Its timing models are its own, written from its routed database.
+
+E1 adds one register, ``AGE_CMD`` at 0x044, with which software requests an
+aging sweep at a moment it chooses, for example after a context switch. A
+write of 1 to bit 0 (``AGE_NOW``) asks for one sweep after the next trained
+block, and the bit reads 1 until the sweep starts (Oder-BTQ ports and
+registers, section Aging on request). Every other register reads as on the
+derivative, and software written for C0 runs unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Level
+     - ``TABLE_CTRL.REVISION``
+     - 0x044
+   * - A0, B0, 1.0 GHz grade
+     - register unmapped
+     - unmapped, an access fails with ``apb_pslverr``
+   * - C0, compact derivative
+     - 1
+     - unmapped, an access fails with ``apb_pslverr``
+   * - E1
+     - 2
+     - ``AGE_CMD``
+
+Software finds ``AGE_CMD`` by reading ``TABLE_CTRL``. ``REVISION`` 2 or more
+means that the register is there. The read is made once another register has
+been read without error, as under Revision C0, since every access fails during
+reset and clearing.
+
+A sweep stops training while its rows are issued, about 515 cycles in the
+workload run (run 004). The block meets its training-rate goal of two trained
+blocks in three with the periodic sweeps alone, at any ``AGING_PERIOD`` down to
+its floor of 4,096. Requested sweeps come on top of the periodic ones and lower
+the rate further, so the goal does not cover them. A
+core reset clears a pending request and an APB reset alone keeps it. The boot
+order of Revision C0 holds for E1 unchanged.
 
 Limits of the views
 ===================

@@ -512,9 +512,12 @@ Registers
 =========
 
 The registers lie in the core domain and are reached over APB. Offsets are
-byte offsets, and offsets from 0x034 to 0xFFC are unmapped, except 0x040 on
-C0. C0 is the functional ECO on B0 that adds ``TABLE_CTRL`` (Oder-BTQ
-specification, section Functional ECO C0). Every bit not listed reads 0 and
+byte offsets, and offsets from 0x034 to 0xFFC are unmapped, except 0x040 from
+C0 on and 0x044 on E1. C0 is the functional ECO on B0 that adds
+``TABLE_CTRL`` (Oder-BTQ specification, section Functional ECO C0). The
+compact derivative has C0's registers. E1 is the metal-only ECO on the
+derivative that adds ``AGE_CMD`` (Oder-BTQ specification, section Metal-only
+ECO E1). Every bit not listed reads 0 and
 ignores writes. Counters are 32 bits, wrap, and are cleared by the core reset
 only.
 
@@ -597,29 +600,49 @@ only.
      - 0
      - Blocks completed while ``TRAIN_EN`` was clear.
    * - 0x040
-     - ``TABLE_CTRL``, C0 only
+     - ``TABLE_CTRL``, C0 and later
      - RW
-     - 0x1000_0000
+     - 0x1000_0000, 0x2000_0000 on E1
      - Bits 6 to 0 ``ALLOC_OFF``, bit t-1 bars table t from allocation. Bits
        for tables beyond T read 0 and ignore writes. Bits 31 to 28
-       ``REVISION``, read only, 1. Unmapped on A0, B0 and the 1.0 GHz grade.
+       ``REVISION``, read only, 1 on C0 and the compact derivative and 2 on
+       E1. Unmapped on A0, B0 and the 1.0 GHz grade.
+   * - 0x044
+     - ``AGE_CMD``, E1 only
+     - RW
+     - 0
+     - Bit 0 ``AGE_NOW``. A write of 1 requests one aging sweep and a write of
+       0 does nothing. The bit reads 1 until the sweep starts (see Aging on
+       request). Cleared by the core reset and kept by an APB reset alone.
+       Every other bit reads 0 and ignores writes. Unmapped before E1.
 
 ``AGING_PERIOD`` keeps only bits 16 to 0 of a write before the floor applies,
-so a write of 0x2_0000 stores 4,096. A change of ``CTRL`` or ``AGING_PERIOD``
-applies to blocks that ``btq_train`` decodes after the write reached the core
-domain. For an exact comparison with the reference model, the testbench changes
-them only while no block is being trained. A counter read returns the events
+so a write of 0x2_0000 stores 4,096. ``TRAIN_EN`` and ``ALLOC_EN`` are read
+when ``btq_train`` decodes a block, so a change of them applies to the blocks
+decoded after the write reached the core domain. ``AGE_EN`` and
+``AGING_PERIOD`` are read with the aging count when a trained block issues to
+the lanes, ``AGING_PERIOD`` one cycle later through a register. A change of
+them therefore applies to the blocks that issue after the write, a block
+decoded before it and still waiting included. Earlier versions of this
+section gave the decode point for the whole of ``CTRL`` and for
+``AGING_PERIOD``. That was wrong for ``AGE_EN`` and ``AGING_PERIOD``, which
+the released RTL has always read at issue. For an exact comparison with the
+reference model, the testbench changes these registers only while no block is
+being trained. A counter read returns the events
 up to two or three cycles before the read reached the core domain, because
 each event passes registers on its way to the counter. ``SWEEPS`` counts a
 sweep when the request for its last row is issued, and ``RET_SKIPPED`` counts
 an entry when training takes it.
 
-Software finds the allocation bar by reading ``TABLE_CTRL``. On A0, B0 and the
-1.0 GHz grade the read fails with ``apb_pslverr``, and on C0 it returns
-``REVISION`` 1. A read during reset or clearing fails on every revision, so
-the probe is made once another register (``ID`` for example) has been read
-without error. ``CTRL`` and ``ID`` read the same on every revision, and the
-offsets 0x03C and 0x044 stay unmapped on C0.
+Software finds the allocation bar and the aging command by reading
+``TABLE_CTRL``. On A0, B0 and the 1.0 GHz grade the read fails with
+``apb_pslverr``. On C0 and the compact derivative it returns ``REVISION`` 1,
+and on E1 ``REVISION`` 2. ``AGE_CMD`` exists when ``REVISION`` is 2 or more,
+and below that an access to 0x044 fails with ``apb_pslverr``. A read during
+reset or clearing fails on every revision, so the probe is made once another
+register (``ID`` for example) has been read without error. ``CTRL`` and
+``ID`` read the same on every revision. The offset 0x03C stays unmapped on
+every revision, 0x044 on C0 and the derivative, and 0x048 on E1.
 
 A write of ``TABLE_CTRL`` does not fail because of its ``REVISION`` bits,
 which keep their value. ``ALLOC_OFF`` applies, like ``CTRL``, to the blocks
@@ -631,6 +654,66 @@ ECO C0), the block makes no allocation attempt, ``ALLOC_DROP`` does not count
 and the LFSR does not step. The core reset
 clears ``ALLOC_OFF`` and an APB reset alone keeps it, so a table that must stay
 empty needs the boot order of Oder-BTQ integration notes, section Revision C0.
+
+Aging on request
+----------------
+
+On E1 software can ask for an aging sweep at a moment it chooses, for example
+after a context switch. It writes 1 to ``AGE_CMD.AGE_NOW``. ``btq_train``
+samples the bit together with ``AGE_EN`` and the aging count when a trained
+block issues to the lanes, not when the block is decoded. A trained block that
+issues with ``AGE_NOW`` set is followed by a sweep, whatever ``AGE_EN`` and the
+count say, and the count restarts from zero. A block that is also due for a
+periodic sweep starts only one. ``AGE_NOW`` clears in the cycle that its sweep
+starts, and ``AGE_CMD`` reads 0 from the next cycle on. ``SWEEPS`` and
+``STATUS.SWEEP`` count and show a requested sweep like a periodic one. With
+``TRAIN_EN`` clear no block is trained, so a request waits until training is
+on again and a block trains.
+
+A decoded block can wait through a whole sweep, which is why the sampling
+point matters. In the example below a write reaches the core domain while a
+periodic sweep runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Cycle
+     - Event
+   * - t
+     - Block N issues with the aging count at the period, and a periodic
+       sweep starts after it. Block N+1 is decoded in the same cycle.
+   * - t+1 to s
+     - The sweep issues one age request for each row. ``STATUS.SWEEP`` reads
+       1, and N+1 waits in the decode register.
+   * - w, between t and s
+     - A write of 1 to ``AGE_CMD`` reaches the core domain. ``AGE_NOW`` is 1
+       from w+1.
+   * - u, after s
+     - N+1 issues with ``AGE_NOW`` set. A requested sweep starts after it,
+       ``AGE_NOW`` clears and the aging count restarts.
+   * - After the requested sweep
+     - N+2 issues and trains on rows aged twice.
+
+Had the bit been sampled at decode, N+1 would have missed the request and the
+sweep would have followed N+2. The tables then differ, for instance when N+2
+allocates into an entry whose useful field the second sweep would have
+brought to 0. A request written during a sweep is therefore answered by the
+first trained block that issues after that sweep, even when the block was
+decoded before the write.
+
+A write of 1 sets ``AGE_NOW`` in every case. If it reaches the core domain in
+the cycle in which a sweep starts, it wins over the clear, ``AGE_NOW`` stays
+1, and a further sweep follows the first trained block that issues after the
+sweep now starting. In the example, a second write of 1 that reaches the core
+domain in cycle u leaves ``AGE_NOW`` set, so a third sweep follows N+2. The
+same write in cycle u-1 finds ``AGE_NOW`` already set and adds nothing.
+Software cannot see these cycles, so to get exactly one sweep it writes 1
+once and waits until ``AGE_CMD`` reads 0 before it writes again.
+
+A core reset clears ``AGE_NOW``, and an APB reset alone keeps a pending
+request. The command sits in a register of its own, so a read-modify-write of
+``TABLE_CTRL`` never starts a sweep.
 
 Ordering at shared resources
 ============================
@@ -705,6 +788,13 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        ``ALLOC_OFF``. A block decoded before keeps its choice, and its
        allocation is written even when it reaches the lane after the access
        has completed.
+   * - A write of 1 to ``AGE_CMD`` while a sweep is being issued (E1)
+     - The sweep runs to its end unchanged. The first trained block that
+       issues after it starts a requested sweep, also a block decoded before
+       the write.
+   * - A write of 1 to ``AGE_CMD`` in the cycle that a sweep starts (E1)
+     - The write wins over the clear. ``AGE_NOW`` stays 1, and a further
+       sweep follows the next trained block that issues.
 
 Resets
 ======

@@ -523,7 +523,8 @@ also a block without a branch that produces no request. With ``ALLOC_EN``
 clear no allocation is attempted and the LFSR does not step. With ``AGE_EN``
 clear the aging count still advances, saturating at 131,071, and a sweep
 follows the first trained block after ``AGE_EN`` is set again if the count has
-reached the period by then.
+reached the period by then. ``AGE_EN`` and ``AGING_PERIOD`` are read with the
+count when a trained block issues, not when it is decoded.
 
 Resets, clearing and modes
 ==========================
@@ -1864,9 +1865,11 @@ Build
 -----
 
 ``make compact-STAGE`` runs any stage or check for the derivative in
-``build/flow_compact``. Its synthesis folder is a copy of C0's, so C0's
-description and proofs serve it, and its sign-off configuration names C0's
-description rather than a copy of it. Every layout stage runs A0's script
+``build/flow_compact``. It synthesizes its own netlist with A0's script from a
+copy of C0's patched RTL in which a few nets are kept for later metal-only
+changes (section Spare cells in the compact derivative). That netlist is proved
+against C0's patched RTL, so its sign-off configuration names C0's description
+rather than a copy of it. Every layout stage runs A0's script
 through ``flow/compact/stage.tcl``, which applies the derivative's settings
 (``flow/compact/settings.tcl``) after A0's and reads B0's layout constraints
 where A0's are read. The floorplan sizes the die from the netlist, as A0's
@@ -2144,7 +2147,8 @@ Scan
 ----
 
 The scan swap and the stitching are A0's. The 10,757 flops form 16 chains of
-672 or 673 flops, stitched by location after global placement.
+672 or 673 flops, stitched by location after global placement. The spare flops
+stay out of the chains (section Spare cells in the compact derivative).
 
 Timing
 ------
@@ -2161,3 +2165,462 @@ repair buffer's net at 126 ps, and then hold at the ends that miss. In step 7
 of run 017 this took the worst setup slack at global routing from 44.9 to
 72.4 ps. Sign-off read +82.5 ps of setup at SS, on a retire pairing path, and
 +15.4 ps of hold at FF (run 018).
+
+Spare cells in the compact derivative
+=====================================
+
+None of the released bases can take a late change without new base layers.
+C0 placed 357 new cells on B0 (run 013), so even its small function needed a
+full mask set. The compact derivative is the revision that the core takes
+next, so its base carries spare cells, and the first change after it is made
+in metal and via layers alone (section Metal-only ECO E1). The spares sit in
+no path, so the derivative's function, proofs and timing targets stay C0's.
+Its layout is built and signed off again with them.
+
+Clusters
+--------
+
+A cluster is one row of 14 cells, 5.56 um wide and 1.50 um2 in area. Every
+cell is of the R flavour and at a size that the flow may use. The flop is
+SDFHx1, the design's own scan flop, so a change can add a register of the
+same kind as every other.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 22 22 10 46
+
+   * - Kind
+     - Cell
+     - Count
+     - Instance names
+   * - Inverter
+     - ``INVx1``
+     - 2
+     - ``spare_cNNN_inv0``, ``spare_cNNN_inv1``
+   * - Buffer
+     - ``BUFx2``
+     - 2
+     - ``spare_cNNN_buf0``, ``spare_cNNN_buf1``
+   * - NAND
+     - ``NAND2x1``
+     - 2
+     - ``spare_cNNN_nand0``, ``spare_cNNN_nand1``
+   * - NOR
+     - ``NOR2x1``
+     - 2
+     - ``spare_cNNN_nor0``, ``spare_cNNN_nor1``
+   * - AND-OR-invert
+     - ``AOI22x1``
+     - 1
+     - ``spare_cNNN_aoi0``
+   * - OR-AND-invert
+     - ``OAI22x1``
+     - 1
+     - ``spare_cNNN_oai0``
+   * - Exclusive OR
+     - ``XOR2x1``
+     - 1
+     - ``spare_cNNN_xor0``
+   * - Scan flop
+     - ``SDFHx1``
+     - 1
+     - ``spare_cNNN_flop0``
+   * - Tie cells
+     - ``TIELOx1``, ``TIEHIx1``
+     - 2
+     - ``spare_cNNN_tielo``, ``spare_cNNN_tiehi``
+
+NNN is the cluster's number. Every input of a spare gate is on the cluster's
+tie-low net (``spare_cNNN_tie_lo``) and every output is open. The spare flop
+has its clock, data, scan-in and scan-enable on the same net, so it loads no
+clock net and sits in no chain. The tie-high net (``spare_cNNN_tie_hi``) has
+no load until a change needs a constant 1.
+
+Grid
+----
+
+The clusters stand on a staggered grid. Its rows are 12 um apart and its
+points 13.86 um apart along a row, and every other row is offset by half a
+step, so that three neighbouring points form an equilateral triangle. No point
+of the plane is then more than 8.0 um from a grid point, against 8.5 um on a
+square grid of 12 um, and the staggered grid has 13% fewer points for the same
+area.
+
+Each grid point takes a cluster on the free span of a row nearest to it,
+within half a pitch. A span is free when it is clear of the macros and their
+halos, of placement blockages, of the tap cells and of the area within 10 um
+of the ``clk`` pin, where the clock root stands. A point with no free span
+near it, over a macro for example, gets no cluster. The grid alone leaves
+gaps where points fell on macros or clusters moved off their points, so the
+script then samples every fourth row at 1 um steps outside the keep-outs. It
+adds a cluster at the sampled point farthest from any cluster, again and
+again, until every sampled point lies within 9 um of one. The spare report of
+the scan stage lists each cluster with its place.
+
+.. list-table:: Grids tried on the derivative
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Grid
+     - Clusters
+     - Spare area (um2)
+   * - Staggered, rows 12 um apart (built)
+     - 125, of which 106 on the grid and 19 added for reach
+     - 187.72
+   * - Square, 12 um
+     - 147
+     - 220.8
+   * - Square, 13 um
+     - 140, with more of them added for reach
+     - 210.2
+
+The staggered grid was chosen. Its 187.72 um2 is 2.1% of the derivative's
+8,895 um2 of standard cells at run 018, and the farthest sampled row point is
+8.96 um from a cluster.
+
+The floorplan script sizes the die before the spares are added, so the
+starting utilization by its count stays 68% of the logic. The spares add
+about one point to the density of each region. The table gives the region
+report at detailed placement (``make compact-regions``) beside the densities
+after repair without spares from run 017.
+
+.. list-table:: Spares and densities by region at detailed placement
+   :header-rows: 1
+   :widths: 30 14 16 20 20
+
+   * - Region
+     - Clusters
+     - Spare area (um2)
+     - Density with spares
+     - Density without spares (run 017)
+   * - Eight lane channels
+     - 65
+     - 97.6
+     - 56.2%
+     - 55.0%
+   * - Queue channel
+     - 12
+     - 18.0
+     - 61.3%
+     - 60.1%
+   * - North-east, over the east column
+     - 27
+     - 40.9
+     - 53.9%
+     - 52.5%
+   * - Gap over the west column
+     - 10
+     - 15.0
+     - 54.5%
+     - 53.8%
+   * - Beside the queue tile
+     - 11
+     - 16.1
+     - 53.9%
+     - 52.7%
+   * - All outside the lanes
+     - 60
+     - 90.0
+     - 55.4%
+     - 54.2%
+
+Placement and checks
+--------------------
+
+The clusters are placed after the scan swap and before global placement
+(``flow/compact/scan_after.tcl``), with the status FIRM, so that placement
+flows around them and never moves them. Every spare gate, every tie cell and
+both tie nets of each cluster are marked do-not-touch, so no repair sizes,
+buffers or moves them. The spare flops are not marked, because the clock tree
+builder stops on a do-not-touch flop. They are fixed in place like the rest.
+
+The scan stitch takes every scan flop into a chain and stops on one that no
+clock reaches. The spare flops are therefore taken out of the database for the
+stitch, with their places and nets noted, and put back unchanged once the
+chains are written.
+
+The project's own checks that count flops know the spares by their instance
+names. The scan shift check expects every scan flop in a chain, and the
+four-state reset simulation judges the control outputs only and would never
+see a spare flop, so both count the spare flops apart. They fail unless every
+unused spare flop has its clock, data, scan-in and scan-enable on tie nets
+(``scripts/check_spares.py``). A flop that a metal-only change has used is
+named to them and counts with the chains.
+
+Insertion nets
+--------------
+
+A metal-only change can add logic only where the netlist has a net to cut
+into. Synthesis folds small terms into their neighbours, which is why C0's
+patch copied 311 cells for about 30 changed gates. The derivative therefore
+synthesizes its own netlist with A0's script from a copy of C0's patched
+sources in which the nets below carry a keep attribute
+(``eco/compact_keep.patch``, applied by ``make compact-sources``). The
+released RTL and C0's patch stay as they are, and the netlist is proved
+against C0's patched RTL.
+
+.. list-table:: Nets kept for E1
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Net
+     - Use in E1
+   * - ``u_train.sweep_due``
+     - The software request is ORed into it.
+   * - ``u_train.issue_block``
+     - Clears the request when a trained block issues.
+   * - ``u_csr.mapped``, ``u_csr.writable``
+     - The decode of ``AGE_CMD`` is ORed into each.
+   * - ``u_csr.rsp_error``
+     - Stops a failed access from setting the request.
+   * - ``u_csr.read_value``, all 32 bits
+     - Bits 0, 28 and 29 change.
+   * - ``u_apb.start``
+     - Marks the cycle in which an access is performed.
+   * - ``core_rst_n``
+     - Resets the request with the core.
+
+In layout the six insertion nets (``sweep_due``, ``mapped``, ``writable`` and
+read-data bits 0, 28 and 29) and ``rsp_error`` are marked do-not-touch at the
+floorplan. Repair may size their drivers, but it may neither buffer them nor
+fold them into their neighbours. Without the mark, repair removed the inverter
+pair around ``rsp_error``. The other kept nets are only read, so a change takes
+them from whichever buffered copy lies nearest.
+
+Metal-only ECO E1
+=================
+
+Software on the core wants to age the predictor tables at a moment it chooses,
+after a context switch for example, rather than only every ``AGING_PERIOD``
+trained blocks. E1 adds one register for this and raises the revision. It is a
+sixth sign-off level, ``oder_btq_compact_e1``, made in metal and via layers
+alone on the routed database of the derivative with spares, at the
+derivative's limits. The other levels keep their stage inputs.
+
+Aging on request
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Register
+     - E1
+     - C0 and the derivative
+   * - ``AGE_CMD`` (0x044), RW
+     - Bit 0 ``AGE_NOW``. Every other bit reads 0 and ignores writes.
+     - Unmapped, an access fails with ``apb_pslverr``.
+   * - ``TABLE_CTRL`` (0x040)
+     - ``REVISION`` 2
+     - ``REVISION`` 1
+
+A write of 1 to ``AGE_NOW`` requests one aging sweep, and a write of 0 does
+nothing. The bit reads 1 until the sweep starts. ``btq_train`` samples
+``AGE_NOW`` where it samples ``AGE_EN`` and the aging count, when a trained
+block issues to the lanes. It does not sample it when a block is decoded,
+because a decoded block can wait through a whole sweep (design review E1-A). A
+trained block that issues with ``AGE_NOW`` set starts a sweep after it,
+whatever ``AGE_EN`` and the count say, and the count restarts from zero as
+after a periodic sweep. A block that is due for both starts one sweep.
+
+``AGE_NOW`` clears in the cycle that its sweep starts, unless a write of 1
+reaches the core domain in that same cycle. The write then wins and a further
+sweep follows (design review E1-B). A write of 1 sets the bit in every case, so
+a request written while a sweep runs is answered by the first trained block
+that issues after it. With ``TRAIN_EN`` clear no block is trained, and the
+request waits. A core reset clears ``AGE_NOW`` and an APB reset alone keeps
+it, as for every core-domain register. ``SWEEPS`` and ``STATUS.SWEEP`` count
+and show requested sweeps like periodic ones. The request sits in a register of
+its own, so a read-modify-write of ``TABLE_CTRL`` never starts a sweep.
+Oder-BTQ ports and registers gives the sampling point with a cycle example.
+
+Each sweep stops training while its rows are issued. Requested sweeps come on
+top of the periodic ones, and the goal of two trained blocks in three
+(section Throughput) holds for the periodic sweeps alone. Oder-BTQ integration
+notes tell software so.
+
+RTL change and sources
+----------------------
+
+``btq_csr`` gets one flop for ``AGE_NOW`` beside its other writable registers,
+the decode of word 0x011 in its mapped and writable sets, one read-data term
+and ``REVISION`` 2. ``btq_train`` ORs ``AGE_NOW`` into its sweep-due term and
+returns the clear, which is high when a trained block issues with a sweep due.
+As for C0, the RTL, model and testbench changes are three patches in ``eco/``.
+``make e1-sources`` copies C0's patched sources to ``build/e1_src`` and applies
+E1's patches on top, and E1's description names that copy.
+
+The ten released runs pass on E1 unchanged. The scoreboard models the
+revision that it runs on, so ``test=table_ctrl`` checks ``REVISION`` and the
+unmapped offsets of that revision. The new run ``test=age_cmd`` checks the
+following against the scoreboard:
+
+- the reset value, writes of 0 and of every bit but ``AGE_NOW``, and the
+  offsets around 0x044 (0x03C, 0x040, 0x048 to 0x054, and 0x064, 0x0C4,
+  0x144, 0x444 and 0x844, which differ in one address bit),
+- a request written while the core is idle, still pending 1,000 cycles later,
+- a sweep after the next trained block with ``AGE_EN`` set and with it clear,
+  ``AGE_CMD`` reading 0 once the sweep has started, and no further sweep,
+- a request with ``TRAIN_EN`` clear, which waits until training is on again,
+- the aging count restarting after a requested sweep, so that the periodic
+  sweep comes a full period later,
+- a request written during that periodic sweep while block N+1 waits decoded,
+  with N+2 allocating into an entry that only the requested sweep after N+1
+  brings to a useful field of 0,
+- a block due for both, which starts one sweep,
+- a write of 1 in the cycle that a sweep starts, found by moving a block's
+  closing record against an APB access at a fixed phase of the two clocks,
+  and the same write a cycle earlier,
+- an APB reset alone, which keeps the request, and a core reset alone, which
+  clears it.
+
+``make e1-bench`` runs the twelve runs on E1's sources. ``make e1-bench-bad``
+runs ``test=age_cmd`` on C0's RTL and on every wrong variant of E1's RTL in
+``tests/cases``, among them the request sampled at decode and the clear
+winning over a write, and each must fail on the run's own verdict.
+
+Insertion points and gates
+--------------------------
+
+The spares cannot absorb copied logic. C0's method copied 311 cells where
+about 30 gates changed, and the north-east holds 27 clusters. E1 is therefore
+made at single insertion points, each one kept net of the derivative's netlist
+(section Spare cells in the compact derivative). The loads of each insertion
+net move to a new gate, and that gate reads the old net. No gate of the
+derivative is replaced, and none is left without a load.
+
+The change is written as 35 gates of the spare types and the spare flop
+(``eco/e1_gates.txt``). The address decode reads bits 11 to 2 from the APB
+side's held address registers. The scan flops keep only the complement, on
+QN, so the decode takes every bit inverted and is built around that.
+
+.. list-table:: E1's gates
+   :header-rows: 1
+   :widths: 22 8 8 8 8 46
+
+   * - Logic
+     - NAND2
+     - NOR2
+     - INV
+     - AOI22
+     - Function
+   * - Word 0x010 or 0x011
+     - 5
+     - 3
+     - 1
+     -
+     - Address bits 11 to 7 and 5 to 3 low, bit 6 high.
+   * - ``AGE_CMD`` and ``TABLE_CTRL``
+     - 1
+     - 1
+     - 1
+     -
+     - The word pair with address bit 2 high, and with it low.
+   * - Mapped and writable
+     -
+     - 2
+     - 2
+     -
+     - Each old net ORed with the ``AGE_CMD`` decode.
+   * - Read data
+     -
+     - 2
+     - 4
+     - 1
+     - Bit 0 is the old bit ORed with ``AGE_NOW`` when ``AGE_CMD`` is read.
+       Bit 28 is forced low and bit 29 high when ``TABLE_CTRL`` is read, so
+       ``REVISION`` reads 2.
+   * - Sweep due
+     -
+     - 1
+     - 1
+     -
+     - The old term ORed with ``AGE_NOW``.
+   * - Next ``AGE_NOW``
+     - 6
+     - 2
+     - 2
+     -
+     - ``core_rst_n & (write1 | (AGE_NOW & !(issue_block & decoded_trained)))``,
+       where write1 is a write of 1 to ``AGE_CMD`` without error in the cycle
+       the access is performed.
+   * - Total
+     - 12
+     - 11
+     - 11
+     - 1
+     -
+
+``scripts/eco_spares.py`` binds each gate to the free spare of its type
+nearest to the mean place of its neighbours. These are the drivers of its
+inputs and the loads of its output, E1's own gates included once they are
+bound. Four rounds are made, each from the places of the round before, so that
+a chain of new gates settles together. A gate that reads a kept net takes the
+buffered copy whose driver is nearest. The binding report lists each gate
+with its spare, its distance from the mean place and the spares of its type
+within 9 um, and then the spares used and left by type and the clusters used.
+
+The spare flop holds ``AGE_NOW``. Its clock joins the ungated ``clk`` tree at
+the leaf driver nearest to it, which is a buffer whose output clocks flops
+with no clock gate between it and the ``clk`` pin. It never joins a gated
+leaf, since a leaf gated by ``pop`` would miss a write while the core is idle
+and the synchronous clear during reset (design review E1-D). The clock check
+lists the flop as an added sink. Its data come from the APB side's held
+registers, like those of every other ``btq_csr`` register, so the crossing
+bound of section Clocks, crossings, gating and scan covers it. The flop is
+stitched by metal into the shortest scan chain (672 flops), between the two
+consecutive ``clk`` flops of that chain where it adds the least wire, and
+never right after a synchronizer's first stage.
+
+Routing
+-------
+
+``flow/e1/eco.tcl`` opens the derivative's routed database and locks every
+cell, fill and spares included. It applies the edit, removes the wires of
+every net whose pins changed and routes those nets again in an incremental
+session, with the fill left in place. Each cell then gets its placement status
+back, and the script writes the views and reports timing on the extracted
+layout. Timing is repaired only by binding other spares, by spare buffers and
+by routing, never by sizing or new cells.
+
+Before the derivative's base was final, ``make e1-dry-run`` bound E1 on the
+derivative's placed database, with the flop on the ``clk`` net itself because
+no tree was built yet. It applied the edit in a scratch session and proved the
+result against E1's RTL. A folded insertion net or a missing spare type could
+then still be fixed in the base. The dry run is recorded in run 020.
+
+Targets
+-------
+
+``make e1`` builds E1 to GDS in ``build/flow_e1``, ``make e1-checks`` runs its
+own checks and ``make signoff-e1`` its sign-off in both modes. The metal-only
+comparison (``make e1-metal-only``) reads both DEF files and the XOR of both
+GDS files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - E1 target
+   * - Limits
+     - The derivative's, which are B0's with the derivative's outline goals.
+   * - Metal only, against the derivative's routed database
+     - No instance added, removed, moved, resized or turned, fill and spares
+       included. Every GDS layer below M1 equal by XOR. Pins, abstract and
+       outline equal. The changed metal and via layers listed, which gives
+       the mask count of the change.
+   * - Function
+     - The twelve runs pass on the patched RTL and on the routed E1 netlist,
+       and the routed netlist is proved equal to E1's patched RTL.
+   * - Scan
+     - 16 chains within 10% of each other in length, and the shift simulation
+       through every chain.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over every sink at
+       every corner, clock transition at most 80 ps.
+   * - Spares
+     - Every E1 gate is a spare. The spares used are listed by type and
+       region, and so are those left.
+   * - Hand-off
+     - Pins and abstract equal to the derivative's.

@@ -480,6 +480,24 @@ compact-checks-bad:
 	  [ $$status -ne 0 ] && grep -q "aim at 0.66 starting utilization, not 0.68" $(COMPACT_DIR)/checks_bad/floorplan.log
 	@echo "PASS: the floorplan check failed on settings that aim at 66%"
 
+# E1's picture for the documents: the placed cells of the routed layout at the derivative's scale, with every spare cell
+# that E1 uses outlined in red
+.PHONY: e1-picture
+e1-picture: $(E1_DIR)/final.def
+	mkdir -p $(E1_DIR)/pictures
+	sed -n 's/^  [^ ]* [a-z]* -> \(spare_c[0-9]*_[a-z]*[0-9]*\) .*/\1/p' \
+	  $(E1_DIR)/reports/spares_used.txt > $(E1_DIR)/pictures/used.txt
+	test -s $(E1_DIR)/pictures/used.txt
+	PICTURE_DEF=$(E1_DIR)/final.def PICTURE_PNG=$(E1_DIR)/pictures/layout.png PICTURE_ROUTING=0 \
+	  PICTURE_MARK=$(E1_DIR)/pictures/used.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(E1_DIR)/logs/picture_layout.log 2>&1 \
+	  || { tail -5 $(E1_DIR)/logs/picture_layout.log; exit 1; }
+	klayout -zz -rd source=$(E1_DIR)/pictures/layout.png -rd marks=$(E1_DIR)/pictures/layout.png.marks \
+	  -rd target=$(E1_DIR)/pictures/layout_marked.png -r scripts/mark_picture.py
+	height=$$(awk '$$1 == "DIEAREA" { print int(600 * $$8 / 272430 + 0.5) }' $(E1_DIR)/final.def); \
+	klayout -zz -rd source=$(E1_DIR)/pictures/layout_marked.png -rd target=doc/layout_e1.png -rd height=$$height \
+	  -r scripts/scale_picture.py
+
 # Congestion map of the global routes of any level (make congestion-map, or compact-congestion-map):
 # the fill of every gcell on the horizontal and the vertical layers, with the macros outlined. The
 # rails and pins fill M2 and M3 nearly everywhere, and the router counts the macros' own grid over
@@ -527,6 +545,15 @@ metal-only:
 	mkdir -p $(METAL_ONLY_DIR)
 	$(METAL_ONLY_CHECK) $(call metal_only_inputs,$(METAL_ONLY_BASE),$(METAL_ONLY_ECO)) $(METAL_ONLY_ABSTRACTS) \
 	  2>&1 | tee $(METAL_ONLY_DIR)/e1.log
+
+# CI has no routed derivative, so there the bad cases start from its placed and stitched DEF and a GDS
+# merged from it (make metal-only-bad METAL_ONLY_BASE=build/metal_only/placed)
+.PHONY: metal-only-placed
+metal-only-placed: $(COMPACT_DIR)/stitch.def
+	mkdir -p $(METAL_ONLY_DIR)/placed
+	cp $(COMPACT_DIR)/stitch.def $(METAL_ONLY_DIR)/placed/final.def
+	$(GDS_PYTHON) scripts/merge_gds.py $(METAL_ONLY_DIR)/placed/final.def $(METAL_ONLY_DIR)/placed/final.gds --empty 'fake.*' \
+	  > $(METAL_ONLY_DIR)/placed/gds.log 2>&1 || { tail -5 $(METAL_ONLY_DIR)/placed/gds.log; exit 1; }
 
 # The cases are made from a copy of the base, so that a layout rebuilt meanwhile cannot mix into them
 metal-only-base:

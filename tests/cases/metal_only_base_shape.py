@@ -27,14 +27,33 @@ def main():
         fail(f"the GDS has no layer {GATE[0]}/{GATE[1]}")
     uses = collections.Counter(instance.cell_index for instance in layout.top_cell().each_inst())
     cells = [layout.cell(index) for index, _ in sorted(uses.items(), key=lambda item: (item[1], layout.cell(item[0]).name))]
-    cell = next((cell for cell in cells if not cell.shapes(gate).is_empty()), None)
-    if cell is None:
-        fail("no placed cell has a gate shape")
-
-    shape = next(iter(cell.shapes(gate).each()))
-    before = shape.bbox()
-    box = shape.bbox()
-    shape.box = db.Box(box.left, box.bottom, box.right + round(WIDER_UM / layout.dbu), box.top)
+    # The first gate shape whose widening shows in the placed layout
+    found = None
+    for cell in cells:
+        shapes = cell.shapes(gate)
+        if shapes.is_empty():
+            continue
+        placements = [instance.trans for instance in layout.top_cell().each_inst() if instance.cell_index == cell.cell_index()]
+        for shape in list(shapes.each()):
+            before = shape.bbox()
+            strip = db.Box(before.right, before.bottom, before.right + round(WIDER_UM / layout.dbu), before.top)
+            # The strip must be free of gate shapes in the placed layout, the neighbours' included
+            covered = False
+            for trans in placements:
+                placed = db.Region(strip).transformed(trans)
+                around = db.Region(layout.top_cell().begin_shapes_rec_touching(gate, placed.bbox().enlarged(1, 1)))
+                if (placed - around).is_empty():
+                    covered = True
+            if covered:
+                continue
+            shapes.insert(db.Box(before.right, before.bottom, before.right + round(WIDER_UM / layout.dbu), before.top))
+            found = (cell, before)
+            break
+        if found:
+            break
+    if found is None:
+        fail("no placed cell has a gate shape whose widening would show")
+    cell, before = found
 
     arguments.target.mkdir(parents=True, exist_ok=True)
     shutil.copyfile(arguments.source / "final.def", arguments.target / "final.def")

@@ -2,13 +2,13 @@ include = ["signoff/oder_btq_compact_e1.limits.toml", "signoff/oder_btq.function
 # E1's function: C0's patched sources with E1's patches on top, copied to build/e1_src by make e1-sources
 design = "designs/oder_btq_compact_e1.json"
 
-# The derivative's routed database with E1's edit in metal. Its synthesis netlist is the derivative's,
-# with which the ECO began.
+# The derivative's routed database with E1's edit in metal. The synthesis netlist is E1's RTL
+# synthesized with A0's script, since the routed netlist must equal a netlist of E1's function.
 [vars]
 layout = "build/flow_e1"
 
 [files]
-synth = "build/flow_compact/synth/synth.v"
+synth = "build/e1_synth/synth/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

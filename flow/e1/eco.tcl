@@ -63,3 +63,23 @@ foreach corner $corners {
 puts [format "eco: SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 set report_stage final
 source flow/reports.tcl
+
+# Worst paths through E1's nets, setup at SS and hold at FF
+set report [open $flow_dir/reports/e1_paths.txt w]
+puts $report [format "%-22s %12s %12s  %s" net "SS setup" "FF hold" "worst setup path"]
+foreach name $eco_new_nets {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    error "eco: net $name has no timing object"
+  }
+  set setup [find_timing_paths -through $net -path_delay max -corner SS]
+  set hold [find_timing_paths -through $net -path_delay min -corner FF]
+  set setup_slack [expr {[llength $setup] ? [format %.1f [expr {[[lindex $setup 0] slack] * 1e12}]] : "untimed"}]
+  set hold_slack [expr {[llength $hold] ? [format %.1f [expr {[[lindex $hold 0] slack] * 1e12}]] : "untimed"}]
+  set ends ""
+  if {[llength $setup]} {
+    set ends "[get_full_name [[lindex $setup 0] startpoint]] -> [get_full_name [[lindex $setup 0] endpoint]]"
+  }
+  puts $report [format "%-22s %12s %12s  %s" $name $setup_slack $hold_slack $ends]
+}
+close $report

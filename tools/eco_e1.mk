@@ -121,7 +121,7 @@ e1-frozen-except:
 
 # E1 to GDS, its own checks and its sign-off run
 .PHONY: signoff-e1
-signoff-e1: e1-design
+signoff-e1: e1-design $(E1_SYNTH_DIR)/synth/synth.v
 	rm -f $(E1_DIR)/logs/signoff.log
 	$(MAKE) --no-print-directory e1-checks || [ -s $(E1_DIR)/logs/final_checks.failed ] \
 	  || { mkdir -p $(E1_DIR)/logs; echo e1-checks >> $(E1_DIR)/logs/final_checks.failed; }

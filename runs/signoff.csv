@@ -78,18 +78,18 @@ oder_btq_c0,wire_length_um,410296
 oder_btq_compact,bench_cycles,20169
 oder_btq_compact,bench_train_cycles,11310
 oder_btq_compact,bench_trained_blocks,8189
-oder_btq_compact,cell_area_um2,8894.78
+oder_btq_compact,cell_area_um2,9098.87
 oder_btq_compact,core_area_um2,28028.4
 oder_btq_compact,die_area_um2,29060.5
 oder_btq_compact,die_aspect,2.00045
 oder_btq_compact,excepted_endpoints,4022
 oder_btq_compact,exceptions,14
-oder_btq_compact,hold_slack_ns,0.015391
+oder_btq_compact,hold_slack_ns,0.007951
 oder_btq_compact,max_delays_ns,11.176
 oder_btq_compact,period_ns,1.176
-oder_btq_compact,power_mw,102.581
-oder_btq_compact,setup_slack_ns,0.08246
-oder_btq_compact,synth_cells,46867
+oder_btq_compact,power_mw,102.513
+oder_btq_compact,setup_slack_ns,0.085347
+oder_btq_compact,synth_cells,46903
 oder_btq_compact,timed_endpoints,47574
 oder_btq_compact,train_rate,0.72405
-oder_btq_compact,wire_length_um,393584
+oder_btq_compact,wire_length_um,398811

@@ -1,7 +1,7 @@
 # E1 on the compact derivative, as gates of the spare cell types at its insertion nets
 #
 # move NET NEW        every load of the netlist's NET moves to NEW, which the gates below drive
-# gate NAME KIND PIN=SOURCE ...   a spare of KIND (inv, nand, nor, aoi) whose output drives NAME
+# gate NAME KIND PIN=SOURCE ...   a spare of KIND (inv, buf, nand, nor, aoi) whose output drives NAME
 # flop NAME REGISTER PIN=SOURCE ...  the spare flop standing for the RTL's REGISTER, whose QN drives NAME
 #
 # A SOURCE is a net of the netlist, a net that a gate or the flop drives, ~REGISTER for the QN of
@@ -33,9 +33,13 @@ gate e1_addr_other_n nand A=e1_addr_high_low B=e1_addr_middle_low
 gate e1_word_pair nor A=e1_addr_other_n B=~u_apb.addr_q[6]
 gate e1_word_pair_n inv A=e1_word_pair
 
-# AGE_CMD (0x044) and TABLE_CTRL (0x040)
-gate e1_age_cmd nor A=e1_word_pair_n B=~u_apb.addr_q[2]
-gate e1_table_ctrl_n nand A=e1_word_pair B=~u_apb.addr_q[2]
+# AGE_CMD (0x044) and TABLE_CTRL (0x040). Address bit 2 reaches both through a spare buffer, and
+# the AGE_CMD decode drives its five loads through another, since the register's QN and a NOR2 alone
+# left 123 ps and 137 ps of transition against the 120 ps limit.
+gate e1_addr_2_n buf A=~u_apb.addr_q[2]
+gate e1_age_cmd_raw nor A=e1_word_pair_n B=e1_addr_2_n
+gate e1_age_cmd buf A=e1_age_cmd_raw
+gate e1_table_ctrl_n nand A=e1_word_pair B=e1_addr_2_n
 gate e1_table_ctrl inv A=e1_table_ctrl_n
 
 # AGE_CMD is mapped and writable
@@ -44,10 +48,13 @@ gate e1_mapped inv A=e1_mapped_n
 gate e1_writable_n nor A=u_csr.writable B=e1_age_cmd
 gate e1_writable inv A=e1_writable_n
 
-# Read data: AGE_NOW on bit 0, and REVISION 2 in bits 29 and 28
+# Read data: AGE_NOW on bit 0, and REVISION 2 in bits 29 and 28. The read takes AGE_NOW through an
+# inverter of its own near the read data, since one inverter for the read, the sweep and the hold
+# terms left 154 ps of transition on its 25 um of wire.
 gate e1_age_now inv A=e1_age_now_n
+gate e1_age_now_read inv A=e1_age_now_n
 gate e1_age_cmd_n inv A=e1_age_cmd
-gate e1_read_value_0_n aoi A1=e1_age_cmd A2=e1_age_now B1=e1_age_cmd_n B2=u_csr.read_value[0]
+gate e1_read_value_0_n aoi A1=e1_age_cmd A2=e1_age_now_read B1=e1_age_cmd_n B2=u_csr.read_value[0]
 gate e1_read_value_0 inv A=e1_read_value_0_n
 gate e1_read_value_28_n inv A=u_csr.read_value[28]
 gate e1_read_value_28 nor A=e1_read_value_28_n B=e1_table_ctrl

@@ -93,3 +93,21 @@ oder_btq_compact,synth_cells,46903
 oder_btq_compact,timed_endpoints,47574
 oder_btq_compact,train_rate,0.72405
 oder_btq_compact,wire_length_um,398811
+oder_btq_compact_e1,bench_cycles,20169
+oder_btq_compact_e1,bench_train_cycles,11310
+oder_btq_compact_e1,bench_trained_blocks,8189
+oder_btq_compact_e1,cell_area_um2,9098.87
+oder_btq_compact_e1,core_area_um2,28028.4
+oder_btq_compact_e1,die_area_um2,29060.5
+oder_btq_compact_e1,die_aspect,2.00045
+oder_btq_compact_e1,excepted_endpoints,4028
+oder_btq_compact_e1,exceptions,14
+oder_btq_compact_e1,hold_slack_ns,0.0083
+oder_btq_compact_e1,max_delays_ns,11.176
+oder_btq_compact_e1,period_ns,1.176
+oder_btq_compact_e1,power_mw,102.515
+oder_btq_compact_e1,setup_slack_ns,0.085347
+oder_btq_compact_e1,synth_cells,46893
+oder_btq_compact_e1,timed_endpoints,47578
+oder_btq_compact_e1,train_rate,0.72405
+oder_btq_compact_e1,wire_length_um,399423

@@ -19,7 +19,7 @@ start = "build/flow_compact/final.def"
 keep = ["placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only ECO on the routed derivative: spare cells bound by metal, with every cell, clock-tree cell and pin left in place"
 except = [
-  "spare_c082_flop0",  # added clock sink: the spare flop of AGE_NOW on the nearest leaf of the ungated clk tree
+  "spare_c081_flop0",  # added clock sink: the spare flop of AGE_NOW on the nearest leaf of the ungated clk tree
 ]
 
 # The derivative's constraints, B0's, since E1 adds no port

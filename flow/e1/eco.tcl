@@ -60,7 +60,9 @@ write_spef $flow_dir/final.spef
 foreach corner $corners {
   read_spef -corner $corner $flow_dir/final.spef
 }
-puts [format "eco: SS setup %.1f ps, FF hold %.1f ps" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+puts [format "eco: SS setup %.1f ps, FF hold %.1f ps, %d pins over the transition limit" [worst_slack -max -corner SS] \
+  [worst_slack -min -corner FF] [sta::max_slew_violation_count]]
+report_check_types -max_slew -violators
 set report_stage final
 source flow/reports.tcl
 

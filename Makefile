@@ -189,14 +189,17 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 # derivative to GDS with its spares, its own checks, the routed netlist's proof among them, and its
 # sign-off run, and last the metal-only ECO E1 on the derivative's routed database with its own
 # checks and sign-off run (tools/eco_e1.mk).
-# Each sign-off run takes about half an hour and 36 GB, so they run one after the other with nothing
-# else heavy beside them.
+# The levels run in two streams side by side, A0, B0 and C0 in one (each needs the one before) and
+# the grade, the derivative and E1 in the other, each stream one level after the other. A sign-off
+# run took about 25 minutes and up to about 15 GB here, so two fit beside each other. The patched
+# sources are made first, since both streams read them.
 # Every level runs even when one before it fails, and the target fails unless each level says
 # SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS = check-floorplan check-scan check-clock check-vt check-hold-buffers reset-sim
 SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/final.v \
-  CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v
+  CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v \
+  CHECKS_DIR=$(FLOW_DIR)/checks
 # The compact derivative's routed netlist is also proved equal to the patched RTL
 ifeq ($(LEVEL),compact)
 SIGNOFF_CHECKS += equivalence
@@ -224,14 +227,17 @@ signoff-b0: b0-checks
 signoff:
 	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
 	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log
+	$(MAKE) --no-print-directory c0-sources compact-sources e1-sources
+	mkdir -p build/signoff
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-a0 || status=1; \
-	$(MAKE) --no-print-directory signoff-b0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1g || status=1; \
-	$(MAKE) --no-print-directory signoff-c0 || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory signoff-e1 || status=1; \
-	mkdir -p build/signoff; \
+	{ $(MAKE) --no-print-directory signoff-a0; $(MAKE) --no-print-directory signoff-b0; \
+	  $(MAKE) --no-print-directory signoff-c0; } > build/signoff/stream_a0.log 2>&1 & \
+	stream_a0=$$!; \
+	{ $(MAKE) --no-print-directory signoff-1g; $(MAKE) --no-print-directory signoff-compact; \
+	  $(MAKE) --no-print-directory signoff-e1; } > build/signoff/stream_1g.log 2>&1 & \
+	stream_1g=$$!; \
+	wait $$stream_a0; wait $$stream_1g; \
+	cat build/signoff/stream_a0.log build/signoff/stream_1g.log; \
 	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR) \
 	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \

@@ -2368,7 +2368,9 @@ against C0's patched RTL.
    * - ``u_train.sweep_due``
      - The software request is ORed into it.
    * - ``u_train.issue_block``
-     - Clears the request when a trained block issues.
+     - Kept, but not used: it stays high while no block is decoded, so the
+       clear of the request takes the data of ``u_train.ev_trained`` instead
+       (run 020).
    * - ``u_csr.mapped``, ``u_csr.writable``
      - The decode of ``AGE_CMD`` is ORed into each.
    * - ``u_csr.rsp_error``
@@ -2489,19 +2491,27 @@ made at single insertion points, each one kept net of the derivative's netlist
 net move to a new gate, and that gate reads the old net. No gate of the
 derivative is replaced, and none is left without a load.
 
-The change is written as 35 gates of the spare types and the spare flop
+The change is written as 38 gates of the spare types and the spare flop
 (``eco/e1_gates.txt``). The address decode reads bits 11 to 2 from the APB
 side's held address registers. The scan flops keep only the complement, on
 QN, so the decode takes every bit inverted and is built around that.
 
+Synthesis may give a kept net any value where none of its loads reads it, so
+a gate replaces a value only where E1's function decides it. Bit 0 of the read
+data is a choice between ``AGE_NOW`` and the old bit, since the old bit at the
+unmapped word 0x011 is free, and the trained block that issues comes from the
+data pin of ``u_train.ev_trained``, whose register holds exactly that, since
+the kept ``issue_block`` stays high while no block is decoded (run 020).
+
 .. list-table:: E1's gates
    :header-rows: 1
-   :widths: 22 8 8 8 8 46
+   :widths: 22 7 7 7 7 7 43
 
    * - Logic
      - NAND2
      - NOR2
      - INV
+     - BUF
      - AOI22
      - Function
    * - Word 0x010 or 0x011
@@ -2509,47 +2519,60 @@ QN, so the decode takes every bit inverted and is built around that.
      - 3
      - 1
      -
+     -
      - Address bits 11 to 7 and 5 to 3 low, bit 6 high.
    * - ``AGE_CMD`` and ``TABLE_CTRL``
      - 1
      - 1
      - 1
+     - 2
      -
-     - The word pair with address bit 2 high, and with it low.
+     - The word pair with address bit 2 high, and with it low. Bit 2 and the
+       ``AGE_CMD`` decode each drive their loads through a spare buffer.
    * - Mapped and writable
      -
      - 2
      - 2
      -
+     -
      - Each old net ORed with the ``AGE_CMD`` decode.
    * - Read data
      -
      - 2
-     - 4
+     - 6
+     -
      - 1
-     - Bit 0 is the old bit ORed with ``AGE_NOW`` when ``AGE_CMD`` is read.
-       Bit 28 is forced low and bit 29 high when ``TABLE_CTRL`` is read, so
-       ``REVISION`` reads 2.
+     - Bit 0 is ``AGE_NOW`` when ``AGE_CMD`` is read and the old bit
+       otherwise. Bit 28 is forced low and bit 29 high when ``TABLE_CTRL`` is
+       read, so ``REVISION`` reads 2.
    * - Sweep due
      -
      - 1
      - 1
      -
+     -
      - The old term ORed with ``AGE_NOW``.
    * - Next ``AGE_NOW``
-     - 6
+     - 5
      - 2
      - 2
      -
-     - ``core_rst_n & (write1 | (AGE_NOW & !(issue_block & decoded_trained)))``,
-       where write1 is a write of 1 to ``AGE_CMD`` without error in the cycle
-       the access is performed.
+     -
+     - ``core_rst_n & (write1 | (AGE_NOW & !trained))``, where write1 is a
+       write of 1 to ``AGE_CMD`` without error in the cycle the access is
+       performed and trained is the data of ``u_train.ev_trained``.
    * - Total
-     - 12
      - 11
      - 11
+     - 13
+     - 2
      - 1
      -
+
+The two buffers and the second inverter that gives the read its own copy of
+``AGE_NOW`` are the timing repair of run 022: without them the decode, bit 2's
+register and the shared inverter drove their loads at up to 154 ps against the
+120 ps limit.
 
 ``scripts/eco_spares.py`` binds each gate to the free spare of its type
 nearest to the mean place of its neighbours. These are the drivers of its

@@ -54,7 +54,8 @@ The layout
        with 0.27 um of added wire
    * - metal only
      - 288,067 components, 1,096 pins, 1,767 rows and the die equal; 18 GDS layers below M1
-       XOR-empty; mask count 12 (V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7), M1 unchanged
+       XOR-empty; mask count 10 (V1, M2, V2, M3, V3, M4, V4, M5, V5, M6), M1, V6 and M7 unchanged
+       (the first layout's route also touched V6 and M7, 12 masks)
    * - proof
      - the routed netlist equal to E1's RTL, with the spare flop named as ``u_csr.age_now`` in the
        proof's copy

@@ -57,3 +57,5 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 019-release,992db5e,7,release 1.3: make signoff with release runs on the compact derivative,82.5,0,15.4,0,0,65503,8895,73.8,SIGNOFF PASS with --release (29 checks); as run 018; hand-off views of the five levels written and checked
 020-e1-dry-run,49df307,7,E1 bound to the spares of the placed derivative,,,,,,,,,36 spares (11 NAND2 11 NOR2 12 INV 1 AOI22 1 flop) in 10 clusters; proved equal to E1's RTL; twelve runs pass on the netlist in gatesim
 021-compact-spares,da2e28f,7,sign-off of the compact derivative with spare cells,85.3,0,8.0,0,0,67529,9099,74.1,SIGNOFF PASS with --record (28 checks); 125 clusters of spares 187.7 um2; farthest row point 8.96 um
+022-e1-eco,cb3a3b6,7,E1 metal-only ECO on the routed derivative,70.8,0,10.3,0,0,67529,9099,74.1,router timing; 39 spares; 75 nets rerouted; mask count 10; first sign-off failed transition (14 pins up to 137 ps) and was repaired with spare buffers
+023-release,84754e6,7,release 1.4: make signoff with release runs on E1,85.3,0,8.3,0,0,67529,9099,74.1,SIGNOFF PASS with --release (30 checks); six levels SIGNOFF PASS with lock counted; hand-off views of the six levels written and checked

@@ -455,8 +455,9 @@ no path for such a change (Oder-BTQ specification, section Spare cells in the
 compact derivative). E1 therefore keeps the derivative's die, macros, cells,
 pins, pin order and abstract, and its views are the same set, checked against
 the derivative's pin by pin and shape by shape. Only metal and via layers
-change, and its sign-off lists which ones, so the core knows the masks that
-the change needs. E1 adds one sink to the derivative's clock tree and moves
+change, and the metal-only check lists which ones, so the core knows the masks
+that the change needs: ten, V1 to M6, with M1, V6 and M7 unchanged (runs 022
+and 023). E1 adds one sink to the derivative's clock tree and moves
 no tree cell. Its timing models are its own, written from its routed database.
 
 E1 adds one register, ``AGE_CMD`` at 0x044, with which software requests an

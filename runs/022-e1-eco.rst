@@ -98,7 +98,7 @@ The worst setup path of the block stays the derivative's lane path (+70.8 ps in 
 Own checks on the repaired layout (``make e1-checks``, all pass): floorplan (the derivative's outline,
 pins and orientations), scan shift through 16 chains of 10,758 flops with the used spare counted in
 its chain and the other 124 spare flops on tie nets, clock at SS 219.8 to 267.7 ps and 47.9 ps skew
-over 10,709 sinks with the added sink at 239 ps (TT 35.8 ps, FF 32.0 ps skew), clock transition
+over 10,709 sinks with the added sink at 244.5 ps (TT 35.8 ps, FF 32.0 ps skew), clock transition
 71.0 ps, SLVT 0.6%, hold buffers 5.75%, the four-state reset simulation of E1's RTL and routed
 netlist, the proof against E1's RTL, the metal-only comparison and the frozen except list. Sign-off's
 electrical, slack, frozen and clocks checks passed on it (``signoff run ... --only

@@ -41,9 +41,9 @@ def blank_comment(match):
 
 
 class Netlist:
-    """Cell type of every instance, with the pins of the spare and tie cells."""
+    """Cell type of every instance, with the pins of the spare and tie cells, or of every cell."""
 
-    def __init__(self, path, top="oder_btq"):
+    def __init__(self, path, top="oder_btq", all_pins=False):
         if not path.exists():
             raise Unreadable(f"{path} is missing")
         text = ESCAPED_OR_COMMENT.sub(blank_comment, path.read_text())
@@ -54,8 +54,10 @@ class Netlist:
         if end < 0:
             raise Unreadable(f"{path}: module {top} has no endmodule")
         self.path = path
+        self.all_pins = all_pins
         self.cells = {}
         self.pins = {}
+        self.ports = set()
         self.aliases = {}
         self._line_starts = [0] + [match.end() for match in re.finditer(r"\n", text)]
 
@@ -81,7 +83,11 @@ class Netlist:
 
     def _read_statement(self, statement, offset):
         offset += len(statement) - len(statement.lstrip())
-        if DECLARATION.match(statement):
+        declaration = DECLARATION.match(statement)
+        if declaration:
+            if declaration.group(1) in ("input", "output", "inout"):
+                names = re.sub(r"\[[^\]]*\]", " ", statement[declaration.end():]).rstrip(" \n;")
+                self.ports.update(self.net(name) for name in names.split(","))
             return
         assign = ASSIGN.match(statement)
         if assign:
@@ -94,7 +100,7 @@ class Netlist:
         if name in self.cells:
             self._fail(offset, f"instance {name} appears twice")
         self.cells[name] = cell
-        if name.startswith("spare_") or TIE_CELL.match(cell):
+        if self.all_pins or name.startswith("spare_") or TIE_CELL.match(cell):
             self.pins[name] = self._read_pins(body, offset)
 
     def _read_pins(self, body, offset):

@@ -8,6 +8,8 @@ import pathlib
 import re
 import sys
 
+from check_spares import Netlist, Unreadable
+
 KINDS = {
     "inv": ("A",),
     "buf": ("A",),
@@ -35,28 +37,16 @@ def plain(name):
 
 
 def read_netlist(path):
-    if not path.exists():
-        raise EcoError(f"{path} is missing")
-    text = path.read_text()
-    match = re.search(r"^module\s+oder_btq\s*\(.*?\);(.*?)^endmodule", text, re.M | re.S)
-    if not match:
-        raise EcoError(f"{path} has no module oder_btq")
-    body = match.group(1)
-    cells = {}
-    for cell in re.finditer(r"^\s*([A-Za-z]\w*)\s+(\\\S+|\w+)\s*\((.*?)\);", body, re.M | re.S):
-        master, name, pins = cell.groups()
-        if master in ("input", "output", "wire", "inout", "assign"):
-            continue
-        connections = {}
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", pins):
-            connections[pin] = plain(net)
-        cells[plain(name)] = (master, connections)
-    if not cells:
+    """Every cell's master and connections, and the ports, by the reader of the spare check."""
+    try:
+        netlist = Netlist(path, all_pins=True)
+    except Unreadable as error:
+        raise EcoError(str(error)) from error
+    if not netlist.cells:
         raise EcoError(f"{path} holds no cell")
-    ports = {}
-    for direction, name in re.findall(r"^\s*(input|output)\s+(?:\[\d+:\d+\]\s+)?(\w+)\s*;", body, re.M):
-        ports[name] = direction
-    return cells, ports
+    cells = {name: (master, {pin: net for pin, net in netlist.pins[name].items() if net is not None})
+             for name, master in netlist.cells.items()}
+    return cells, netlist.ports
 
 
 def read_locations(path):
@@ -124,7 +114,7 @@ def net_pins(cells):
     drivers, loads = {}, {}
     for name, (master, connections) in cells.items():
         for pin, net in connections.items():
-            if pin in ("Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK") or pin.startswith("rd_out") or pin == "QN":
+            if pin in ("Y", "QN", "Q", "H", "L", "CON", "SN", "GCLK") or pin.startswith("rd_out"):
                 drivers.setdefault(net, []).append((name, pin))
             else:
                 loads.setdefault(net, []).append((name, pin))
@@ -210,33 +200,19 @@ def main():
                     family.append(connections["Y"])
         return family
 
-    # Spares in the layout, by cluster
+    # Spares in the layout, by type
     spares = {}
-    clusters = {}
-    for name, place in locations.items():
+    for name in locations:
         match = re.match(r"^(spare_c\d+)_([a-z]+)(\d*)$", name)
-        if not match:
-            continue
-        cluster, kind = match.group(1), match.group(2)
-        clusters.setdefault(cluster, []).append(place)
-        if kind not in ("tielo", "tiehi"):
-            spares.setdefault(kind, []).append(name)
+        if match and match.group(2) not in ("tielo", "tiehi"):
+            spares.setdefault(match.group(2), []).append(name)
     if not spares:
         raise EcoError(f"{arguments.def_file} has no spare cell")
-    centres = {cluster: (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
-               for cluster, places in clusters.items()}
 
     def cluster_of(spare):
         return re.match(r"^(spare_c\d+)_", spare).group(1)
 
     # Where each gate's neighbours sit: drivers of its inputs and loads of its output
-    def netlist_points(net):
-        points = []
-        for cell, _ in drivers.get(net, []) + loads.get(net, []):
-            if cell in locations:
-                points.append(locations[cell])
-        return points
-
     readers = {}
     for gate in gates + flops:
         for pin, net in gate["nets"].items():
@@ -303,22 +279,22 @@ def main():
                       f"{math.dist(place, target):.2f} um, {within} within {arguments.reach:g} um")
 
     # The flop: clock from the nearest leaf of the ungated clk tree, scan enable and chain
+    def clock_root(net, depth=0):
+        if depth > 40:
+            return None
+        if net in ports:
+            return net
+        for cell, pin in drivers.get(net, []):
+            master = cells[cell][0]
+            if CLOCK_BUFFERS.match(master):
+                return clock_root(cells[cell][1].get("A"), depth + 1)
+            return None
+        return None
+
     flop_lines = []
     chains_out = None
     for flop in flops:
         spare, place, _ = bound[flop["name"]]
-
-        def clock_root(net, depth=0):
-            if depth > 40:
-                return None
-            if net in ports:
-                return net
-            for cell, pin in drivers.get(net, []):
-                master = cells[cell][0]
-                if CLOCK_BUFFERS.match(master):
-                    return clock_root(cells[cell][1].get("A"), depth + 1)
-                return None
-            return None
 
         if arguments.ideal_clock:
             clock_net = "clk"

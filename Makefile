@@ -411,20 +411,26 @@ signoff-c0: c0-design c0-sources $(C0_DIR)/synth/synth.v c0
 	signoff run signoff/oder_btq_c0.toml -j 4 --out build/signoff/oder_btq_c0 $(SIGNOFF_FLAGS) 2>&1 | tee $(C0_DIR)/logs/signoff.log
 	@if [ -s $(C0_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(C0_DIR)/logs/final_checks.failed; exit 1; fi
 
+# The placed cells of a routed layout in $(1), with the cells that $(2) lists outlined in red, drawn
+# into $(3) at the scale of the other pictures (600 px for A0's die height)
+define marked_picture
+PICTURE_DEF=$(1)/final.def PICTURE_PNG=$(1)/pictures/layout.png PICTURE_ROUTING=0 \
+  PICTURE_MARK=$(2) QT_QPA_PLATFORM=offscreen \
+  openroad -exit -no_init scripts/layout_picture.tcl > $(1)/logs/picture_layout.log 2>&1 \
+  || { tail -5 $(1)/logs/picture_layout.log; exit 1; }
+klayout -zz -rd source=$(1)/pictures/layout.png -rd marks=$(1)/pictures/layout.png.marks \
+  -rd target=$(1)/pictures/layout_marked.png -r scripts/mark_picture.py
+height=$$(awk '$$1 == "DIEAREA" { print int(600 * $$8 / 272430 + 0.5) }' $(1)/final.def); \
+  klayout -zz -rd source=$(1)/pictures/layout_marked.png -rd target=$(3) -rd height=$$height -r scripts/scale_picture.py
+endef
+
 # C0's picture for the documents: the placed cells of the routed C0 layout, with every cell that the
 # ECO added (logic, bar gates, registers and repair buffers) outlined in red
 .PHONY: c0-picture
 c0-picture: $(C0_DIR)/final.def
 	mkdir -p $(C0_DIR)/pictures
 	awk '$$1 == "added" {print $$2}' $(C0_DIR)/reports/eco_c0_changes.txt > $(C0_DIR)/pictures/added.txt
-	PICTURE_DEF=$(C0_DIR)/final.def PICTURE_PNG=$(C0_DIR)/pictures/layout.png PICTURE_ROUTING=0 \
-	  PICTURE_MARK=$(C0_DIR)/pictures/added.txt QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(C0_DIR)/logs/picture_layout.log 2>&1 \
-	  || { tail -5 $(C0_DIR)/logs/picture_layout.log; exit 1; }
-	klayout -zz -rd source=$(C0_DIR)/pictures/layout.png -rd marks=$(C0_DIR)/pictures/layout.png.marks \
-	  -rd target=$(C0_DIR)/pictures/layout_marked.png -r scripts/mark_picture.py
-	klayout -zz -rd source=$(C0_DIR)/pictures/layout_marked.png -rd target=doc/layout_c0.png -rd height=600 \
-	  -r scripts/scale_picture.py
+	$(call marked_picture,$(C0_DIR),$(C0_DIR)/pictures/added.txt,doc/layout_c0.png)
 
 # The compact derivative, oder_btq_compact: C0's function (its patched RTL and synthesis) laid out from
 # the netlist to GDS in a die at 68% starting utilization, by A0's stage scripts with the derivative's
@@ -494,15 +500,7 @@ e1-picture: $(E1_DIR)/final.def
 	sed -n 's/^  [^ ]* [a-z]* -> \(spare_c[0-9]*_[a-z]*[0-9]*\) .*/\1/p' \
 	  $(E1_DIR)/reports/spares_used.txt > $(E1_DIR)/pictures/used.txt
 	test -s $(E1_DIR)/pictures/used.txt
-	PICTURE_DEF=$(E1_DIR)/final.def PICTURE_PNG=$(E1_DIR)/pictures/layout.png PICTURE_ROUTING=0 \
-	  PICTURE_MARK=$(E1_DIR)/pictures/used.txt QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/layout_picture.tcl > $(E1_DIR)/logs/picture_layout.log 2>&1 \
-	  || { tail -5 $(E1_DIR)/logs/picture_layout.log; exit 1; }
-	klayout -zz -rd source=$(E1_DIR)/pictures/layout.png -rd marks=$(E1_DIR)/pictures/layout.png.marks \
-	  -rd target=$(E1_DIR)/pictures/layout_marked.png -r scripts/mark_picture.py
-	height=$$(awk '$$1 == "DIEAREA" { print int(600 * $$8 / 272430 + 0.5) }' $(E1_DIR)/final.def); \
-	klayout -zz -rd source=$(E1_DIR)/pictures/layout_marked.png -rd target=doc/layout_e1.png -rd height=$$height \
-	  -r scripts/scale_picture.py
+	$(call marked_picture,$(E1_DIR),$(E1_DIR)/pictures/used.txt,doc/layout_e1.png)
 
 # Congestion map of the global routes of any level (make congestion-map, or compact-congestion-map):
 # the fill of every gcell on the horizontal and the vertical layers, with the macros outlined. The

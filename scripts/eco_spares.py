@@ -8,7 +8,9 @@ import pathlib
 import re
 import sys
 
+from check_metal_only import read_def
 from check_spares import Netlist, Unreadable
+from compare_frozen_views import Unreadable as DefUnreadable
 
 KINDS = {
     "inv": ("A",),
@@ -50,23 +52,17 @@ def read_netlist(path):
 
 
 def read_locations(path):
-    if not path.exists():
-        raise EcoError(f"{path} is missing")
-    text = path.read_text()
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not section:
-        raise EcoError(f"{path} has no COMPONENTS")
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-    if not units:
-        raise EcoError(f"{path} has no UNITS")
-    dbu = int(units.group(1))
-    locations = {}
-    for entry in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)(.*?);", section.group(1), re.M | re.S):
-        name, master, rest = entry.groups()
-        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
-        if place:
-            locations[plain(name)] = (int(place.group(1)) / dbu, int(place.group(2)) / dbu)
-    return locations
+    """Every placed component's place in um, by the DEF reader of the metal-only check."""
+    try:
+        design = read_def(path)
+    except (DefUnreadable, OSError) as error:
+        raise EcoError(str(error)) from error
+    units = design["UNITS"].split()
+    if units[:2] != ["DISTANCE", "MICRONS"] or len(units) != 3 or not units[2].isdigit():
+        raise EcoError(f"{path}: UNITS {design['UNITS']} is not read")
+    dbu = int(units[2])
+    return {plain(name): (component.location[0] / dbu, component.location[1] / dbu)
+            for name, component in design["COMPONENTS"].items() if component.location is not None}
 
 
 def read_gates(path):

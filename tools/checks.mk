@@ -84,6 +84,11 @@ python3 scripts/check_scan_shift.py $(1)/final.v --chains $(2) $(if $(USED_SPARE
   --models $(wildcard sim/models/*.v) --work $(1)/scan_shift \
   --simulator "$(SIM) sim -nospecify --top scan_shift_tb -f" 2>&1 | tee $(1)/logs/scan_shift.log \
   || echo check-scan >> $(1)/logs/final_checks.failed
+$(call eco_clock_checks,$(1))
+endef
+
+# The clock tree of the layout in $(1) at every corner, each failure added to its list
+define eco_clock_checks
 for corner in $(CORNERS); do \
   CLOCK_CORNER=$$corner CLOCK_DEF=$(1)/final.def CLOCK_SPEF=$(1)/final.spef \
     CLOCK_REPORT=$(1)/clock/final_$$corner.txt \

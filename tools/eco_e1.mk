@@ -69,8 +69,9 @@ $(E1_DIR)/final.gds: $(E1_DIR)/final.def scripts/merge_gds.py
 # comparison with the derivative, and the except list of the frozen table. The spare flop that E1
 # uses counts with the chains. Every check runs, and the target fails at the end if one did.
 E1_USED_SPARES = $(E1_DIR)/reports/spares_used_flops.txt
-E1_MAKE = $(MAKE) --no-print-directory LEVEL=compact FLOW_DIR=$(COMPACT_DIR)
 .PHONY: e1-checks e1-equivalence e1-metal-only e1-frozen-except
+
+e1-checks: USED_SPARES = $(E1_USED_SPARES)
 
 e1-checks: $(E1_DIR)/final.gds
 	mkdir -p $(E1_DIR)/logs $(E1_DIR)/clock
@@ -83,17 +84,8 @@ e1-checks: $(E1_DIR)/final.gds
 	python3 scripts/check_scan_shift.py $(E1_DIR)/final.v --chains $(E1_DIR)/reports/scan_chains.txt --used-spares $(E1_USED_SPARES) \
 	  --models $(wildcard sim/models/*.v) --work $(E1_DIR)/scan_shift --simulator "$(SCAN_SHIFT_SIM)" 2>&1 \
 	  | tee $(E1_DIR)/logs/scan_shift.log || echo check-scan >> $(E1_DIR)/logs/final_checks.failed
-	for corner in $(CORNERS); do \
-	  CLOCK_CORNER=$$corner CLOCK_DEF=$(E1_DIR)/final.def CLOCK_SPEF=$(E1_DIR)/final.spef \
-	    CLOCK_REPORT=$(E1_DIR)/clock/final_$$corner.txt \
-	    openroad -exit -no_init -threads 4 scripts/check_clock_tree.tcl > $(E1_DIR)/logs/clock_$$corner.log 2>&1 \
-	    || echo check-clock-$$corner >> $(E1_DIR)/logs/final_checks.failed; \
-	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(E1_DIR)/logs/clock_$$corner.log; \
-	done
-	for check in check-vt check-hold-buffers reset-sim; do \
-	  $(E1_MAKE) $$check CHECKS_DEF=$(E1_DIR)/final.def RESET_SIM_NETLIST=$(E1_DIR)/final.v RTL_FILES="$(E1_RTL_FILES)" \
-	    CHECKS_DIR=$(E1_DIR)/checks USED_SPARES=$(E1_USED_SPARES) || echo $$check >> $(E1_DIR)/logs/final_checks.failed; \
-	done
+	$(call eco_clock_checks,$(E1_DIR))
+	$(call eco_cell_checks,$(E1_DIR),$(COMPACT_MAKE) RTL_FILES="$(E1_RTL_FILES)")
 	$(MAKE) --no-print-directory e1-equivalence || echo e1-equivalence >> $(E1_DIR)/logs/final_checks.failed
 	$(MAKE) --no-print-directory e1-metal-only || echo e1-metal-only >> $(E1_DIR)/logs/final_checks.failed
 	$(MAKE) --no-print-directory e1-frozen-except || echo e1-frozen-except >> $(E1_DIR)/logs/final_checks.failed

@@ -18,6 +18,7 @@ endif
 # The level that the stages build: A0 by default, or the 1.0 GHz grade with LEVEL=1g (see below).
 # LEVEL=c0 synthesizes the patched RTL of the C0 functional ECO, whose layout is the ECO's own.
 # LEVEL=compact lays out C0's netlist in the compact derivative's smaller die (see below).
+# LEVEL=lp lays out the derivative's next base, E1's function with gated SRAM clocks, in that die.
 LEVEL ?= a0
 GRADE_DIR = build/flow_1g
 C0_DIR = build/flow_c0
@@ -26,12 +27,18 @@ C0_RTL_FILES = $(patsubst rtl/%,$(C0_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 E1_SRC = build/e1_src
 E1_RTL_FILES = $(patsubst rtl/%,$(E1_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 COMPACT_DIR = build/flow_compact
+LP_DIR = build/flow_lp
+LP_SRC = build/lp_src
+LP_RTL_FILES = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
 ifeq ($(LEVEL),1g)
 FLOW_DIR ?= $(GRADE_DIR)
 else ifeq ($(LEVEL),compact)
 FLOW_DIR ?= $(COMPACT_DIR)
 RTL_FILES ?= $(C0_RTL_FILES)
 SYNTH_RTL_FILES ?= $(patsubst rtl/%,build/compact_src/rtl/%,$(sort $(wildcard rtl/*.sv)))
+else ifeq ($(LEVEL),lp)
+FLOW_DIR ?= $(LP_DIR)
+RTL_FILES ?= $(LP_RTL_FILES)
 else ifeq ($(LEVEL),c0)
 FLOW_DIR ?= $(C0_DIR)
 RTL_FILES ?= $(C0_RTL_FILES)
@@ -85,13 +92,15 @@ early: $(FLOW_DIR)/stitch.def
 check-scan: scan-shift
 
 # The grade keeps the released outline, which its settings give, in place of one sized from its cells.
-# The compact derivative's settings replace some of A0's, and it aims at its own utilization.
+# The compact derivative's settings replace some of A0's, and it aims at its own utilization. Its
+# next base takes the derivative's settings and keeps the derivative's die.
 COMPACT_UTILIZATION = 0.68
 COMPACT_SETTINGS ?= flow/compact/settings.tcl
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES) \
 	  $(if $(filter 1g,$(LEVEL)),--outline-settings flow/grade_1g/settings.tcl) \
-	  $(if $(filter compact,$(LEVEL)),--level-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION))
+	  $(if $(filter compact lp,$(LEVEL)),--level-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION)) \
+	  $(if $(filter lp,$(LEVEL)),--outline-settings flow/lp/settings.tcl)
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds the hash of the
 # inputs and is rewritten only when that hash differs, so its date moves only then.
@@ -115,8 +124,14 @@ ifeq ($(LEVEL),compact)
 LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl))
 CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
 endif
-# The derivative's synthesis reads none of its layout settings
-SYNTH_LEVEL_INPUTS = $(if $(filter compact,$(LEVEL)),,$(LEVEL_INPUTS))
+# The derivative's next base runs the derivative's stages through flow/lp/stage.tcl, which adds the
+# level's settings and steps
+ifeq ($(LEVEL),lp)
+LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl flow/lp/*.tcl))
+CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
+endif
+# The derivative's synthesis and its next base's read none of their layout settings
+SYNTH_LEVEL_INPUTS = $(if $(filter compact lp,$(LEVEL)),,$(LEVEL_INPUTS))
 
 # The B0 ECO rules name the stage inputs above, so they come after them, and the C0 ECO rules after B0's
 include tools/eco.mk
@@ -201,7 +216,7 @@ SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/fi
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DIR=$(FLOW_DIR)/checks
 # The compact derivative's routed netlist is also proved equal to the patched RTL
-ifeq ($(LEVEL),compact)
+ifneq ($(filter compact lp,$(LEVEL)),)
 SIGNOFF_CHECKS += equivalence
 SIGNOFF_CHECK_VARS += EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(FLOW_DIR)/equivalence_final \
   EQUIV_LOG=$(FLOW_DIR)/logs/equivalence_final.log
@@ -491,6 +506,50 @@ compact-checks-bad:
 	  status=$$?; cat $(COMPACT_DIR)/checks_bad/floorplan.log; \
 	  [ $$status -ne 0 ] && grep -q "aim at 0.66 starting utilization, not 0.68" $(COMPACT_DIR)/checks_bad/floorplan.log
 	@echo "PASS: the floorplan check failed on settings that aim at 66%"
+
+# The derivative's next base, oder_btq_compact_lp: E1's patched sources with the macro clock gates of
+# eco/lp_rtl.patch on top, copied to LP_SRC, synthesized with A0's script and laid out by the
+# derivative's stages with the level's settings and steps (flow/lp/), in its own folder (LP_DIR).
+# `make lp-STAGE` runs any target above for it, such as lp-place, lp-gds or lp-final-checks.
+LP_MAKE = $(MAKE) --no-print-directory LEVEL=lp FLOW_DIR=$(LP_DIR)
+LP_PATCHES = eco/lp_rtl.patch
+.PHONY: lp-sources lp-design early-lp signoff-lp
+
+lp-%: FORCE
+	$(LP_MAKE) $*
+
+lp-sources: $(LP_SRC)/patched
+
+$(LP_SRC)/patched: $(E1_SRC)/patched $(LP_PATCHES)
+	rm -rf $(LP_SRC)
+	mkdir -p $(LP_SRC)
+	cp -r $(E1_SRC)/rtl $(E1_SRC)/tb $(E1_SRC)/model $(LP_SRC)/
+	for patch in $(LP_PATCHES); do \
+	  patch -d $(LP_SRC) -p1 --forward --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+$(LP_RTL_FILES): $(LP_SRC)/patched ;
+
+# Its description for sign-off is E1's with the level's sources
+LP_DESIGN = designs/oder_btq_compact_lp.json
+LP_DESIGN_ARGS = --period-ns 1.176 --sources $(LP_SRC) --run +test=table_ctrl --run +test=age_cmd
+
+lp-design:
+	python3 scripts/level_design.py $(LP_DESIGN) $(LP_DESIGN_ARGS) --check
+
+# Constraints and taps of the level on its placed design
+early-lp:
+	$(LP_MAKE) stitch
+	signoff run signoff/oder_btq_compact_lp.toml --early $(LP_DIR)/stitch.def
+
+# The level to GDS, its own checks and its sign-off run
+signoff-lp: lp-design lp-sources
+	rm -f $(LP_DIR)/logs/signoff.log
+	$(LP_MAKE) final-checks
+	signoff run signoff/oder_btq_compact_lp.toml -j 4 --out build/signoff/oder_btq_compact_lp $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(LP_DIR)/logs/signoff.log
+	@if [ -s $(LP_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(LP_DIR)/logs/final_checks.failed; exit 1; fi
 
 # E1's picture for the documents: the placed cells of the routed layout at the derivative's scale, with every spare cell
 # that E1 uses outlined in red

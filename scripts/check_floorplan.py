@@ -240,15 +240,15 @@ def chain_lengths(placed):
 
 
 def read_outline(path):
-    """The die that a level's settings fix, as grade_die_area {x0 y0 x1 y1} in um."""
+    """The die that a level's settings fix, as grade_die_area or lp_die_area {x0 y0 x1 y1} in um."""
     for line in path.read_text().splitlines():
-        match = re.match(r"\s*set\s+grade_die_area\s+\{([^}]*)\}\s*$", line)
+        match = re.match(r"\s*set\s+(?:grade|lp)_die_area\s+\{([^}]*)\}\s*$", line)
         if match:
             values = [float(value) for value in match.group(1).split()]
             if len(values) != 4:
-                raise Unreadable(f"{path}: grade_die_area has {len(values)} values, not 4")
+                raise Unreadable(f"{path}: the die area has {len(values)} values, not 4")
             return tuple(values)
-    raise Unreadable(f"{path} sets no grade_die_area")
+    raise Unreadable(f"{path} sets no grade_die_area or lp_die_area")
 
 
 def check(placed, start, settings, sizes, tables, outline=None, utilization_target=0.53):
@@ -440,7 +440,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53,
                         help="the level's starting utilization by the specification (default A0's 0.53)")
     parser.add_argument("--outline-settings", type=pathlib.Path,
-                        help="settings of a level that keeps the released outline (grade_die_area): the die must "
+                        help="settings of a level that keeps a released outline (grade_die_area, lp_die_area): the die must "
                              "equal it, and the starting utilization is only reported")
     arguments = parser.parse_args()
     try:

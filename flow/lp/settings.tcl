@@ -1,0 +1,24 @@
+# Next base of the compact derivative: the settings that differ from the derivative's.
+# flow/lp/stage.tcl applies them right after flow/compact/settings.tcl.
+
+# Floorplan
+#
+# The derivative's die and core, so that pins, macros and spare grid stay where the derivative has
+# them, whatever the level's own cell count would size
+set lp_die_area {0 0 120.528 241.11}
+set lp_core_area {1.08 2.16 119.448 238.95}
+
+# Kept nets: none. The derivative's list names insertion nets of E1, whose change this netlist
+# carries in its logic, and a later metal-only change on this base gets its own dry run.
+set spare_kept_nets {}
+
+# Macro clock gates
+#
+# Each macro clock pin has its own clock gate and a clock buffer of the derivative's SRAM kind
+# (clock_sram_cell) between gate and pin. Both are placed on the pin's side of the macro before
+# global placement, the buffer next to the macro and the gate beyond it. At the clock tree the gate
+# is fed from the tree net whose arrival with gate, buffer and wire comes closest to the registers'
+# median less clock_sram_lead, within clock_sram_reach.
+set lp_macro_clock_pins 24
+set lp_gate_gap 2.0
+set lp_gate_delay 70

@@ -8,10 +8,10 @@ EQUIV = eqcheck
 SYNTH_EFFORT ?= high
 TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1; $(PNR) -version 2>&1; $(EQUIV) --version 2>&1)
 
-# C0 and the compact derivative synthesize with A0's script and settings, which ask gatesyn for eight
-# threads, so their runs are held to four cores. gatesyn writes the same netlist at any thread count.
-# Their equivalence jobs take four threads.
-ifneq ($(filter c0 compact,$(LEVEL)),)
+# C0, the compact derivative and its next base synthesize with A0's script and settings, which ask
+# gatesyn for eight threads, so their runs are held to four cores. gatesyn writes the same netlist at
+# any thread count. Their equivalence jobs take four threads.
+ifneq ($(filter c0 compact lp,$(LEVEL)),)
 SYNTH := taskset -c 0-3 $(SYNTH)
 EQUIV_JOB_ARGS = --threads 4
 endif
@@ -110,12 +110,57 @@ e1-bench-bad: e1-sources
 	exit $$status
 	@echo "PASS: the run of AGE_CMD failed on C0's RTL and on every variant"
 
+# The twelve runs of the derivative's next base from its description, on E1's testbench and the
+# level's RTL with its gating assertions, in build/bench_sim_compact_lp
+.PHONY: lp-bench
+lp-bench: export POPPY_OFF = link
+lp-bench: lp-sources
+	bash tests/run_bench.sh --design $(LP_DESIGN) --simulator "$(BENCH_SIM)" 2>&1 | tee build/bench_sim_compact_lp.log
+
+# The twelve runs on each wrong variant of the level's gating in tests/cases (a gate enable a cycle
+# late in every tagged bank, and one tied high in the base banks), each patched onto a copy of the
+# level's RTL in build/lp_variants. Every variant must fail, with a gating assertion among the errors,
+# so a variant that does not patch or build counts against the target.
+LP_VARIANTS = $(patsubst tests/cases/lp_variant_%.patch,%,$(sort $(wildcard tests/cases/lp_variant_*.patch)))
+LP_VARIANT_DIR = build/lp_variants
+.PHONY: lp-bench-bad
+lp-bench-bad: export POPPY_OFF = link
+lp-bench-bad: lp-sources
+	@[ -n "$(LP_VARIANTS)" ] || { echo "FAIL: no tests/cases/lp_variant_*.patch"; exit 1; }
+	status=0; \
+	for variant in $(LP_VARIANTS); do \
+	  folder=$(LP_VARIANT_DIR)/$$variant; \
+	  description=$$folder/oder_btq_compact_lp_$$variant.json; \
+	  rm -rf $$folder build/bench_sim_compact_lp_$$variant; \
+	  mkdir -p $$folder; \
+	  cp -r $(LP_SRC)/rtl $$folder/; \
+	  if ! patch -d $$folder -p1 --batch --no-backup-if-mismatch < tests/cases/lp_variant_$$variant.patch > $$folder/patch.log 2>&1; then \
+	    echo "FAIL $$variant: the patch does not apply (see $$folder/patch.log)"; status=1; continue; \
+	  fi; \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [path.replace(sys.argv[2], sys.argv[3], 1) for path in design["files"]]; \
+	    open(sys.argv[4], "w").write(json.dumps(design, indent=2) + "\n")' \
+	    $(LP_DESIGN) $(LP_SRC)/rtl/ $$folder/rtl/ $$description || { status=1; continue; }; \
+	  bash tests/run_bench.sh --design $$description --simulator "$(BENCH_SIM)" > $$folder/bench.log 2>&1; \
+	  run_status=$$?; \
+	  failed=$$(grep -c "^FAIL " $$folder/bench.log); \
+	  caught=$$(grep -l "\(missed a rising edge with\|rose with\) .*_enable" build/bench_sim_compact_lp_$$variant/*.log 2>/dev/null | wc -l); \
+	  if [ $$run_status -eq 1 ] && [ $$caught -gt 0 ]; then \
+	    echo "caught $$variant: $$failed of 12 runs failed, $$caught with a gating assertion: $$(grep -h -m 1 "\(missed a rising edge with\|rose with\)" build/bench_sim_compact_lp_$$variant/*.log | head -1)"; \
+	  else \
+	    echo "FAIL $$variant: no run failed on a gating assertion (see $$folder/bench.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+	@echo "PASS: the runs failed on every wrong variant of the gating, each on a gating assertion"
+
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script
 # through flow/grade_1g/stage.tcl.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40
-# The compact derivative runs each through flow/compact/stage.tcl.
-STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(if $(filter compact,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/compact/stage.tcl,$(PNR) -exit flow/$(1).tcl))
+# The compact derivative runs each through flow/compact/stage.tcl, and its next base through
+# flow/lp/stage.tcl, which runs the derivative's.
+STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(if $(filter compact,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/compact/stage.tcl,$(if $(filter lp,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/lp/stage.tcl,$(PNR) -exit flow/$(1).tcl)))
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 	rm -f $@
 	mkdir -p $(FLOW_DIR)/logs

@@ -197,17 +197,20 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	    -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of the six levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# Sign-off of the seven levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
 # 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
 # its own checks, its equivalence with the patched RTL and its sign-off run, then the compact
 # derivative to GDS with its spares, its own checks, the routed netlist's proof among them, and its
-# sign-off run, and last the metal-only ECO E1 on the derivative's routed database with its own
-# checks and sign-off run (tools/eco_e1.mk).
-# The levels run in two streams side by side, A0, B0 and C0 in one (each needs the one before) and
-# the grade, the derivative and E1 in the other, each stream one level after the other. A sign-off
-# run took about 25 minutes and up to about 15 GB here, so two fit beside each other. The patched
-# sources are made first, since both streams read them.
+# sign-off run, the metal-only ECO E1 on the derivative's routed database with its own checks and
+# sign-off run (tools/eco_e1.mk), and the derivative's next base with gated SRAM clocks to GDS with
+# its own checks and sign-off run.
+# The levels run in two streams side by side, A0, B0, C0 and the next base in one (each ECO needs the
+# level before) and the grade, the derivative and E1 in the other, each stream one level after the
+# other. A sign-off run took about 25 minutes and up to about 15 GB here, so two fit beside each
+# other. The patched sources are made first, since both streams read them. Once both streams have
+# ended, the next base's power by group is reported against the derivative's, and a failure of that
+# report counts as a failed own check of the next base.
 # Every level runs even when one before it fails, and the target fails unless each level says
 # SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
@@ -220,6 +223,10 @@ ifneq ($(filter compact lp,$(LEVEL)),)
 SIGNOFF_CHECKS += equivalence
 SIGNOFF_CHECK_VARS += EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(FLOW_DIR)/equivalence_final \
   EQUIV_LOG=$(FLOW_DIR)/logs/equivalence_final.log
+endif
+# The next base also lists its 24 gated macro clock pins from the clock check of every corner
+ifeq ($(LEVEL),lp)
+SIGNOFF_CHECKS += gated-clock-pins
 endif
 
 .PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0 signoff-compact
@@ -241,20 +248,23 @@ signoff-b0: b0-checks
 
 signoff:
 	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
-	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log
-	$(MAKE) --no-print-directory c0-sources compact-sources e1-sources
+	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log $(LP_DIR)/logs/signoff.log
+	$(MAKE) --no-print-directory c0-sources compact-sources e1-sources lp-sources
 	mkdir -p build/signoff
 	@status=0; \
 	{ $(MAKE) --no-print-directory signoff-a0; $(MAKE) --no-print-directory signoff-b0; \
-	  $(MAKE) --no-print-directory signoff-c0; } > build/signoff/stream_a0.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-c0; $(MAKE) --no-print-directory signoff-lp; } > build/signoff/stream_a0.log 2>&1 & \
 	stream_a0=$$!; \
 	{ $(MAKE) --no-print-directory signoff-1g; $(MAKE) --no-print-directory signoff-compact; \
 	  $(MAKE) --no-print-directory signoff-e1; } > build/signoff/stream_1g.log 2>&1 & \
 	stream_1g=$$!; \
 	wait $$stream_a0; wait $$stream_1g; \
 	cat build/signoff/stream_a0.log build/signoff/stream_1g.log; \
+	$(MAKE) --no-print-directory power-groups-lp > build/signoff/power_groups_lp.log 2>&1 \
+	  || echo power-groups-lp >> $(LP_DIR)/logs/final_checks.failed; \
+	cat build/signoff/power_groups_lp.log; \
 	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR) \
-	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR); do \
+	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR) oder_btq_compact_lp:$(LP_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -273,6 +283,20 @@ check-clock: $(FLOW_DIR)/final.odb
 	    || { status=1; grep 'cannot check' $(FLOW_DIR)/logs/clock_$$corner.log; }; \
 	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(FLOW_DIR)/logs/clock_$$corner.log; \
 	done; exit $$status
+
+# The macro clock pins with their arrival at every corner, from the clock check's list of sinks, beside
+# the gate and buffer in front of each. It fails unless every corner's report lists all 24 pins.
+.PHONY: gated-clock-pins
+gated-clock-pins:
+	@test -f $(FLOW_DIR)/reports/macro_clock_gates.txt || { echo "FAIL: missing $(FLOW_DIR)/reports/macro_clock_gates.txt"; exit 1; }
+	for corner in $(CORNERS); do \
+	  report=$(FLOW_DIR)/clock/final_$$corner.txt; \
+	  test -f $$report || { echo "FAIL: missing $$report"; exit 1; }; \
+	  awk -v corner=$$corner 'NR == FNR { gsub(/\\/, ""); pin[$$1] = $$3 ", buffer " $$8; next } \
+	    $$3 in pin { printf "%s %-48s %7.1f ps  gate %s\n", corner, $$3, $$2, pin[$$3]; found++ } \
+	    END { if (found != 24) { printf "FAIL: %d of 24 macro clock pins in the %s report\n", found, corner; exit 1 } }' \
+	    $(FLOW_DIR)/reports/macro_clock_gates.txt $$report || exit 1; \
+	done | tee $(FLOW_DIR)/clock/gated_pins.txt
 
 include tools/handoff.mk
 
@@ -488,6 +512,18 @@ signoff-compact: c0-design c0-sources
 	signoff run signoff/oder_btq_compact.toml -j 4 --out build/signoff/oder_btq_compact $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(COMPACT_DIR)/logs/signoff.log
 	@if [ -s $(COMPACT_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(COMPACT_DIR)/logs/final_checks.failed; exit 1; fi
+
+# Power by group from a sign-off run: the derivative's with the RTL duty of its macro clock pins, and
+# the next base's against the derivative's, with its gated pins' activity against that duty. Both
+# read the sign-off folders as they stand, and a missing report fails them.
+.PHONY: power-groups power-groups-lp
+power-groups: macro-duty
+	python3 scripts/power_groups.py build/signoff/oder_btq_compact --duty $(POWER_STUDY_DIR)/duty_e1/duty.csv \
+	  | tee $(POWER_STUDY_DIR)/groups_compact.txt
+
+power-groups-lp: macro-duty
+	python3 scripts/power_groups.py build/signoff/oder_btq_compact_lp --baseline build/signoff/oder_btq_compact \
+	  --duty $(POWER_STUDY_DIR)/duty_e1/duty.csv | tee $(POWER_STUDY_DIR)/groups_lp.txt
 
 # Placed-cell density of each floorplan region (lane channels, queue channel, north-east, the gap over
 # the west column, beside the queue) on one stage's DEF (REGIONS_STAGE, dplace by default)

@@ -11,8 +11,9 @@ project's own findings. S1 and S2 come from the review of the plan for the
 1.0 GHz grade, C1 and C2 from the review of the plan for the functional
 ECO C0, D1 and D2 from the review of the plan for the compact derivative, and
 E1-A to E1-E from the review of the plan for the derivative's spare cells and
-the metal-only ECO E1. Testbench runs are named by their plusargs, and runs by
-their number in runs/.
+the metal-only ECO E1, and P1 to P3 from the review of the plan for the
+derivative's next base with gated SRAM clocks. Testbench runs are named by
+their plusargs, and runs by their number in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,50 @@ their number in runs/.
        (``scripts/check_spares.py``). ``make spare-checks-bad``, in which
        they fail on a copy of the netlist with one spare flop's clock on a
        signal net.
+   * - P1
+     - The plan let the tree builder balance the macro pins behind their gates
+       as before. The released clock-tree stage takes every macro clock pin off
+       its net before the trees are built and hangs it on a buffer of its own,
+       found from the pin's net. Behind a gate that net is the gate's output,
+       so the stage stops with no tree behind the pin. Left on the gate, the x1
+       gate, which repair does not size, drives the 25 fF pin with about
+       190 ps of delay and 360 ps of transition at SS, for an insertion near
+       430 ps and a skew of about 205 ps. Searching from the gate's input
+       instead hangs the pin on the ungated tree, which bypasses the gate, and
+       the proof fails.
+     - high
+     - Tree net, gate, buffer, macro pin: one buffer a macro clock pin as
+       before, with its gate in front, both fixed beside the pin before global
+       placement. The gated net drives only the buffer. The gates and pins are
+       off the clock while the trees are built, and each gate is then fed from
+       the tree net whose arrival plus about 70 ps for gate and buffer comes
+       closest to the registers' median arrival less 10 ps.
+     - The clock check over every sink at SS, TT and FF, with the 24 macro
+       clock pins listed behind their gates and buffers (``make
+       lp-gated-clock-pins``), the proof of the routed netlist against the
+       level's RTL, and the sign-off power figure with the gated pins'
+       activity (run 025, and the level's sign-off in the release run).
+   * - P2
+     - The plan bound the gating assertion into the testbench. The sign-off
+       design check rejects a bench that reaches inside the design, E1's bench
+       already has the twelve runs that it allows, and the routed netlist is
+       flat, so no wrapper is left to bind to. Every landing would fail the
+       design check in CI.
+     - medium
+     - The assertions sit in each SRAM wrapper in the RTL patch. The routed
+       netlist carries the property through its proof against that RTL.
+     - The twelve runs on the level's RTL in the team's simulator (``make
+       lp-bench``) and in the sign-off bench, and ``make lp-bench-bad``, in
+       which every run fails on a gating assertion with the gate enable of
+       the tagged banks a cycle late and with that of the base banks tied
+       high (patches in tests/cases).
+   * - P3
+     - The level runs the derivative's stages, whose settings name E1's seven
+       kept insertion nets and stop when one is missing. The level's netlist
+       is synthesized without keep attributes, so none of them exists and the
+       floorplan step stops.
+     - low
+     - The kept-net list is a setting of the level, empty for this one. A
+       later metal-only change on this base gets its own dry run.
+     - The level's flow through global placement and stitching in CI (``make
+       lp-ci-flow``), and its flow to GDS in run 025.

@@ -2647,3 +2647,216 @@ GDS files.
        region, and so are those left.
    * - Hand-off
      - Pins and abstract equal to the derivative's.
+
+Gated SRAM clocks in the derivative's next base
+===============================================
+
+The derivative draws 102.51 mW on the workload (run 021), and 92.86 mW of it
+is in the 20 SRAM macros. The kit's views charge 1.345 pJ at every rising and
+every falling edge of a macro clock pin, whether or not the macro is enabled,
+so each of the 24 macro clock pins draws 2.29 mW at 850 MHz. The next
+full-layer base of the derivative, ``oder_btq_compact_lp``, stops each macro
+clock in the cycles where its macro neither reads nor writes. It is the
+seventh sign-off level, and the core takes it after E1.
+
+Power of the derivative
+-----------------------
+
+The derivative's sign-off power splits as follows (run 024, from run 021's
+sign-off report).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Group
+     - mW
+   * - Macros, stated power of the limits (2.0 mW a 256x64 macro, 1.2 mW a
+       128x64 one)
+     - 35.20
+   * - Macros, internal power of the 24 clock pins
+     - 54.90
+   * - Macros, other internal power, switching and leakage
+     - 2.76
+   * - Clock network (tree, 20 SRAM clock buffers, 144 clock gates)
+     - 2.85
+   * - Sequential
+     - 4.53
+   * - Combinational
+     - 2.28
+   * - Total
+     - 102.51
+
+The stated macro power and the macro leakage do not move with the design. The
+standard cells draw under 10 mW with the clock tree, so the clock pins are the
+one large item that the design controls. A count of enabled edges on E1's RTL
+(``make macro-duty``, ``test=workload``, 20,169 cycles) gives the duty of each
+pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - Enable
+     - Duty on the workload
+   * - 14 tagged banks, ``clk``
+     - ``ce_in``
+     - 43.5% to 54.3%, 47.7% on average
+   * - 2 base banks, ``clk``
+     - ``ce_in``
+     - 49.2% and 38.8%
+   * - 4 queue words, ``wclk``
+     - ``wen_in``
+     - 66.0%
+   * - 4 queue words, ``rclk``
+     - ``ren_in``
+     - 64.2%
+
+At these duties the clock pins draw 29.2 mW, so gating removes 25.7 mW and
+the block should come to about 77 mW. The 1,910 registers that are clocked in
+every cycle (about 1.3 mW of possible saving) and the clock tree are left as
+they are, since the power goal needs neither. Run 024 gives the whole study.
+
+The level
+---------
+
+The level's function is E1's, with E1's change in the RTL rather than in
+metal, so software sees E1's registers and ``REVISION`` stays 2. Its sources
+are E1's patched sources with one more patch, ``eco/lp_rtl.patch``, which
+``make lp-sources`` applies to a copy in ``build/lp_src``. It is synthesized
+with A0's script, without kept nets, and laid out in the derivative's die
+(120.53 by 241.11 um) with the derivative's pins, pin order, macro places and
+spare-cell grid and mix. It is signed off at the derivative's limits with one
+more goal: power on the workload at most 85 mW.
+
+Each layout stage runs the derivative's stage through ``flow/lp/stage.tcl``,
+which adds the level's settings (``flow/lp/settings.tcl``) after the
+derivative's, gives the floorplan the derivative's die and core instead of an
+outline sized from the level's cells (which would be 0.05 um wider), and runs
+the level's own steps. The derivative's kept-net list names E1's insertion
+nets, which a netlist synthesized without keep attributes does not have, so the
+level's list is empty (design review P3). A later metal-only change on this
+base gets its own dry run. The released levels keep their stage inputs.
+
+Gates and enables
+-----------------
+
+Each macro clock pin gets its own ``btq_clock_gate`` inside its SRAM wrapper,
+so clock gates still appear only inside wrappers. The gate's enable is the net
+that already drives the pin's enable, and the macro's enable pin stays on the
+same net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Wrapper
+     - Gate
+     - Enable
+   * - ``btq_sram_tagged``, ``btq_sram_base``
+     - ``u_clock_gate``
+     - ``chip_enable`` (to ``ce_in``)
+   * - ``btq_sram_queue``, write port
+     - ``u_write_gate``
+     - ``write_enable`` (to ``wen_in``)
+   * - ``btq_sram_queue``, read port
+     - ``u_read_gate``
+     - ``read_enable`` (to ``ren_in``)
+
+The enables are computed from registers in the cycle before the edge, as
+every macro enable already is, and the gate's latch holds the enable while
+the clock is high. The gated clock therefore has a rising edge in exactly the
+cycles where the macro reads or writes. A macro whose clock does not pulse
+keeps its word and its read data, as it does with its enable low, so the
+function is E1's. The test enable is ``scan_en``, as for every other gate, so
+in ``shift`` the macros are clocked in every cycle as before.
+
+Each wrapper also holds a pair of assertions (design review P2): with
+``scan_en`` low, a falling edge of ``clk`` after which the enable is high must
+be followed by a pulse of the gated clock in the next cycle, and one after
+which the enable is low must not. The enables change only after rising edges,
+so the value at a falling edge is the one that the next rising edge takes. The
+assertions sit in the RTL because the testbench may not reach inside the design
+and E1's bench already has the twelve runs that the sign-off bench allows. The
+routed netlist carries the property through its proof against this RTL.
+``make lp-bench-bad`` shows the twelve runs failing on a gating assertion with
+the tagged banks' gate enable a cycle late, and with the base banks' gate
+enable tied high, which leaves the function intact.
+
+Clock hook-up
+-------------
+
+A gate that drove its macro pin itself would fail. The x1 gate is not sized by
+repair, and into the 25 fF pin it gives about 190 ps of delay and 360 ps of
+transition at SS, against the 80 ps clock transition limit and 80 ps of skew.
+Each pin therefore keeps the derivative's clock buffer (``BUFx12``, the
+``clock_sram_cell`` setting) with its gate in front: tree net, gate, buffer,
+macro pin. The gated net drives only the buffer (design review P1).
+
+After the spare cells and before the first global placement,
+``flow/lp/scan_after.tcl`` inserts the buffer between each gate and its pin
+and places both on the pin's side of the macro, the buffer 2 um from the
+macro's edge at the pin's height and the gate just beyond it in the same row.
+Both are fixed and marked do-not-touch, as are the gated net and the pin's net.
+A bank's gate and buffer thus sit in its lane channel, and the two pairs of a
+queue word in the queue channel, in two adjacent rows.
+
+The released clock-tree stage takes every macro clock pin off its net, builds
+the trees, and hangs each pin on a buffer of its own fed from the tree net
+behind it. Behind a gate that net is the gate's output, so that stage would
+find no tree. At the level's clock tree, ``flow/lp/cts_open.tcl`` takes the
+gates off their clock net and the pins off their buffers before the stage
+runs, so the tree builder sees neither and the stage's own hook-up has nothing
+to do. Once the stage has ended, ``flow/lp/cts_after.tcl`` puts the pins back
+on their buffers and feeds each gate from the tree net, within 35 um of it,
+whose arrival plus 70 ps for gate and buffer (``lp_gate_delay``) and 0.5 ps/um
+of wire comes closest to the SRAM target, the registers' median arrival less
+10 ps. In run 025 every gate took a leaf net within 12.6 ps of the target, and
+the macro pins arrived 2 to 16 ps before it at SS.
+
+The enable paths start at lane and queue registers and stay inside their
+channel. They lose the gate and buffer delay to the earlier clock at the gate,
+and are read as a class of their own at placement and global routing, beside
+hold at FF into the SRAM inputs (``make lp-path-classes``).
+
+Targets
+-------
+
+``make lp-gds`` builds the level to GDS in ``build/flow_lp``,
+``make lp-final-checks`` runs its own checks and ``make signoff-lp`` its
+sign-off in both modes. ``make power-groups-lp`` reports its power by group
+against the derivative's, with each gated pin's activity in the sign-off run
+against the RTL duty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Target
+   * - Limits
+     - The derivative's, which are B0's with the derivative's outline goals,
+       and power on the workload at most 85 mW.
+   * - Function
+     - The twelve runs pass on the level's RTL with the gating assertions, and
+       on its synthesized and routed netlists. The routed netlist is proved
+       equal to the level's RTL.
+   * - Die, pins, spares
+     - The derivative's die and pin order. Spares about 2% of cell area on the
+       derivative's grid and mix.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over every sink, the 24
+       macro clock pins behind their gates and buffers included, at every
+       corner. Clock transition at most 80 ps.
+   * - Scan
+     - 16 chains within 10% of each other in length, and the shift simulation
+       through every chain.
+   * - Other
+     - SLVT at most 28% of cells, hold buffers under 10% of cell area, static
+       IR drop at most 3% per rail, four-state reset simulation, DRC and LVS
+       as at A0.
+   * - Power
+     - At most 85 mW on the workload, by group against the derivative's.
+   * - Hand-off
+     - Pin order and abstract equal to the derivative's.

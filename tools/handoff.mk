@@ -1,6 +1,7 @@
 # Hand-off views of the routed block for chip integration, one folder a level
 #
-# B0, the 1.0 GHz grade, C0, the compact derivative and E1 each replace A0 in the core, so the views of
+# B0, the 1.0 GHz grade, C0, the compact derivative, E1 and the derivative's next base each replace A0
+# in the core, so the views of
 # every level name the cell oder_btq and only the folder tells them apart. Each level is made by a
 # make of its own, with HANDOFF_LEVEL choosing its layout and modes, one after the other.
 
@@ -33,8 +34,12 @@ else ifeq ($(HANDOFF_LEVEL),e1)
 HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_compact_e1
 HANDOFF_LAYOUT = $(E1_DIR)
 HANDOFF_MODE_SUFFIX = _b0
+else ifeq ($(HANDOFF_LEVEL),lp)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_compact_lp
+HANDOFF_LAYOUT = $(LP_DIR)
+HANDOFF_MODE_SUFFIX = _b0
 else
-$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g, c0, compact or e1)
+$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g, c0, compact, e1 or lp)
 endif
 
 HANDOFF_PNR = FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
@@ -43,7 +48,7 @@ HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(HANDOFF_LAYOUT)/final.odb $(HANDOF
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-level handoff-frozen handoff-frozen-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp handoff-level handoff-frozen handoff-frozen-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=a0
@@ -52,9 +57,10 @@ handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=c0
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=compact
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=e1
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=lp
 	$(MAKE) --no-print-directory handoff-frozen
 
-handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1: handoff-%:
+handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp: handoff-%:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
 
 handoff-level: $(HANDOFF_FOLDER)/logs/check.log
@@ -101,14 +107,15 @@ $(HANDOFF_FOLDER)/logs/check.log: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT)/final.def f
 # B0 and the grade keep A0's pins and outline, so their pin order and abstract must equal A0's, and C0
 # keeps B0's. The compact derivative keeps A0's tile arrangement in its smaller die, so each of its
 # pins must stand on A0's edge at A0's place in the order along it, and E1, in metal alone, keeps the
-# derivative's pins and abstract. Both targets read the views as
-# they stand and rebuild nothing, and a missing view fails them.
+# derivative's pins and abstract, as its next base does in the derivative's die. Both targets read the
+# views as they stand and rebuild nothing, and a missing view fails them.
 HANDOFF_A0 = $(HANDOFF_DIR)/oder_btq
 HANDOFF_B0 = $(HANDOFF_DIR)/oder_btq_b0
 HANDOFF_1G = $(HANDOFF_DIR)/oder_btq_1g
 HANDOFF_C0 = $(HANDOFF_DIR)/oder_btq_c0
 HANDOFF_COMPACT = $(HANDOFF_DIR)/oder_btq_compact
 HANDOFF_E1 = $(HANDOFF_DIR)/oder_btq_compact_e1
+HANDOFF_LP = $(HANDOFF_DIR)/oder_btq_compact_lp
 HANDOFF_COMPARE_TO = python3 scripts/compare_frozen_views.py --design $(HANDOFF_DESIGN)
 HANDOFF_COMPARE = $(HANDOFF_COMPARE_TO) $(HANDOFF_A0)
 
@@ -119,7 +126,9 @@ handoff-frozen:
 	done; \
 	$(HANDOFF_COMPARE_TO) $(HANDOFF_B0) $(HANDOFF_C0) 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
 	$(HANDOFF_COMPARE) $(HANDOFF_COMPACT) --order-only 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
-	$(HANDOFF_COMPARE_TO) $(HANDOFF_COMPACT) $(HANDOFF_E1) 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
+	for level in $(HANDOFF_E1) $(HANDOFF_LP); do \
+	  $(HANDOFF_COMPARE_TO) $(HANDOFF_COMPACT) $$level 2>&1 | tee -a $(HANDOFF_DIR)/frozen.log || status=1; \
+	done; \
 	exit $$status
 
 # The comparison on copies of the B0 views with clk moved 10 um west, once in the pin order and once

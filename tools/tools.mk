@@ -154,6 +154,38 @@ lp-bench-bad: lp-sources
 	exit $$status
 	@echo "PASS: the runs failed on every wrong variant of the gating, each on a gating assertion"
 
+# Duty of the 24 SRAM macro clock pins on the workload run, from a probe bound to the macro models
+# beside the bench (tests/cases/macro_duty_probe.sv). macro-duty counts E1's RTL and macro-duty-lp
+# the next base's, whose pins are gated, so that it counts the gated clocks' own edges.
+POWER_STUDY_DIR = build/power_study
+.PHONY: macro-duty macro-duty-lp macro-duty-bad
+macro-duty: export POPPY_OFF = link
+macro-duty: e1-sources
+	mkdir -p $(POWER_STUDY_DIR)
+	python3 scripts/macro_duty.py --design $(E1_DESIGN) --simulator "$(BENCH_SIM)" \
+	  --work $(POWER_STUDY_DIR)/duty_e1 2>&1 | tee $(POWER_STUDY_DIR)/duty_e1.log
+
+macro-duty-lp: export POPPY_OFF = link
+macro-duty-lp: lp-sources
+	mkdir -p $(POWER_STUDY_DIR)
+	python3 scripts/macro_duty.py --design $(LP_DESIGN) --simulator "$(BENCH_SIM)" \
+	  --work $(POWER_STUDY_DIR)/duty_lp 2>&1 | tee $(POWER_STUDY_DIR)/duty_lp.log
+
+# The count must fail on a run that does not pass and on a saved run with one pin's count taken out
+macro-duty-bad: export POPPY_OFF = link
+macro-duty-bad: macro-duty
+	python3 scripts/macro_duty.py --design $(E1_DESIGN) --simulator "$(BENCH_SIM)" --run +test=no_such_run \
+	  --work $(POWER_STUDY_DIR)/duty_bad > $(POWER_STUDY_DIR)/duty_bad.log 2>&1; \
+	  status=$$?; cat $(POWER_STUDY_DIR)/duty_bad.log; \
+	  [ $$status -eq 1 ] && grep -q "does not end with BENCH PASS" $(POWER_STUDY_DIR)/duty_bad.log
+	grep -v "u_word\[2\]\.u_macro\.u_duty_rclk" $(POWER_STUDY_DIR)/duty_e1/simulation.log \
+	  > $(POWER_STUDY_DIR)/duty_missing_pin.log
+	python3 scripts/macro_duty.py --log $(POWER_STUDY_DIR)/duty_missing_pin.log \
+	  --work $(POWER_STUDY_DIR)/duty_missing_pin > $(POWER_STUDY_DIR)/duty_missing_pin.txt 2>&1; \
+	  status=$$?; cat $(POWER_STUDY_DIR)/duty_missing_pin.txt; \
+	  [ $$status -eq 1 ] && grep -q "3 queue read clocks" $(POWER_STUDY_DIR)/duty_missing_pin.txt
+	@echo "PASS: the duty count failed on a failing run and on a missing pin"
+
 # Layout stages, one script and one database each. The tree builder's skew bound is an option of
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script
 # through flow/grade_1g/stage.tcl.

@@ -1,0 +1,54 @@
+# Port buffers of the next base, after the repair stage has written its database
+#
+# The repair stage gives every port that switches a buffer of its own, then repairs setup, which may
+# take a buffer out again where it lies on a slow path; in this level it took out the buffer of
+# rst_n, which then drove the reset synchronizer and a register directly. Here every signal port
+# that is not a clock source, has a load or driver, and does not drive, or is not driven by, exactly
+# one buffer (a hold repair may have sized it to a hold buffer) gets one back, and every port buffer
+# is kept from later repairs. The clock-tree stage's detailed placement places them.
+set block [ord::get_db_block]
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+
+set port_buffers {}
+set inserted {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set port [$bterm getName]
+  if {[lsearch -exact $clock_sources $port] >= 0} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match HB* $master]} {
+      lappend port_buffers $inst
+      continue
+    }
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    # between the net's driver and the port only, the other loads stay on the driver
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -load_pins [get_ports $port] -buffer_name port_buffer]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -buffer_name port_buffer]
+  }
+  set inst [$block findInst [get_full_name $buffer]]
+  if {$inst eq "NULL"} {
+    error "repair: no instance for the buffer of port $port"
+  }
+  lappend port_buffers $inst
+  lappend inserted "$port [$inst getName]"
+}
+
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "repair: [llength $port_buffers] port buffers kept, [llength $inserted] put back: $inserted"
+write_db $flow_dir/repair.odb

@@ -597,6 +597,16 @@ e1-picture: $(E1_DIR)/final.def
 	test -s $(E1_DIR)/pictures/used.txt
 	$(call marked_picture,$(E1_DIR),$(E1_DIR)/pictures/used.txt,doc/layout_e1.png)
 
+# The next base's picture: placed cells at the derivative's scale, with the 24 macro clock gates and
+# their buffers outlined
+.PHONY: lp-picture
+lp-picture: $(LP_DIR)/final.def
+	mkdir -p $(LP_DIR)/pictures
+	awk '$$2 == "gate" && $$7 == "buffer" { print $$3; print $$8 }' $(LP_DIR)/reports/macro_clock_gates.txt \
+	  > $(LP_DIR)/pictures/gates.txt
+	test $$(wc -l < $(LP_DIR)/pictures/gates.txt) -eq 48
+	$(call marked_picture,$(LP_DIR),$(LP_DIR)/pictures/gates.txt,doc/layout_lp.png)
+
 # Congestion map of the global routes of any level (make congestion-map, or compact-congestion-map):
 # the fill of every gcell on the horizontal and the vertical layers, with the macros outlined. The
 # rails and pins fill M2 and M3 nearly everywhere, and the router counts the macros' own grid over

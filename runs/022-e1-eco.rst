@@ -25,8 +25,11 @@ and eight were on the QN of address bit 2, which two more loads took to 123.4 ps
 only with spares: a spare buffer drives the decode's loads, and another takes bit 2 to both decode
 gates. On the next layout the router's timing showed the one inverter of ``AGE_NOW`` at 154 ps on its
 three loads, which sit in three clusters; the read of bit 0 now takes ``AGE_NOW`` through an inverter
-of its own. That run's record of E1's figures (``runs/signoff.csv``) was kept, since the repair
-touches no path that sets them.
+of its own. That first run wrote E1's figures into ``runs/signoff.csv``, although it failed.
+They were later recorded again from a sign-off run of the repaired layout that passed
+(``make signoff-e1 SIGNOFF_FLAGS=--record``, SIGNOFF PASS with 29 checks, with the layout rebuilt from the
+files of commit 58fbe1e): hold at FF is +8.299 ps instead of +8.3 ps and the wire length 399,446 um
+instead of 399,423 um, and the other sixteen figures are unchanged.
 
 The layout
 ----------

@@ -102,7 +102,7 @@ oder_btq_compact_e1,die_area_um2,29060.5
 oder_btq_compact_e1,die_aspect,2.00045
 oder_btq_compact_e1,excepted_endpoints,4028
 oder_btq_compact_e1,exceptions,14
-oder_btq_compact_e1,hold_slack_ns,0.0083
+oder_btq_compact_e1,hold_slack_ns,0.008299
 oder_btq_compact_e1,max_delays_ns,11.176
 oder_btq_compact_e1,period_ns,1.176
 oder_btq_compact_e1,power_mw,102.515
@@ -110,4 +110,22 @@ oder_btq_compact_e1,setup_slack_ns,0.085347
 oder_btq_compact_e1,synth_cells,46893
 oder_btq_compact_e1,timed_endpoints,47578
 oder_btq_compact_e1,train_rate,0.72405
-oder_btq_compact_e1,wire_length_um,399423
+oder_btq_compact_e1,wire_length_um,399446
+oder_btq_compact_lp,bench_cycles,20169
+oder_btq_compact_lp,bench_train_cycles,11310
+oder_btq_compact_lp,bench_trained_blocks,8189
+oder_btq_compact_lp,cell_area_um2,9010.37
+oder_btq_compact_lp,core_area_um2,28028.4
+oder_btq_compact_lp,die_area_um2,29060.5
+oder_btq_compact_lp,die_aspect,2.00045
+oder_btq_compact_lp,excepted_endpoints,4028
+oder_btq_compact_lp,exceptions,14
+oder_btq_compact_lp,hold_slack_ns,0.01014
+oder_btq_compact_lp,max_delays_ns,11.176
+oder_btq_compact_lp,period_ns,1.176
+oder_btq_compact_lp,power_mw,76.7234
+oder_btq_compact_lp,setup_slack_ns,0.093423
+oder_btq_compact_lp,synth_cells,47112
+oder_btq_compact_lp,timed_endpoints,47626
+oder_btq_compact_lp,train_rate,0.72405
+oder_btq_compact_lp,wire_length_um,400355

@@ -4,7 +4,7 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at six levels. A0 is the routed layout at
+its north edge. The block exists at seven levels. A0 is the routed layout at
 850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
 keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
 1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
@@ -29,16 +29,21 @@ derivative with spare cells. It adds a register with which software requests
 an aging sweep (section Revision E1), and it replaces the derivative in the
 same hole.
 
+``oder_btq_compact_lp`` is the derivative's next full-layer base, with E1's
+function and a clock gate in front of every SRAM clock pin (section Next base
+with gated SRAM clocks). It passed sign-off in run 025 and follows E1 in the
+same hole.
+
 Views
 =====
 
-``make handoff`` writes the views of the six levels, reads each view back,
+``make handoff`` writes the views of the seven levels, reads each view back,
 and then compares the pin order and abstract of B0 and of the grade with those
 of A0, those of C0 with B0's, the order of the derivative's signal pins along
-each edge with A0's, and the pin order and abstract of E1 with the
-derivative's. ``make handoff-a0``, ``make handoff-b0``, ``make handoff-1g``,
-``make handoff-c0``, ``make handoff-compact`` and ``make handoff-e1`` write
-and check one level alone.
+each edge with A0's, and the pin order and abstract of E1 and of the next base
+with the derivative's. ``make handoff-a0``, ``make handoff-b0``, ``make
+handoff-1g``, ``make handoff-c0``, ``make handoff-compact``, ``make
+handoff-e1`` and ``make handoff-lp`` write and check one level alone.
 
 .. list-table::
    :header-rows: 1
@@ -75,6 +80,10 @@ and check one level alone.
      - the E1 ECO database in ``build/flow_e1``, made in metal on the
        derivative's routed database
      - B0's modes, since E1 adds no port
+   * - Next base
+     - ``build/handoff/oder_btq_compact_lp``
+     - the level's routed database in ``build/flow_lp`` (run 025)
+     - B0's modes, since the level adds no port
 
 Each folder holds the same set of views.
 
@@ -496,6 +505,63 @@ its floor of 4,096. Requested sweeps come on top of the periodic ones and lower
 the rate further, so the goal does not cover them. A
 core reset clears a pending request and an APB reset alone keeps it. The boot
 order of Revision C0 holds for E1 unchanged.
+
+Next base with gated SRAM clocks
+================================
+
+``oder_btq_compact_lp`` is the derivative's next full-layer base. It follows
+E1 in the core and stands in the same hole. Its function is E1's, with E1's
+change made in the RTL, so software sees E1's registers and reads
+``REVISION`` 2, and all that Revision E1 says about ``AGE_CMD`` and the boot
+order holds for it. It keeps the derivative's die, ports, pin order, macro
+places and supply straps, and ``make handoff`` checks that its pin order and
+abstract equal the derivative's.
+
+The level stops the clock of each SRAM macro in the cycles where the macro
+neither reads nor writes (Oder-BTQ specification, section Gated SRAM clocks
+in the derivative's next base). Each of the 24 macro clock pins is driven
+through a clock gate and a buffer of its own. The block draws
+76.72 mW on the workload at TT, against 102.51 mW for the derivative and E1,
+and the static IR drop falls to 1.18% on VDD and 1.04% on VSS (run 025). A
+power budget for the core can use the lower figure only with this level.
+
+In shift mode ``scan_en`` opens every gate, so each macro sees the shift
+clock as on the derivative. Nothing else changes at the ports, and the
+gates need nothing from the core.
+
+Its clock tree is its own, built with the gates in place, and its latency
+differs from the derivative's (219.8 to 267.7 ps at SS, with 47.9 ps of
+skew). The clock check measured the
+``clk`` tree over all 10,709 sinks, the 24 macro clock pins among them, on
+the extracted layout (run 025):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Minimum (ps)
+     - Maximum (ps)
+     - Skew (ps)
+     - Macro clock pins (ps)
+   * - SS
+     - 234.9
+     - 264.7
+     - 29.8
+     - 237.2 to 253.3
+   * - TT
+     - 179.3
+     - 203.2
+     - 23.9
+     - 181.2 to 194.4
+   * - FF
+     - 150.4
+     - 171.2
+     - 20.8
+     - 151.0 to 162.8
+
+A top that balances its tree to the block's clock latency must use this
+level's own timing models.
 
 Limits of the views
 ===================

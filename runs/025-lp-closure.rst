@@ -143,8 +143,8 @@ with 28 checks (``runs/025-signoff-excerpt.txt``).
 DRC ran its 258 rules with no marker, LVS and the router's checks passed, and the twelve runs passed
 on the level's RTL in the sign-off bench and on the routed netlist in its gate simulation.
 
-Power by group, from this run against E1's recorded run, whose 102.515 mW is the derivative's figure
-(``scripts/power_groups.py``; ``make power-groups-lp`` reads the derivative's own run):
+Power by group, from this run against a sign-off run of the derivative built from the same commit
+(``make power-groups-lp``):
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Power by group, from this run against E1's recorded run, whose 102.515 mW is the
 
    * - mW
      - this level
-     - E1
+     - the derivative
      - change
    * - macros
      - 67.16

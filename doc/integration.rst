@@ -531,9 +531,8 @@ gates need nothing from the core.
 
 Its clock tree is its own, built with the gates in place, and its latency
 differs from the derivative's (219.8 to 267.7 ps at SS, with 47.9 ps of
-skew). The clock check measured the
-``clk`` tree over all 10,709 sinks, the 24 macro clock pins among them, on
-the extracted layout (run 025):
+skew). The clock check measured the ``clk`` tree over all 10,709 sinks, the
+24 macro clock pins among them, on the extracted layout (run 025):
 
 .. list-table::
    :header-rows: 1

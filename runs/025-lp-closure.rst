@@ -4,7 +4,8 @@
 ``oder_btq_compact_lp`` was synthesized from E1's sources with ``eco/lp_rtl.patch`` and laid out by
 the derivative's stages with the level's settings and steps (``make lp-final-checks``), then signed
 off with ``make signoff-lp SIGNOFF_FLAGS=--record``. The flow of commit 58fbe1e built the layout
-described here, at four threads, and two builds from clean folders gave the same final DEF.
+described here, at four threads, and the release 1.5 run (run 026) built it again in a clean clone
+with the same final DEF, byte for byte.
 
 Synthesis and floorplan
 -----------------------
@@ -52,11 +53,12 @@ The worst setup paths by class at SS and hold at FF into the SRAM inputs
      - +20.1 ps
 
 The gate enables have more than 200 ps to spare, so the earlier clock at the gates costs nothing that
-matters. The first global route ended with no gcell over capacity (the derivative's first route
-left 4 tracks over on 4 gcell edges). The congestion map (``make lp-congestion-map``) shows 10,946
+matters. The first global route's last iteration left 15 tracks over capacity on 15 gcell edges,
+none of them short of tracks, against the derivative's 4 on 4 (run 021); the incremental route after
+the repair left no gcell over capacity. Where the 15 edges lie was not read. The congestion map (``make lp-congestion-map``) shows 10,946
 horizontal and 8,503 vertical gcells at 90% or more and none above 100%, with the tightest area at
-92% beside the queue channel. Region densities after detailed placement (``scripts/region_density.py`` on
-``build/flow_lp/dplace.def``) are 49.8% to 59.6% in the eight lane channels, 61.4% in the
+92% beside the queue channel. Region densities after detailed placement
+(``scripts/region_density.py`` on ``build/flow_lp/dplace.def``) are 49.8% to 59.6% in the eight lane channels, 61.4% in the
 queue channel and 53.8% in the north-east, within 0.1 point of run 021.
 
 Clock tree
@@ -70,7 +72,9 @@ the target (``reports/macro_clock_taps.txt``), and after the tree stage the macr
 Port buffers
 ------------
 
-The first sign-off run failed one item of its electrical check: ``rst_n`` had no buffer of its own.
+The first sign-off run, on the layout of commit 66a2d3e, failed one item of its electrical check:
+``rst_n`` had no buffer of its own. That run ended with the machine before its gate simulation,
+mutant, DRC, clock, constraint and goal checks had reported.
 The repair stage gives every switching port a buffer and then repairs setup, which in this level took
 the buffer of ``rst_n`` out again, so that the port drove the reset synchronizer's first flop and a
 NAND2 directly. In the derivative the same repair had left it in place. ``flow/lp/repair_after.tcl`` now runs after

@@ -62,3 +62,5 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 024-power-study,8155e09,7,duty of the 24 macro clock pins on E1's RTL and the derivative's power by group,,,,,,,,,clock pins 54.90 of 102.51 mW; duties 38.8% to 66.0%; expected saving 25.7 mW to about 76.7 mW
 025-lp-closure,58fbe1e,7,sign-off of the next base with gated SRAM clocks,93.4,0,10.1,0,0,66743,9010,73.8,SIGNOFF PASS with --record (28 checks); 76.72 mW against 102.51 mW; rst_n port buffer put back after the repair stage
 026-release,0c34a00,7,release 1.5: make signoff with release runs on the next base,93.4,0,10.1,0,0,66743,9010,73.8,SIGNOFF PASS with --release (29 checks); seven levels SIGNOFF PASS with lock counted; 76.72 mW; hand-off views of the seven levels written and checked
+022-e1-eco,58fbe1e,7,E1 recorded sign-off of the repaired layout,85.3,0,8.3,0,0,67529,9099,74.1,SIGNOFF PASS with --record (29 checks); E1's figures in runs/signoff.csv written again from a passing run (hold 8.299 ps; wire 399446 um)
+025-lp-closure,66a2d3e,7,first sign-off of the next base (failed),,,,,,,,,electrical failed: rst_n had no port buffer after the repair stage; the run ended with the machine before gatesim; mutants; drc; clocks; sdc and goals reported

@@ -1,9 +1,9 @@
 # Hand-off views of the routed block for chip integration, one folder a level
 #
-# B0, the 1.0 GHz grade, C0, the compact derivative, E1 and the derivative's next base each replace A0
-# in the core, so the views of
-# every level name the cell oder_btq and only the folder tells them apart. Each level is made by a
-# make of its own, with HANDOFF_LEVEL choosing its layout and modes, one after the other.
+# B0, the 1.0 GHz grade, C0, the compact derivative, E1, the derivative's next base and the wide
+# derivative each replace A0 in the core, so the views of every level name the cell oder_btq and only
+# the folder tells them apart. Each level is made by a make of its own, with HANDOFF_LEVEL choosing
+# its layout and modes, one after the other.
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_THREADS ?= 4
@@ -38,8 +38,12 @@ else ifeq ($(HANDOFF_LEVEL),lp)
 HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_compact_lp
 HANDOFF_LAYOUT = $(LP_DIR)
 HANDOFF_MODE_SUFFIX = _b0
+else ifeq ($(HANDOFF_LEVEL),wide)
+HANDOFF_FOLDER = $(HANDOFF_DIR)/oder_btq_wide
+HANDOFF_LAYOUT = $(WIDE_DIR)
+HANDOFF_MODE_SUFFIX = _b0
 else
-$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g, c0, compact, e1 or lp)
+$(error HANDOFF_LEVEL is $(HANDOFF_LEVEL), not a0, b0, 1g, c0, compact, e1, lp or wide)
 endif
 
 HANDOFF_PNR = FLOW_DIR=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_FOLDER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
@@ -48,7 +52,8 @@ HANDOFF_INPUTS = flow/handoff.tcl $(COMMON) $(HANDOFF_LAYOUT)/final.odb $(HANDOF
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_FOLDER)/$(HANDOFF_DESIGN),.gds .lef .v _pins.csv _func.sdc _shift.sdc \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp handoff-level handoff-frozen handoff-frozen-bad
+.PHONY: handoff handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp handoff-wide \
+  handoff-level handoff-frozen handoff-frozen-bad handoff-wide-plan handoff-wide-bad
 
 handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=a0
@@ -58,9 +63,11 @@ handoff:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=compact
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=e1
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=lp
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=wide
 	$(MAKE) --no-print-directory handoff-frozen
+	$(MAKE) --no-print-directory handoff-wide-plan
 
-handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp: handoff-%:
+handoff-a0 handoff-b0 handoff-1g handoff-c0 handoff-compact handoff-e1 handoff-lp handoff-wide: handoff-%:
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=$*
 
 handoff-level: $(HANDOFF_FOLDER)/logs/check.log
@@ -159,3 +166,42 @@ handoff-frozen-bad:
 	  if [ $$status -ne 1 ] || ! grep -q "MISS.*\bclk\b" $(HANDOFF_BAD)/order.log; then \
 	    echo "FAIL: the order comparison did not fail on clk moved past its neighbour"; exit 1; fi
 	@echo "PASS: the comparison failed on clk moved in the pin order and in the abstract, and the order comparison on clk moved along its edge"
+
+# The wide derivative has an outline of its own, so its pin order and abstract are held to its plan
+# instead: every pin on its planned edge and layer, each group in bit order, and the abstract's pin
+# shapes where the pin order has them.
+HANDOFF_WIDE = $(HANDOFF_DIR)/oder_btq_wide
+HANDOFF_WIDE_CHECK = python3 scripts/check_wide_views.py --design $(HANDOFF_DESIGN)
+
+handoff-wide-plan:
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_WIDE_CHECK) $(HANDOFF_WIDE) --def $(WIDE_DIR)/final.def 2>&1 | tee $(HANDOFF_DIR)/wide_plan.log
+
+# The plan check on copies of the wide views with clk moved, in the pin order and the abstract alike,
+# once to the middle of the east edge and once to M4 in its own place. It passes only when the check
+# fails on each copy and every miss names clk.
+HANDOFF_WIDE_BAD = $(HANDOFF_DIR)/wide_bad
+
+handoff-wide-bad:
+	rm -rf $(HANDOFF_WIDE_BAD)
+	mkdir -p $(HANDOFF_WIDE_BAD)/east $(HANDOFF_WIDE_BAD)/m4
+	awk -F, -v OFS=, 'NR == FNR { split($$0, words, " "); if (words[1] == "SIZE") { width = words[2]; height = words[4] } next } \
+	  $$1 == "clk" { $$3 = "east"; $$5 = sprintf("%.3f", width - (height - $$6)); $$6 = sprintf("%.3f", height / 2) } 1' \
+	  $(HANDOFF_WIDE)/$(HANDOFF_DESIGN).lef $(HANDOFF_WIDE)/$(HANDOFF_DESIGN)_pins.csv \
+	  > $(HANDOFF_WIDE_BAD)/east/$(HANDOFF_DESIGN)_pins.csv
+	awk '$$1 == "SIZE" { width = $$2; height = $$4 } $$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } \
+	  pin == "clk" && $$1 == "RECT" { depth = $$5 - $$3; span = $$4 - $$2; \
+	    $$2 = width - depth; $$3 = height / 2 - span / 2; $$4 = width; $$5 = height / 2 + span / 2 } 1' \
+	  $(HANDOFF_WIDE)/$(HANDOFF_DESIGN).lef > $(HANDOFF_WIDE_BAD)/east/$(HANDOFF_DESIGN).lef
+	awk -F, -v OFS=, '$$1 == "clk" { $$4 = "M4" } 1' $(HANDOFF_WIDE)/$(HANDOFF_DESIGN)_pins.csv \
+	  > $(HANDOFF_WIDE_BAD)/m4/$(HANDOFF_DESIGN)_pins.csv
+	awk '$$1 == "PIN" { pin = $$2 } $$1 == "END" && $$2 == pin { pin = "" } pin == "clk" && $$1 == "LAYER" { $$2 = "M4" } 1' \
+	  $(HANDOFF_WIDE)/$(HANDOFF_DESIGN).lef > $(HANDOFF_WIDE_BAD)/m4/$(HANDOFF_DESIGN).lef
+	for copy in east m4; do \
+	  $(HANDOFF_WIDE_CHECK) $(HANDOFF_WIDE_BAD)/$$copy > $(HANDOFF_WIDE_BAD)/$$copy.log 2>&1; status=$$?; \
+	  grep -E "MISS|PASS|FAIL" $(HANDOFF_WIDE_BAD)/$$copy.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "MISS clk:" $(HANDOFF_WIDE_BAD)/$$copy.log \
+	    || grep "MISS" $(HANDOFF_WIDE_BAD)/$$copy.log | grep -qv "MISS clk:"; then \
+	    echo "FAIL: the plan check did not fail on clk alone in the $$copy copy"; exit 1; fi; \
+	done
+	@echo "PASS: the plan check failed on clk moved to the east edge and on clk moved to M4"

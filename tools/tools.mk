@@ -190,9 +190,10 @@ macro-duty-bad: macro-duty
 # the router's own, so it reaches flow/cts.tcl through CTS_ARGS. The grade runs each stage script
 # through flow/grade_1g/stage.tcl.
 $(FLOW_DIR)/cts.odb: export CTS_ARGS = -max_skew 40
-# The compact derivative runs each through flow/compact/stage.tcl, and its next base through
-# flow/lp/stage.tcl, which runs the derivative's.
-STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(if $(filter compact,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/compact/stage.tcl,$(if $(filter lp,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/lp/stage.tcl,$(PNR) -exit flow/$(1).tcl)))
+# The compact derivative runs each through flow/compact/stage.tcl, its next base through
+# flow/lp/stage.tcl, which runs the derivative's, and the wide derivative through flow/wide/stage.tcl,
+# which runs the next base's.
+STAGE_RUN = $(if $(filter 1g,$(LEVEL)),GRADE_STAGE=$(1) $(PNR) -exit flow/grade_1g/stage.tcl,$(if $(filter compact,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/compact/stage.tcl,$(if $(filter lp,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/lp/stage.tcl,$(if $(filter wide,$(LEVEL)),COMPACT_STAGE=$(1) $(PNR) -exit flow/wide/stage.tcl,$(PNR) -exit flow/$(1).tcl))))
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/stamps/%.inputs
 	rm -f $@
 	mkdir -p $(FLOW_DIR)/logs

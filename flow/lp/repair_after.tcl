@@ -14,6 +14,22 @@ foreach clock [all_clocks] {
   }
 }
 
+# Buffers by their Liberty function: one input, and one output whose function is that input
+set buffer_cells {}
+foreach cell [get_lib_cells *] {
+  set inputs {}
+  set functions {}
+  foreach pin [get_lib_pins -of_objects $cell] {
+    switch [get_property $pin direction] {
+      input {lappend inputs [get_name $pin]}
+      output {lappend functions [$pin function]}
+    }
+  }
+  if {[llength $inputs] == 1 && $functions eq $inputs} {
+    dict set buffer_cells [get_name $cell] 1
+  }
+}
+
 set port_buffers {}
 set inserted {}
 foreach bterm [$block getBTerms] {
@@ -25,8 +41,7 @@ foreach bterm [$block getBTerms] {
   if {[llength $iterms] == 0} continue
   if {[llength $iterms] == 1} {
     set inst [[lindex $iterms 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match HB* $master]} {
+    if {[dict exists $buffer_cells [[$inst getMaster] getName]]} {
       lappend port_buffers $inst
       continue
     }

@@ -19,6 +19,7 @@ endif
 # LEVEL=c0 synthesizes the patched RTL of the C0 functional ECO, whose layout is the ECO's own.
 # LEVEL=compact lays out C0's netlist in the compact derivative's smaller die (see below).
 # LEVEL=lp lays out the derivative's next base, E1's function with gated SRAM clocks, in that die.
+# LEVEL=wide lays out the next base's netlist in an outline twice as wide as tall.
 LEVEL ?= a0
 GRADE_DIR = build/flow_1g
 C0_DIR = build/flow_c0
@@ -30,6 +31,7 @@ COMPACT_DIR = build/flow_compact
 LP_DIR = build/flow_lp
 LP_SRC = build/lp_src
 LP_RTL_FILES = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(sort $(wildcard rtl/*.sv)))
+WIDE_DIR = build/flow_wide
 ifeq ($(LEVEL),1g)
 FLOW_DIR ?= $(GRADE_DIR)
 else ifeq ($(LEVEL),compact)
@@ -38,6 +40,9 @@ RTL_FILES ?= $(C0_RTL_FILES)
 SYNTH_RTL_FILES ?= $(patsubst rtl/%,build/compact_src/rtl/%,$(sort $(wildcard rtl/*.sv)))
 else ifeq ($(LEVEL),lp)
 FLOW_DIR ?= $(LP_DIR)
+RTL_FILES ?= $(LP_RTL_FILES)
+else ifeq ($(LEVEL),wide)
+FLOW_DIR ?= $(WIDE_DIR)
 RTL_FILES ?= $(LP_RTL_FILES)
 else ifeq ($(LEVEL),c0)
 FLOW_DIR ?= $(C0_DIR)
@@ -96,11 +101,20 @@ check-scan: scan-shift
 # next base takes the derivative's settings and keeps the derivative's die.
 COMPACT_UTILIZATION = 0.68
 COMPACT_SETTINGS ?= flow/compact/settings.tcl
+# The wide derivative has its own check of outline, macro field, track phases and pins, and takes its
+# ports from the synthesized netlist.
+ifeq ($(LEVEL),wide)
+check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def $(FLOW_DIR)/synth/synth.v
+	python3 scripts/check_floorplan_wide.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def \
+	  --settings flow/settings.tcl flow/wide/settings.tcl --limits signoff/oder_btq_wide.limits.toml \
+	  --netlist $(FLOW_DIR)/synth/synth.v --tables $(NUM_TABLES)
+else
 check-floorplan: $(CHECK_DEF) $(FLOW_DIR)/scan.def
 	python3 scripts/check_floorplan.py $(CHECK_DEF) --start $(FLOW_DIR)/scan.def --settings flow/settings.tcl --tables $(NUM_TABLES) \
 	  $(if $(filter 1g,$(LEVEL)),--outline-settings flow/grade_1g/settings.tcl) \
 	  $(if $(filter compact lp,$(LEVEL)),--level-settings $(COMPACT_SETTINGS) --utilization $(COMPACT_UTILIZATION)) \
 	  $(if $(filter lp,$(LEVEL)),--outline-settings flow/lp/settings.tcl)
+endif
 
 # Each stage reruns only when the content of its inputs changes. A stamp holds the hash of the
 # inputs and is rewritten only when that hash differs, so its date moves only then.
@@ -130,8 +144,13 @@ ifeq ($(LEVEL),lp)
 LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl flow/lp/*.tcl))
 CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
 endif
-# The derivative's synthesis and its next base's read none of their layout settings
-SYNTH_LEVEL_INPUTS = $(if $(filter compact lp,$(LEVEL)),,$(LEVEL_INPUTS))
+# The wide derivative runs the next base's stages through flow/wide/stage.tcl, with its own outline steps
+ifeq ($(LEVEL),wide)
+LEVEL_INPUTS = $(sort $(wildcard flow/compact/*.tcl flow/lp/*.tcl flow/wide/*.tcl))
+CONSTRAINTS += constraints/func_b0.sdc constraints/flow_b0.sdc
+endif
+# The derivative's synthesis, its next base's and the wide derivative's read none of their layout settings
+SYNTH_LEVEL_INPUTS = $(if $(filter compact lp wide,$(LEVEL)),,$(LEVEL_INPUTS))
 
 # The B0 ECO rules name the stage inputs above, so they come after them, and the C0 ECO rules after B0's
 include tools/eco.mk
@@ -197,20 +216,21 @@ pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	    -r scripts/scale_picture.py || exit 1; \
 	done
 
-# Sign-off of the seven levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
+# Sign-off of the eight levels: A0 rebuilt to GDS with its own checks and sign-off run, then the B0
 # ECO on that database with its own checks, its equivalence with A0 and its sign-off run, then the
 # 1.0 GHz grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0 database with
 # its own checks, its equivalence with the patched RTL and its sign-off run, then the compact
 # derivative to GDS with its spares, its own checks, the routed netlist's proof among them, and its
 # sign-off run, the metal-only ECO E1 on the derivative's routed database with its own checks and
-# sign-off run (tools/eco_e1.mk), and the derivative's next base with gated SRAM clocks to GDS with
-# its own checks and sign-off run.
+# sign-off run (tools/eco_e1.mk), the derivative's next base with gated SRAM clocks to GDS with
+# its own checks and sign-off run, and the wide derivative to GDS with its own checks and sign-off run.
 # The levels run in two streams side by side, A0, B0, C0 and the next base in one (each ECO needs the
-# level before) and the grade, the derivative and E1 in the other, each stream one level after the
-# other. A sign-off run took about 25 minutes and up to about 15 GB here, so two fit beside each
+# level before) and the grade, the derivative, E1 and the wide derivative in the other, each stream
+# one level after the other. A sign-off run took about 25 minutes and up to about 15 GB here, so two fit beside each
 # other. The patched sources are made first, since both streams read them. Once both streams have
-# ended, the next base's power by group is reported against the derivative's, and a failure of that
-# report counts as a failed own check of the next base.
+# ended, the next base's power by group is reported against the derivative's and the wide
+# derivative's against the next base's, and the wide derivative's netlist is compared with the next
+# base's synthesis. A failure of any of these counts as a failed own check of its level.
 # Every level runs even when one before it fails, and the target fails unless each level says
 # SIGNOFF PASS and every own check passes. SIGNOFF_FLAGS passes --record or --release through.
 SIGNOFF_FLAGS ?=
@@ -219,13 +239,14 @@ SIGNOFF_CHECK_VARS = CHECK_DEF=$(FLOW_DIR)/final.def SCAN_NETLIST=$(FLOW_DIR)/fi
   CHECKS_DEF=$(FLOW_DIR)/final.def CHECKS_NETLIST=$(FLOW_DIR)/final.v RESET_SIM_NETLIST=$(FLOW_DIR)/final.v \
   CHECKS_DIR=$(FLOW_DIR)/checks
 # The compact derivative's routed netlist is also proved equal to the patched RTL
-ifneq ($(filter compact lp,$(LEVEL)),)
+ifneq ($(filter compact lp wide,$(LEVEL)),)
 SIGNOFF_CHECKS += equivalence
 SIGNOFF_CHECK_VARS += EQUIV_NETLIST=$(FLOW_DIR)/final.v EQUIV_DIR=$(FLOW_DIR)/equivalence_final \
   EQUIV_LOG=$(FLOW_DIR)/logs/equivalence_final.log
 endif
-# The next base also lists its 24 gated macro clock pins from the clock check of every corner
-ifeq ($(LEVEL),lp)
+# The next base and the wide derivative also list their gated macro clock pins from the clock check
+# of every corner
+ifneq ($(filter lp wide,$(LEVEL)),)
 SIGNOFF_CHECKS += gated-clock-pins
 endif
 
@@ -248,7 +269,8 @@ signoff-b0: b0-checks
 
 signoff:
 	@rm -f build/signoff/verdicts.txt $(FLOW_DIR)/logs/signoff.log $(ECO_DIR)/logs/signoff.log $(GRADE_DIR)/logs/signoff.log \
-	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log $(LP_DIR)/logs/signoff.log
+	  $(C0_DIR)/logs/signoff.log $(COMPACT_DIR)/logs/signoff.log $(E1_DIR)/logs/signoff.log $(LP_DIR)/logs/signoff.log \
+	  $(WIDE_DIR)/logs/signoff.log
 	$(MAKE) --no-print-directory c0-sources compact-sources e1-sources lp-sources
 	mkdir -p build/signoff
 	@status=0; \
@@ -256,15 +278,22 @@ signoff:
 	  $(MAKE) --no-print-directory signoff-c0; $(MAKE) --no-print-directory signoff-lp; } > build/signoff/stream_a0.log 2>&1 & \
 	stream_a0=$$!; \
 	{ $(MAKE) --no-print-directory signoff-1g; $(MAKE) --no-print-directory signoff-compact; \
-	  $(MAKE) --no-print-directory signoff-e1; } > build/signoff/stream_1g.log 2>&1 & \
+	  $(MAKE) --no-print-directory signoff-e1; $(MAKE) --no-print-directory signoff-wide; } > build/signoff/stream_1g.log 2>&1 & \
 	stream_1g=$$!; \
 	wait $$stream_a0; wait $$stream_1g; \
 	cat build/signoff/stream_a0.log build/signoff/stream_1g.log; \
 	$(MAKE) --no-print-directory power-groups-lp > build/signoff/power_groups_lp.log 2>&1 \
 	  || echo power-groups-lp >> $(LP_DIR)/logs/final_checks.failed; \
 	cat build/signoff/power_groups_lp.log; \
+	$(MAKE) --no-print-directory power-groups-wide > build/signoff/power_groups_wide.log 2>&1 \
+	  || echo power-groups-wide >> $(WIDE_DIR)/logs/final_checks.failed; \
+	cat build/signoff/power_groups_wide.log; \
+	$(MAKE) --no-print-directory wide-netlist > build/signoff/wide_netlist.log 2>&1 \
+	  || echo wide-netlist >> $(WIDE_DIR)/logs/final_checks.failed; \
+	cat build/signoff/wide_netlist.log; \
 	for level in oder_btq:$(FLOW_DIR) oder_btq_b0:$(ECO_DIR) oder_btq_1g:$(GRADE_DIR) oder_btq_c0:$(C0_DIR) \
-	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR) oder_btq_compact_lp:$(LP_DIR); do \
+	  oder_btq_compact:$(COMPACT_DIR) oder_btq_compact_e1:$(E1_DIR) oder_btq_compact_lp:$(LP_DIR) \
+	  oder_btq_wide:$(WIDE_DIR); do \
 	  name=$${level%%:*}; folder=$${level#*:}; \
 	  verdict=$$(grep -o '^SIGNOFF [A-Z]*' $$folder/logs/signoff.log 2>/dev/null | tail -1); \
 	  failed=$$(cat $$folder/logs/final_checks.failed 2>/dev/null | tr '\n' ' '); \
@@ -284,19 +313,48 @@ check-clock: $(FLOW_DIR)/final.odb
 	  sed -n '/^Clock tree at/,/^\(PASS\|FAIL\)$$/p' $(FLOW_DIR)/logs/clock_$$corner.log; \
 	done; exit $$status
 
+# Gated macro clock pins, counted by the level's settings (lp_macro_clock_pins). The count is read
+# where a recipe uses it, so that a missing or unparsed line fails that target and no other.
+MACRO_CLOCK_SETTINGS ?= flow/lp/settings.tcl
+macro_clock_pins_found = $(shell sed -n 's/^set lp_macro_clock_pins \([0-9][0-9]*\) *$$/\1/p' $(MACRO_CLOCK_SETTINGS))
+macro_clock_pins = $(if $(filter 1,$(words $(macro_clock_pins_found))),$(macro_clock_pins_found),$(error FAIL: no single lp_macro_clock_pins line in $(MACRO_CLOCK_SETTINGS)))
+
 # The macro clock pins with their arrival at every corner, from the clock check's list of sinks, beside
-# the gate and buffer in front of each. It fails unless every corner's report lists all 24 pins.
-.PHONY: gated-clock-pins
+# the gate and buffer in front of each. It fails unless every corner's report lists as many pins as
+# the settings count.
+GATED_PINS_REPORT ?= $(FLOW_DIR)/clock/gated_pins.txt
+.PHONY: gated-clock-pins gated-clock-pins-bad
 gated-clock-pins:
 	@test -f $(FLOW_DIR)/reports/macro_clock_gates.txt || { echo "FAIL: missing $(FLOW_DIR)/reports/macro_clock_gates.txt"; exit 1; }
 	for corner in $(CORNERS); do \
 	  report=$(FLOW_DIR)/clock/final_$$corner.txt; \
 	  test -f $$report || { echo "FAIL: missing $$report"; exit 1; }; \
-	  awk -v corner=$$corner 'NR == FNR { gsub(/\\/, ""); pin[$$1] = $$3 ", buffer " $$8; next } \
+	  awk -v corner=$$corner -v pins=$(macro_clock_pins) \
+	    'NR == FNR { gsub(/\\/, ""); pin[$$1] = $$3 ", buffer " $$8; next } \
 	    $$3 in pin { printf "%s %-48s %7.1f ps  gate %s\n", corner, $$3, $$2, pin[$$3]; found++ } \
-	    END { if (found != 24) { printf "FAIL: %d of 24 macro clock pins in the %s report\n", found, corner; exit 1 } }' \
+	    END { if (found != pins) { printf "FAIL: %d of %d macro clock pins in the %s report\n", found, pins, corner; exit 1 } }' \
 	    $(FLOW_DIR)/reports/macro_clock_gates.txt $$report || exit 1; \
-	done | tee $(FLOW_DIR)/clock/gated_pins.txt
+	done | tee $(GATED_PINS_REPORT)
+
+# The same list against settings that count one pin less, and against settings without the count.
+# Both must fail, the first on the count of the first corner.
+gated-clock-pins-bad:
+	mkdir -p $(FLOW_DIR)/clock/bad
+	grep -v '^set lp_macro_clock_pins ' $(MACRO_CLOCK_SETTINGS) > $(FLOW_DIR)/clock/bad/missing.tcl
+	short=$$(($(macro_clock_pins) - 1)); \
+	sed "s/^set lp_macro_clock_pins .*/set lp_macro_clock_pins $$short/" $(MACRO_CLOCK_SETTINGS) > $(FLOW_DIR)/clock/bad/short.tcl; \
+	status=0; \
+	for entry in "short:FAIL: $(macro_clock_pins) of $$short macro clock pins in the SS report" \
+	  "missing:FAIL: no single lp_macro_clock_pins line in $(FLOW_DIR)/clock/bad/missing.tcl"; do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  $(MAKE) --no-print-directory gated-clock-pins MACRO_CLOCK_SETTINGS=$(FLOW_DIR)/clock/bad/$$case.tcl \
+	    GATED_PINS_REPORT=$(FLOW_DIR)/clock/bad/$$case.txt > $(FLOW_DIR)/clock/bad/$$case.log 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -qF "$$fault" $(FLOW_DIR)/clock/bad/$$case.log; then \
+	    echo "gated-clock-pins-bad: $$case fails as it must: $$(grep -m1 -F "$$fault" $(FLOW_DIR)/clock/bad/$$case.log)"; \
+	  else \
+	    echo "gated-clock-pins-bad: $$case exits $$result without '$$fault', see $(FLOW_DIR)/clock/bad/$$case.log"; status=1; \
+	  fi; \
+	done; exit $$status
 
 include tools/handoff.mk
 
@@ -516,7 +574,7 @@ signoff-compact: c0-design c0-sources
 # Power by group from a sign-off run: the derivative's with the RTL duty of its macro clock pins, and
 # the next base's against the derivative's, with its gated pins' activity against that duty. Both
 # read the sign-off folders as they stand, and a missing report fails them.
-.PHONY: power-groups power-groups-lp
+.PHONY: power-groups power-groups-lp power-groups-wide
 power-groups: macro-duty
 	python3 scripts/power_groups.py build/signoff/oder_btq_compact --duty $(POWER_STUDY_DIR)/duty_e1/duty.csv \
 	  | tee $(POWER_STUDY_DIR)/groups_compact.txt
@@ -524,6 +582,10 @@ power-groups: macro-duty
 power-groups-lp: macro-duty
 	python3 scripts/power_groups.py build/signoff/oder_btq_compact_lp --baseline build/signoff/oder_btq_compact \
 	  --duty $(POWER_STUDY_DIR)/duty_e1/duty.csv | tee $(POWER_STUDY_DIR)/groups_lp.txt
+
+power-groups-wide: macro-duty
+	python3 scripts/power_groups.py build/signoff/oder_btq_wide --baseline build/signoff/oder_btq_compact_lp \
+	  --duty $(POWER_STUDY_DIR)/duty_e1/duty.csv | tee $(POWER_STUDY_DIR)/groups_wide.txt
 
 # Placed-cell density of each floorplan region (lane channels, queue channel, north-east, the gap over
 # the west column, beside the queue) on one stage's DEF (REGIONS_STAGE, dplace by default)
@@ -587,6 +649,67 @@ signoff-lp: lp-design lp-sources
 	  | tee $(LP_DIR)/logs/signoff.log
 	@if [ -s $(LP_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(LP_DIR)/logs/final_checks.failed; exit 1; fi
 
+# The wide derivative, oder_btq_wide: the next base's sources and synthesis, laid out by the next
+# base's stages in an outline twice as wide as tall, with the outline steps that its settings name
+# (flow/wide/), in its own folder (WIDE_DIR). `make wide-STAGE` runs any target above for it.
+WIDE_MAKE = $(MAKE) --no-print-directory LEVEL=wide FLOW_DIR=$(WIDE_DIR)
+.PHONY: wide-netlist wide-design early-wide signoff-wide
+
+wide-%: FORCE
+	$(WIDE_MAKE) $*
+
+# Its netlist must be the next base's synthesis, byte for byte
+wide-netlist: lp-sources
+	$(LP_MAKE) synth
+	$(WIDE_MAKE) synth
+	cmp $(LP_DIR)/synth/synth.v $(WIDE_DIR)/synth/synth.v
+	@echo "PASS: $(WIDE_DIR)/synth/synth.v equals the next base's synthesis"
+
+# Its description for sign-off is the next base's with the level's name
+WIDE_DESIGN = designs/oder_btq_wide.json
+
+wide-design:
+	python3 scripts/level_design.py $(WIDE_DESIGN) $(LP_DESIGN_ARGS) --check
+
+early-wide:
+	$(WIDE_MAKE) stitch
+	signoff run signoff/oder_btq_wide.toml --early $(WIDE_DIR)/stitch.def
+
+signoff-wide: wide-design lp-sources
+	rm -f $(WIDE_DIR)/logs/signoff.log
+	$(WIDE_MAKE) final-checks
+	signoff run signoff/oder_btq_wide.toml -j 4 --out build/signoff/oder_btq_wide $(SIGNOFF_FLAGS) 2>&1 \
+	  | tee $(WIDE_DIR)/logs/signoff.log
+	@if [ -s $(WIDE_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(WIDE_DIR)/logs/final_checks.failed; exit 1; fi
+
+# The floorplan check on two bad copies of the level's placed design: queue word 2 moved 0.048 um east,
+# off its track phase, and test_mode moved to the east edge. Each must fail and name its fault.
+WIDE_BAD_DIR = $(WIDE_DIR)/checks_bad
+.PHONY: wide-floorplan-bad wide-regions
+
+wide-floorplan-bad: $(WIDE_DIR)/stitch.def
+	mkdir -p $(WIDE_BAD_DIR)
+	python3 tests/cases/wide_floorplan_bad.py moved-macro $< $(WIDE_BAD_DIR)/moved_macro.def --name 'u_mdq.u_word\[2\].u_macro'
+	python3 tests/cases/wide_floorplan_bad.py east-pin $< $(WIDE_BAD_DIR)/east_pin.def --name test_mode
+	status=0; \
+	for entry in moved_macro:'(queue word 2, .* has phase ' east_pin:'pin test_mode is on the east edge'; do \
+	  case=$${entry%%:*}; fault=$${entry#*:}; \
+	  $(WIDE_MAKE) check-floorplan CHECK_DEF=$(WIDE_BAD_DIR)/$$case.def > $(WIDE_BAD_DIR)/$$case.log 2>&1; result=$$?; \
+	  if [ $$result -ne 0 ] && grep -q "$$fault" $(WIDE_BAD_DIR)/$$case.log; then \
+	    echo "wide-floorplan-bad: $$case fails as it must: $$(grep -m1 "$$fault" $(WIDE_BAD_DIR)/$$case.log)"; \
+	  else \
+	    echo "wide-floorplan-bad: $$case exits $$result without naming '$$fault', see $(WIDE_BAD_DIR)/$$case.log"; status=1; \
+	  fi; \
+	done; exit $$status
+	@echo "PASS: the floorplan check failed on a queue word off its track phase and on a pin on the east edge"
+
+# Placed-cell density of each region of the wide floorplan (lane channels, queue channel, north strip,
+# above the queue column and above the base tile) on one stage's DEF (REGIONS_STAGE, dplace by default)
+wide-regions: $(WIDE_DIR)/$(REGIONS_STAGE).def
+	mkdir -p $(WIDE_DIR)/reports
+	python3 scripts/region_density.py $< --arrangement wide --settings flow/wide/settings.tcl \
+	  --csv $(WIDE_DIR)/reports/regions_$(REGIONS_STAGE).csv | tee $(WIDE_DIR)/reports/regions_$(REGIONS_STAGE).txt
+
 # E1's picture for the documents: the placed cells of the routed layout at the derivative's scale, with every spare cell
 # that E1 uses outlined in red
 .PHONY: e1-picture
@@ -597,15 +720,29 @@ e1-picture: $(E1_DIR)/final.def
 	test -s $(E1_DIR)/pictures/used.txt
 	$(call marked_picture,$(E1_DIR),$(E1_DIR)/pictures/used.txt,doc/layout_e1.png)
 
-# The next base's picture: placed cells at the derivative's scale, with the 24 macro clock gates and
+# The next base's picture: placed cells at the derivative's scale, with the macro clock gates and
 # their buffers outlined
 .PHONY: lp-picture
 lp-picture: $(LP_DIR)/final.def
 	mkdir -p $(LP_DIR)/pictures
 	awk '$$2 == "gate" && $$7 == "buffer" { print $$3; print $$8 }' $(LP_DIR)/reports/macro_clock_gates.txt \
 	  > $(LP_DIR)/pictures/gates.txt
-	test $$(wc -l < $(LP_DIR)/pictures/gates.txt) -eq 48
+	test $$(wc -l < $(LP_DIR)/pictures/gates.txt) -eq $$((2 * $(macro_clock_pins))) \
+	  || { echo "FAIL: $(LP_DIR)/pictures/gates.txt does not list a gate and a buffer for each of $(macro_clock_pins) pins"; exit 1; }
 	$(call marked_picture,$(LP_DIR),$(LP_DIR)/pictures/gates.txt,doc/layout_lp.png)
+
+# The first global route of a level again, on its post-tree database with the stage's settings, with
+# the overflowing gcell edges of every extra round in build/.../overflow (make lp-groute-overflow)
+OVERFLOW_SETTINGS = $(if $(filter compact lp wide,$(LEVEL)),flow/compact/settings.tcl)$(if $(filter lp wide,$(LEVEL)), flow/lp/settings.tcl)
+OVERFLOW_SDC = $(if $(filter compact lp wide,$(LEVEL)),constraints/flow_b0.sdc,constraints/flow.sdc)
+.PHONY: groute-overflow
+groute-overflow: $(FLOW_DIR)/postcts.odb
+	rm -rf $(FLOW_DIR)/overflow
+	mkdir -p $(FLOW_DIR)/overflow
+	OVERFLOW_DB=$< OVERFLOW_SETTINGS="$(OVERFLOW_SETTINGS)" OVERFLOW_SDC=$(OVERFLOW_SDC) \
+	  OVERFLOW_REPORT=$(FLOW_DIR)/overflow/groute.rpt $(PNR) -exit -threads 4 scripts/groute_overflow.tcl \
+	  > $(FLOW_DIR)/logs/groute_overflow.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/groute_overflow.log; exit 1; }
+	grep -E "GRT-9038|groute_overflow:" $(FLOW_DIR)/logs/groute_overflow.log
 
 # Congestion map of the global routes of any level (make congestion-map, or compact-congestion-map):
 # the fill of every gcell on the horizontal and the vertical layers, with the macros outlined. The

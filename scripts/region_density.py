@@ -77,36 +77,25 @@ def find_tiles(design, sizes):
     return tiles
 
 
-def find_regions(tiles, core):
-    def order(tile):
-        return -1 if tile == "base table" else int(tile.split()[1])
+def tile_order(tile):
+    return -1 if tile == "base table" else int(tile.split()[1])
 
-    lanes = sorted((tile for tile in tiles if tile != "queue"), key=order)
-    west = [tile for tile in lanes if abs(bounds(tiles[tile][0])[0] - core[0]) < EPSILON]
-    east = [tile for tile in lanes if tile not in west]
-    if not west or not east:
-        raise Unreadable(f"{len(west)} tiles in the west column and {len(east)} in the east, so the columns are not found")
 
-    # Lane channels
+def channel_regions(tiles):
+    """The lane channel of every tile, base tile first, and the queue channel."""
     regions = []
-    for tile in lanes:
+    for tile in sorted((tile for tile in tiles if tile != "queue"), key=tile_order):
         bank0 = bounds(tiles[tile][0])
         bank1 = bounds(tiles[tile][1])
         span = bounds(tiles[tile][0] + tiles[tile][1])
-        name = "lane-base" if tile == "base table" else f"lane-{order(tile)}"
+        name = "lane-base" if tile == "base table" else f"lane-{tile_order(tile)}"
         regions.append((name, (bank0[2], span[1], bank1[0], span[3])))
-
-    # Queue channel and the field around it
     queue = bounds(tiles["queue"][0] + tiles["queue"][1])
     regions.append(("queue-channel", (bounds(tiles["queue"][0])[2], queue[1], bounds(tiles["queue"][1])[0], queue[3])))
-    west_edge = max(bounds(tiles[tile][0] + tiles[tile][1])[2] for tile in west)
-    west_top = max(bounds(tiles[tile][0] + tiles[tile][1])[3] for tile in west)
-    east_top = max(bounds(tiles[tile][0] + tiles[tile][1])[3] for tile in east)
-    regions.append(("north-east", (west_edge, east_top, core[2], core[3])))
-    regions.append(("west-gap", (core[0], west_top, west_edge, queue[1])))
-    if west_edge - queue[2] > EPSILON:
-        regions.append(("beside-queue", (queue[2], queue[1], west_edge, core[3])))
+    return regions
 
+
+def checked(regions):
     for index, (name, box) in enumerate(regions):
         if box[2] < box[0] - EPSILON or box[3] < box[1] - EPSILON:
             raise Unreadable(f"region {name} is inverted: {box}")
@@ -114,6 +103,44 @@ def find_regions(tiles, core):
             if overlap(box, other_box) > EPSILON:
                 raise Unreadable(f"regions {other} and {name} overlap")
     return regions
+
+
+def find_regions(tiles, core):
+    lanes = sorted((tile for tile in tiles if tile != "queue"), key=tile_order)
+    west = [tile for tile in lanes if abs(bounds(tiles[tile][0])[0] - core[0]) < EPSILON]
+    east = [tile for tile in lanes if tile not in west]
+    if not west or not east:
+        raise Unreadable(f"{len(west)} tiles in the west column and {len(east)} in the east, so the columns are not found")
+
+    # Lane and queue channels, then the field around the queue
+    regions = channel_regions(tiles)
+    queue = bounds(tiles["queue"][0] + tiles["queue"][1])
+    west_edge = max(bounds(tiles[tile][0] + tiles[tile][1])[2] for tile in west)
+    west_top = max(bounds(tiles[tile][0] + tiles[tile][1])[3] for tile in west)
+    east_top = max(bounds(tiles[tile][0] + tiles[tile][1])[3] for tile in east)
+    regions.append(("north-east", (west_edge, east_top, core[2], core[3])))
+    regions.append(("west-gap", (core[0], west_top, west_edge, queue[1])))
+    if west_edge - queue[2] > EPSILON:
+        regions.append(("beside-queue", (queue[2], queue[1], west_edge, core[3])))
+    return checked(regions)
+
+
+def find_wide_regions(tiles, core):
+    """Regions of the wide outline: tile rows along the south, the queue column at the west end of the
+    north row and the base tile on the last column, with the north strip between those two."""
+    queue = bounds(tiles["queue"][0] + tiles["queue"][1])
+    base = bounds(tiles["base table"][0] + tiles["base table"][1])
+    tagged = [bounds(sides[0] + sides[1]) for tile, sides in tiles.items() if tile not in ("queue", "base table")]
+    row_top = max(box[3] for box in tagged)
+    if abs(queue[0] - core[0]) > EPSILON or base[1] < row_top - EPSILON or queue[2] > base[0]:
+        raise Unreadable("the macros do not stand in the wide arrangement: queue column at the west core edge, "
+                         "base tile on the tile rows east of it")
+
+    regions = channel_regions(tiles)
+    regions.append(("north-strip", (queue[2], row_top, base[0], core[3])))
+    regions.append(("above-queue", (core[0], queue[3], queue[2], core[3])))
+    regions.append(("above-base", (base[0], base[3], core[2], core[3])))
+    return checked(regions)
 
 
 def blank(box=None):
@@ -222,7 +249,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", type=pathlib.Path, help="DEF after global or detailed placement")
     parser.add_argument("--settings", type=pathlib.Path, default=ROOT / "flow" / "settings.tcl",
-                        help="flow settings with the core margins")
+                        help="flow settings with the core margins, or the wide level's with wide_core_area")
+    parser.add_argument("--arrangement", choices=("compact", "wide"), default="compact",
+                        help="macro arrangement whose regions are reported (default the compact derivative's)")
     parser.add_argument("--csv", type=pathlib.Path)
     parser.add_argument("--max-density", action="append", default=[], metavar="REGION=PERCENT")
     arguments = parser.parse_args()
@@ -236,10 +265,16 @@ def main():
         sizes = kit_lef_sizes()
         if not arguments.settings.exists():
             raise Unreadable(f"{arguments.settings} is missing")
-        settings = read_settings(arguments.settings)
         design = read_def(arguments.placed)
-        core = core_box(design["die"], settings)
-        regions = find_regions(find_tiles(design, sizes), core)
+        if arguments.arrangement == "wide":
+            settings = read_settings(arguments.settings, required=("wide_core_area",))
+            core = tuple(float(value) for value in settings["wide_core_area"].split())
+            if len(core) != 4:
+                raise Unreadable(f"{arguments.settings}: wide_core_area has {len(core)} values, not 4")
+            regions = find_wide_regions(find_tiles(design, sizes), core)
+        else:
+            core = core_box(design["die"], read_settings(arguments.settings))
+            regions = find_regions(find_tiles(design, sizes), core)
         rows = summarize(tally(design, sizes, regions))
         unknown = set(limits) - {name for name, _ in rows}
         if unknown:

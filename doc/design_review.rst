@@ -11,8 +11,9 @@ project's own findings. S1 and S2 come from the review of the plan for the
 1.0 GHz grade, C1 and C2 from the review of the plan for the functional
 ECO C0, D1 and D2 from the review of the plan for the compact derivative, and
 E1-A to E1-E from the review of the plan for the derivative's spare cells and
-the metal-only ECO E1, and P1 to P3 from the review of the plan for the
-derivative's next base with gated SRAM clocks. Testbench runs are named by
+the metal-only ECO E1, P1 to P3 from the review of the plan for the
+derivative's next base with gated SRAM clocks, and W1 to W4 from the review of
+the plan for the wide derivative. Testbench runs are named by
 their plusargs, and runs by their number in runs/.
 
 .. list-table::
@@ -462,3 +463,55 @@ their plusargs, and runs by their number in runs/.
        later metal-only change on this base gets its own dry run.
      - The level's flow through global placement and stitching in CI (``make
        lp-ci-flow``), and its flow to GDS in run 025.
+   * - W1
+     - The plan had the wide level reach no stage through an execution trace
+       or a renamed command, while the next base's runner applies its
+       settings by a trace and the derivative's swaps B0's constraints by
+       renaming. Its list of steps named only the outline. Without the next
+       base's gate placement, gate hook-up and port-buffer steps, A0's
+       clock-tree stage hangs the 24 macro pins on ungated buffers, so the
+       proof against the next base's RTL fails and power returns to about
+       102.5 mW, and ``rst_n`` loses its port buffer.
+     - high
+     - The level runs the next base's runner unchanged, with every step that
+       it adds, and replaces only the floorplan stage with a step that its
+       settings name (``wide_steps``). It adds no trace or renamed command.
+       The released levels are held to byte-identical final DEFs.
+     - The level's clock report with the 24 pins behind gate and buffer, its
+       proof against the next base's RTL, its power figure and sign-off's
+       port-buffer item (run 027). A clean build of the released levels with
+       their final DEFs compared file for file (run 027).
+   * - W2
+     - The plan counted the north strip at about 5,400 um2 of rows. After the
+       base tile and the macro halos it has about 4,400 um2, so the units fill
+       about 66% before repair, and about 72% with the portrait outline's
+       2.16 um south and north margins.
+     - medium
+     - ``btq_apb`` stands above the queue column beside its west pins, and the
+       core margins are 1.08 um on every side. The fallback narrows the queue
+       channel in 0.432 um steps with the north row moved west.
+     - Region densities at placement and after repair, and the first global
+       route's overflow located by region and layer, recorded before detailed
+       routing (run 027, ``make wide-regions``, ``make
+       wide-groute-overflow``).
+   * - W3
+     - Sizing the queue channel from the remaining width puts the east queue
+       words on the M3 phase that left 265 detailed-routing faults at their
+       pins in the derivative's floorplan study, and a 2.16 um west margin
+       puts every macro on a phase never tried.
+     - medium
+     - Channel widths differ from the derivative's by whole steps of
+       0.432 um, the west core margin stays 1.08 um, and the floorplan check
+       holds every macro's x position to the phase that the derivative used
+       for its master and orientation.
+     - The level's floorplan check in CI, and ``make wide-floorplan-bad``, in
+       which it fails on a queue word moved 0.048 um off the phase. Detailed
+       routing with no faults (run 027).
+   * - W4
+     - CI took 1,636 to 1,717 s against its 30-minute bound, and the plan
+       budgeted none of the level's CI steps.
+     - medium
+     - CI takes the next base's synthesis and bench steps for the level,
+       since the netlist is the same, and adds only the level's own layout
+       steps, in a lane of its own.
+     - ``.ci/run`` on a clean clone, its time recorded in the README.

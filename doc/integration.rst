@@ -4,7 +4,8 @@ Oder-BTQ integration notes
 
 Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
-its north edge. The block exists at seven levels. A0 is the routed layout at
+its north edge. The block exists at seven released levels and a wide derivative for the next core
+(section Wide derivative). A0 is the routed layout at
 850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
 keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
 1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
@@ -37,7 +38,7 @@ same hole.
 Views
 =====
 
-``make handoff`` writes the views of the seven levels, reads each view back,
+``make handoff`` writes the views of the eight levels, reads each view back,
 and then compares the pin order and abstract of B0 and of the grade with those
 of A0, those of C0 with B0's, the order of the derivative's signal pins along
 each edge with A0's, and the pin order and abstract of E1 and of the next base
@@ -561,6 +562,79 @@ skew). The clock check measured the ``clk`` tree over all 10,709 sinks, the
 
 A top that balances its tree to the block's clock latency must use this
 level's own timing models.
+
+Wide derivative
+===============
+
+``oder_btq_wide`` is for the next core, where the block sits below the fetch unit. Its function,
+registers, ``REVISION`` 2 and netlist are the next base's (Oder-BTQ specification, section Wide
+derivative), so all that the section on the next base says about function, power and gating holds
+for it. Only the outline, the pin edges, the clock latency and the supply straps differ. Its views
+are in ``build/handoff/oder_btq_wide``, and ``make handoff`` checks its pin order and abstract
+against the edges and layers below.
+
+The die is 241.164 by 120.42 um. Pins stand in bit order within each group, and
+``oder_btq_pins.csv`` gives the order along each edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 18 26
+
+   * - Edge
+     - Pins
+     - Layers
+     - Where
+   * - South
+     - ``pred_`` of tables 1 to 4 and 5 to 7, ``pred_base_``, ``md_``, ``rdr_``,
+       ``pred_valid``, ``pred_rsp_valid`` (940)
+     - M5, M7
+     - ``pred_`` below the lane channel of their table's column, ``md_`` and ``rdr_`` from the
+       west corner to 60.1 um, the two valid pins at the middle
+   * - North
+     - ``ret_`` and ``clk`` (36)
+     - M5, M7 (``clk`` M7)
+     - centred at x = 119.4 um
+   * - West
+     - APB, ``rst_n``, ``apb_rst_n`` (84) and scan and test (34)
+     - M4, M6 (M6 beside the macros)
+     - APB at the north end, scan and test around y = 40 um
+   * - East
+     - none
+     -
+     -
+
+The clock enters on the north edge. Its latency differs from the next base's, and the clock check
+measured it over all 10,709 sinks on the extracted layout (run 027):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Minimum (ps)
+     - Maximum (ps)
+     - Skew (ps)
+     - Macro clock pins (ps)
+   * - SS
+     - 192.8
+     - 235.6
+     - 42.8
+     - 194.8 to 227.3
+   * - TT
+     - 146.2
+     - 178.1
+     - 31.9
+     - 146.2 to 170.3
+   * - FF
+     - 120.3
+     - 149.4
+     - 29.1
+     - 120.3 to 139.7
+
+The supply pins are the M9 straps, which run north-south over the whole height: 22 VDD straps from
+5.68 um and 22 VSS straps from 3.08 um, every 10.8 um. The core must feed each strap at least every
+50 um along its length, and the sign-off IR figure (1.06%, run 027) assumes feeds at 11, 61 and
+111 um. The block draws 76.85 mW on the workload at TT.
 
 Limits of the views
 ===================

@@ -2860,3 +2860,269 @@ against the RTL duty.
      - At most 85 mW on the workload, by group against the derivative's.
    * - Hand-off
      - Pin order and abstract equal to the derivative's.
+
+Wide derivative
+===============
+
+The next core turns the block's slot a quarter turn. The block sits below the
+fetch unit, so the front end meets it along a long south edge, the ROB along
+the long north edge, and the core's APB and scan along the short west edge.
+The slot keeps the derivative's area. ``oder_btq_wide`` is the eighth sign-off
+level: the next base's function and netlist (E1's function, ``REVISION`` 2,
+the 24 gated SRAM clocks) in an outline twice as wide as tall. It is a
+physical derivative only. Its sources are the next base's patched sources, and
+its netlist is the next base's synthesis, which ``make wide-netlist`` checks
+byte for byte rather than assumes.
+
+The layout cannot simply be turned. Rows run east-west, and the macros stand
+only in R0 or MY because their pins lie on one vertical edge on M4. The tiles
+therefore keep their shape (bank 0 MY, a lane channel, bank 1 R0, 59.1 um wide
+and 42 um tall, the base tile 21.6 um tall), and the field is arranged again
+for a wide, short core.
+
+Outline
+-------
+
+The core is 4426 sites by 438 rows (239.004 by 118.26 um) inside 1.08 um
+margins on every side, so the die is 241.164 by 120.42 um. That is 29,041 um2
+against the limit of 29,100 um2, with a width over height of 2.003 (limit 1.98
+to 2.02). A 439th row would give 29,106 um2. The floorplan count (flops at
+scan-flop area) puts 7,399 um2 of cells and 11,677 um2 of macros in the core,
+a starting utilization of 67.5% against the derivative's 68%.
+
+The portrait outline's 2.16 um south and north margins would leave the north
+strip 32 um tall and about 68% full, so the margins are 1.08 um on every side
+(design review W2). The macro rows start on the M4 pitch at 1.104 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 18 32
+
+   * - Edge
+     - Pins
+     - Layers
+     - Placement
+   * - South
+     - 940: ``pred_`` of each table, ``pred_base_``, ``md_``, ``rdr_``,
+       ``pred_valid``, ``pred_rsp_valid``
+     - M5, M7 alternating
+     - 0.096 um apart at least, ``pred_`` pins below the lane channel of
+       their table, the outputs of ``md_`` and ``rdr_`` below the first
+       table's lane channel and their inputs below the banks on either side,
+       the two valid pins at the middle
+   * - North
+     - 36: ``ret_`` and ``clk``
+     - M5, M7 alternating, ``clk`` on M7
+     - 0.5 um apart, centred on the strip between the queue column and the
+       base tile (``clk`` at x = 119.38 um)
+   * - West
+     - 118: APB, ``rst_n``, ``apb_rst_n``, scan and test
+     - M4, M6 alternating, M6 alone beside a macro flush with the edge
+     - 0.5 um apart, the APB group and both resets at the north end beside
+       ``btq_apb``, scan and test around one third of the height
+   * - East
+     - none
+     -
+     -
+
+Below the queue column, 355 ``md_`` and ``rdr_`` pins and the first table's
+73 share 59.2 um, so the south edge takes 0.096 um (0.192 um between pins of
+one layer). The outputs stand below a lane channel, where their buffers are
+placed. With the first table's pins spread over the whole column, the outer
+ones lay 10 um from their buffers along the south margin, and the weakest
+output buffers drove them at 130 ps against the 120 ps limit (run 027).
+
+Within each group the pins stand in bit order. Pins may stand below a macro,
+since the macros block only the layers up to M4. ``flow/wide/pins.tcl`` writes
+them from the port names and the macro places, and the hand-off's pin order
+lists them.
+
+Macro arrangement
+-----------------
+
+With the derivative's 25.704 um lane channels a tile is 59.17 um wide, so four
+tiles fill the core's width and two rows fill 84.2 um of its height, leaving a
+north strip of about 34 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Row
+     - y (um)
+     - Contents, west to east
+   * - South
+     - 1.104
+     - Tables 1 to 4, each bank 0 abutting the bank 1 to its west
+   * - North
+     - 43.296
+     - The queue column (words 0 and 1 MY at 1.08 um, words 2 and 3 R0 at
+       51.784 um, its channel 42.304 um), then tables 5 to 7 above tables 2
+       to 4
+   * - Base
+     - 85.488
+     - The base tile on table 7, bank 0 at 178.632 um and bank 1 at 221.08 um
+
+The tile columns' bank 0 macros stand at 1.08, 60.248, 119.432 and
+178.616 um and their bank 1 macros at 43.528, 102.712, 161.896 and 221.08 um.
+The channels of a column run straight through both rows, and each carries two
+lanes and the ``pred_`` wires of the upper table. The queue words reach from
+43.296 to 110.688 um, into the strip. The ``md_`` and ``rdr_`` wires reach the
+queue channel from the south edge over table 1 on M5 and M7.
+
+The north strip east of the queue column holds ``btq_retire``, ``btq_train``,
+``btq_csr`` and the request transport registers, with the base tile at its
+east end. ``btq_apb`` stands in the rows above the queue column, beside its
+pins. ``flow/wide/macros.tcl`` places the macros from their masters and
+instance names.
+
+Track phase
+-----------
+
+A queue channel of 24.0 um moved the derivative's east queue words off their
+M3 phase and left 265 detailed-routing faults at their pins (run 017). Every
+channel width therefore differs from the derivative's by whole steps of
+0.432 um, the least common multiple of the M3, M5 and site pitches, and the
+west core margin stays 1.08 um (design review W3). The queue channel is the
+derivative's 24.16 um plus 42 steps. Bank 1 macros stand where an M5 track
+passes just outside their pin edge, as at A0.
+
+Each macro's x position modulo 0.432 um must then be one that the derivative's
+passing floorplan used for the same master and orientation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Master
+     - Orientation
+     - Phase (um)
+   * - ``fakeram_256x64``
+     - MY
+     - 0.216 or 0.200
+   * - ``fakeram_256x64``
+     - R0
+     - 0.328
+   * - ``fakeram7_128x64``
+     - MY
+     - 0.216
+   * - ``fakeram7_128x64``
+     - R0
+     - 0.328
+   * - ``fakeregfile_128x64``
+     - MY
+     - 0.216
+   * - ``fakeregfile_128x64``
+     - R0
+     - 0.376
+
+The base tile's bank 0 therefore stands 16 nm east of table 7's, at
+178.632 um, which keeps the derivative's base channel of 25.728 um. The
+level's floorplan check holds every macro to this table.
+
+Clock
+-----
+
+The clock pin is on the north edge at the middle of the strip, above the
+training logic, and the tree builder places the root buffer beside it. The
+farthest sinks, in the south corners, are about 280 um of wire from the root
+against about 330 um in the derivative. The 24 macro clock pins keep the next
+base's hook-up (tree net, gate, buffer, macro pin), with gate and buffer fixed
+beside the pin and the tap chosen by arrival.
+
+Power grid
+----------
+
+M1 to M8 keep the derivative's pitches. The M9 straps, which are the supply
+pins, run north-south, so the wide die has 22 of each rail (VDD from 5.68 um,
+VSS from 3.08 um, every 10.8 um), each 118.3 um long. The core's grid feeds
+each strap every 50 um along its length, at 11, 61 and 111 um, as the
+sign-off description states.
+
+Spares and kept nets
+--------------------
+
+The derivative's cluster mix and grid pitch (12 um) are laid again over the
+new rows, and clusters are added where a point of a row is more than 9 um from
+one. The kept-net list is empty, as in the next base.
+
+Stages
+------
+
+The level runs the next base's stages, with every step that they add (gates
+and buffers placed beside the macro clock pins, the gates taken off the clock
+during the tree build and hung on tapped nets after it, port buffers put back
+after repair, the spare cells, the spare-flop checks). This keeps the proof
+against the next base's RTL and the power goal (design review W1).
+
+``flow/wide/stage.tcl`` reads the level's settings (``flow/wide/settings.tcl``)
+and runs the next base's runner. The settings name a step for each stage that
+the outline changes (``wide_steps``). Two stages differ:
+
+* ``flow/wide/floorplan.tcl`` sets the die and core, places the macros
+  (``flow/wide/macros.tcl``) and the pins (``flow/wide/pins.tcl``), cuts the
+  rows round the macro halos and ends with the derivative's kept-net step.
+* ``flow/wide/repair.tcl`` runs A0's repair and the next base's port-buffer
+  step, then gives a port buffer whose net spans more than 80 um a
+  ``BUFx12f`` (``wide_port_buffer_reach``). The buffer of ``test_mode``, which
+  the next base's step puts back after repair and keeps from later repairs,
+  drives loads in the queue channel and in the north strip over 151 um, and
+  as a ``BUFx2`` it gave 240 ps of transition at SS (run 027).
+
+The power grid, the spare grid and the clock root need no step of their own,
+since those stages find the core, the rows and the clock pin by query.
+
+The next base's runner hands the floorplan its own die and core through
+``lp_die_area`` and ``lp_core_area``, so the floorplan step sets these two from
+the level's settings. The level adds no execution trace and renames no command,
+and the released stage scripts gain no hook. The one released script that
+changed with this level is the next base's port-buffer step, which now tells a
+buffer by its Liberty function instead of its name, and the next base's final
+DEF stays byte for byte as it was.
+
+Targets
+-------
+
+``make wide-gds`` builds the level to GDS in ``build/flow_wide``,
+``make wide-final-checks`` runs its own checks and ``make signoff-wide`` its
+sign-off in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Target
+   * - Limits
+     - The next base's, with the outline turned: width over height 1.98 to
+       2.02, die at most 29,100 um2, power on the workload at most 85 mW.
+   * - Function
+     - The next base's. The twelve runs pass on the level's synthesized and
+       routed netlists, the routed netlist is proved equal to the next base's
+       RTL, and the netlist equals the next base's synthesis.
+   * - Pins
+     - As in the table above.
+   * - Regions
+     - Free area and density of each region at placement and after repair,
+       against the derivative's, and the congestion map and overflow of the
+       first global route before detailed routing.
+   * - Clock tree
+     - Insertion at most 350 ps and skew at most 80 ps over every sink, the 24
+       gated macro pins included, at every corner. Clock transition at most
+       80 ps.
+   * - Scan
+     - 16 chains within 10% of each other in length, spare flops counted
+       apart, and the shift simulation through every chain.
+   * - Spares
+     - About 2% of cell area on the derivative's mix and pitch, farthest row
+       point about 9 um.
+   * - Other
+     - SLVT at most 28% of cells, hold buffers under 10% of cell area, static
+       IR drop at most 3% per rail, four-state reset simulation, DRC and LVS
+       as at A0.
+   * - Power
+     - At most 85 mW on the workload, by group against the next base's
+       76.72 mW.

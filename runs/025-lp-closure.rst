@@ -53,13 +53,70 @@ The worst setup paths by class at SS and hold at FF into the SRAM inputs
      - +20.1 ps
 
 The gate enables have more than 200 ps to spare, so the earlier clock at the gates costs nothing that
-matters. The first global route's last iteration left 15 tracks over capacity on 15 gcell edges,
-none of them short of tracks, against the derivative's 4 on 4 (run 021); the incremental route after
-the repair left no gcell over capacity. Where the 15 edges lie was not read. The congestion map (``make lp-congestion-map``) shows 10,946
+matters. The first global route had 15 tracks over capacity on 15 gcell edges after its second extra round,
+none of them short of tracks, and its third round cleared them, as the derivative's route cleared
+its 4 on 4 after its first round (run 021). The incremental route after the repair left no gcell over
+capacity. Where the 15 edges lie is given below. The congestion map (``make lp-congestion-map``) shows 10,946
 horizontal and 8,503 vertical gcells at 90% or more and none above 100%, with the tightest area at
-92% beside the queue channel. Region densities after detailed placement
+92% over the east upper queue word. Region densities after detailed placement
 (``scripts/region_density.py`` on ``build/flow_lp/dplace.def``) are 49.8% to 59.6% in the eight lane channels, 61.4% in the
 queue channel and 53.8% in the north-east, within 0.1 point of run 021.
+
+Where the first global route overflowed
+---------------------------------------
+
+``make lp-groute-overflow`` runs the stage's first global route again on a copy of
+``build/flow_lp/postcts.odb``, with the stage's settings, constraints, routing layers, 25% layer
+adjustment and four threads, and adds ``-congestion_report_file`` and
+``-congestion_report_iter_step 1`` to its ``global_route`` so that the router lists the overflowing
+gcell edges after every extra round. The repeat gave the figures of
+``logs/groute.log`` exactly (5,455 tracks after the first routes, then 78, 22 and 15, 526,653 vias and
+525,829 um of wire). The 15 tracks on 15 edges are the overflow after the second extra round. The
+third round removed them and the route ended with none, as the derivative's route did after its 4 on
+4 of the first extra round. The router lists these edges from its two-dimensional stage without a
+layer, so the layer was read from the gcell grid.
+
+All 15 edges lie in one gcell row (y 221.16 to 221.73 um) over the east upper queue word
+``u_mdq.u_word[2]``, from the gcell that holds its west pin edge (x 33.64 um) to the one that holds
+its east edge (x 42.0 um). The macro blocks M1 to M4, so M6 is the only horizontal layer over it, with
+6 tracks a gcell after the adjustment, and 7 nets wanted to cross. None of them is a read data net.
+They join cells in the field east of the queue tile to cells in the queue channel, among them the
+buffered write address bits 1 and 2 of words 2 and 3 and write data bit 14 of word 0. After the route
+M6 is at capacity across word 2 on 29 gcell rows between 203.5 and 230.9 um, and the tightest area of
+the log, (37.6, 215.5) to (39.9, 217.7) um, lies in the same band. The derivative's route fills that
+band as well (26 rows) but cleared it in its first extra round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 46 16
+
+   * - route
+     - edges
+     - where
+     - layer
+   * - this level, extra round 1
+     - 22
+     - 15 over queue word 2 (y 224.01 to 224.58 um), 2 in the queue channel beside its pin edge,
+       4 in the lane channels of tables 1, 3 and 5, 1 in the field north of table 7
+     - M6 over the word, others horizontal or vertical
+   * - this level, extra round 2
+     - 15
+     - over queue word 2, x 33.63 to 42.18 um, y 221.16 to 221.73 um
+     - M6
+   * - this level, extra round 3
+     - 0
+     -
+     -
+   * - the derivative, extra round 1
+     - 4
+     - lane channels of table 4 (x 88.92 um, y 21.09 and 35.34 um) and table 3 (x 39.90 um,
+       y 149.34 and 149.91 um)
+     - vertical
+
+So the overflow was concentrated at the queue tile on M6, but it came from traffic across the whole
+width of word 2 and not from pin access at its pin edge or from the read data, and no lane channel
+took part in the last two rounds. M6 over the east queue word is full in both levels, so more traffic
+between the field and the queue channel will overflow there first.
 
 Clock tree
 ----------

@@ -64,3 +64,5 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 026-release,0c34a00,7,release 1.5: make signoff with release runs on the next base,93.4,0,10.1,0,0,66743,9010,73.8,SIGNOFF PASS with --release (29 checks); seven levels SIGNOFF PASS with lock counted; 76.72 mW; hand-off views of the seven levels written and checked
 022-e1-eco,58fbe1e,7,E1 recorded sign-off of the repaired layout,85.3,0,8.3,0,0,67529,9099,74.1,SIGNOFF PASS with --record (29 checks); E1's figures in runs/signoff.csv written again from a passing run (hold 8.299 ps; wire 399446 um)
 025-lp-closure,66a2d3e,7,first sign-off of the next base (failed),,,,,,,,,electrical failed: rst_n had no port buffer after the repair stage; the run ended with the machine before gatesim; mutants; drc; clocks; sdc and goals reported
+027-wide-closure,8cafc6a,7,first sign-off of the wide derivative (failed),66.4,0,10.5,17,0,66951,9048,73.7,electrical failed: 13 pins over the transition limit at SS (test_mode's port buffer at 243 ps; table 1 pred_row outputs up to 130 ps); record had no row yet; first layout of the plan
+027-wide-closure,8cafc6a,7,sign-off of the wide derivative,79.1,0,12.8,10,0,66994,9056,73.7,SIGNOFF PASS with --record (28 checks); 76.85 mW; north strip 55.1% after repair; first global route ends 10 tracks on 10 edges over the east queue words

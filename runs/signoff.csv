@@ -129,3 +129,21 @@ oder_btq_compact_lp,synth_cells,47112
 oder_btq_compact_lp,timed_endpoints,47626
 oder_btq_compact_lp,train_rate,0.72405
 oder_btq_compact_lp,wire_length_um,400355
+oder_btq_wide,bench_cycles,20169
+oder_btq_wide,bench_train_cycles,11310
+oder_btq_wide,bench_trained_blocks,8189
+oder_btq_wide,cell_area_um2,9056.35
+oder_btq_wide,core_area_um2,28264.6
+oder_btq_wide,die_area_um2,29041
+oder_btq_wide,die_aspect,2.00269
+oder_btq_wide,excepted_endpoints,4028
+oder_btq_wide,exceptions,14
+oder_btq_wide,hold_slack_ns,0.012767
+oder_btq_wide,max_delays_ns,11.176
+oder_btq_wide,period_ns,1.176
+oder_btq_wide,power_mw,76.8452
+oder_btq_wide,setup_slack_ns,0.07914
+oder_btq_wide,synth_cells,47112
+oder_btq_wide,timed_endpoints,47626
+oder_btq_wide,train_rate,0.72405
+oder_btq_wide,wire_length_um,397097

@@ -1,0 +1,986 @@
+Sign-off levels and releases
+============================
+
+Oder-BTQ is implemented flat in ASAP7 at 850 MHz (1176 ps), with seven tagged tables, 20 SRAM
+macros and 46,833 synthesized cells, and it is signed off at seven levels. Each level has its own
+sign-off configuration in ``signoff/``, and each run that decided something has a record in
+``runs/``. The README gathers the main figures of every level in one table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - level
+     - sign-off name
+     - what it is
+   * - A0
+     - ``oder_btq``
+     - the routed block
+   * - B0
+     - ``oder_btq_b0``
+     - a timing ECO on the A0 database
+   * - the 1.0 GHz grade
+     - ``oder_btq_1g``
+     - the 1.0 GHz speed grade, built from the same RTL in the same outline and pins at a 1000 ps
+       clock
+   * - C0
+     - ``oder_btq_c0``
+     - a functional ECO on the routed B0 database that adds ``TABLE_CTRL``, a register that bars
+       tagged tables from allocation
+   * - the compact derivative
+     - ``oder_btq_compact``
+     - C0's function laid out from its own netlist in a die of 78% of A0's area at 68% starting
+       utilization, with 125 clusters of spare cells
+   * - E1
+     - ``oder_btq_compact_e1``
+     - a metal-only ECO on the derivative's routed database that adds ``AGE_CMD``, a register
+       through which software asks for an aging sweep
+   * - the next base
+     - ``oder_btq_compact_lp``
+     - the derivative's next base, E1's function with a clock gate in front of every SRAM clock
+       pin, which brings the block's power on the workload from 102.5 to 76.7 mW
+
+Releases
+--------
+
+Release 1.5 is commit 0c34a00 (run 026). From a clean checkout of that commit, with the locked
+limits beside it before the first level started, one ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt A0 from the RTL to GDS and applied the B0 and C0 ECOs to it, built the 1.0 GHz grade, built
+the compact derivative with its spare cells, applied E1 to the derivative's routed database in metal
+alone, and built the derivative's next base with its gated SRAM clocks. The seven sign-off runs were
+release runs, and every one gave SIGNOFF PASS in both modes at SS, TT and FF, with its lock check and
+every own check, in 155 minutes (the levels ran in two streams). ``make handoff`` then wrote and
+checked the views of the seven levels, with E1's and the next base's pins and abstract equal to the
+derivative's, and every bad-input target failed its bad input as it must.
+
+CI passed on a clean clone of 58fbe1e (43 steps, 1636 s while two sign-off runs shared the
+machine), and the commits from there to 0c34a00 add the picture target and documents. CI also
+passed on a clean clone of 6165429, which moves two bench checks of CI into its second lane (43
+steps, 1646 s). The commits after it change only documents and run records.
+
+The released RTL is frozen at commit bdb1fd0. C0's change to it is ``eco/c0_rtl.patch``, E1's is
+``eco/e1_rtl.patch`` on top of it and the next base's is ``eco/lp_rtl.patch`` on top of E1's, each
+applied to a copy, and E1's change in metal is ``eco/e1_gates.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - release
+     - commit
+     - release run
+     - levels signed off
+   * - 1.0
+     - 6511006
+     - run 010
+     - A0 and B0
+   * - 1.1
+     - f055c68
+     - run 012
+     - three, with the 1.0 GHz grade
+   * - 1.2
+     - ffb502c
+     - run 014
+     - four, with C0
+   * - 1.3
+     - 992db5e
+     - run 019
+     - five, with the compact derivative
+   * - 1.4
+     - 84754e6
+     - run 023
+     - six, with E1
+   * - 1.5
+     - 0c34a00
+     - run 026
+     - all seven, with the next base
+
+What is closed
+--------------
+
+* The specification, interface, design review table and integration notes, the reference model
+  and the three model checks, and the full-size RTL and its testbench (ten runs, in Verilator and
+  in the simulator).
+* The constraints of both modes at each level, and the flow from RTL to GDS with the B0 ECO.
+* The 1.0 GHz grade from the released RTL to GDS in the released outline and pins.
+* The C0 functional ECO on the B0 database with its patches, new run, own checks and sign-off
+  (runs 013, 015 and 016), and its eleven runs in the simulator from make (``make c0-bench``).
+* The compact derivative at 68% to GDS, with its region budgets, congestion map, own checks and
+  sign-off (runs 017 and 018), and since release 1.3 with its own synthesis of the kept copy, 125
+  clusters of spare cells and its sign-off again (runs 020 and 021).
+* E1, the metal-only ECO that adds ``AGE_CMD``, with its patches, new run and wrong variants, its dry
+  run before the base was final (run 020), its binding, edit and incremental route, its own checks
+  with the metal-only comparison and its sign-off (runs 022 and 023).
+* The derivative's next base with gated SRAM clocks, with its power study (run 024), its patch,
+  gating assertions and wrong variants, its layout, own checks and recorded sign-off at 76.72 mW
+  (run 025).
+* The sign-off of the seven levels from one ``make signoff`` and the release 1.5 run (run 026), and
+  the hand-off views of every level.
+
+No sign-off item is pending at any level, so there is no ``signoff/pending``.
+
+A0 and B0
+---------
+
+.. image:: layout.png
+   :alt: routed A0 layout, table field in the south-west, queue macros in the north-west
+   :height: 400
+
+A0 is the routed block, and B0 is a timing ECO on its database with a hold uncertainty of 10 ps
+and a data transition limit of 120 ps. Every figure below comes from the release 1.0 run, run 010,
+at commit 6511006 (A0 unless the row names B0), and the release 1.1 to 1.5 runs, run 012 at commit
+f055c68, run 014 at commit ffb502c, run 019 at commit 992db5e, run 023 at commit 84754e6 and run 026
+at commit 0c34a00, gave the same figures. ``runs/010-release-excerpt.txt`` holds excerpts of both
+sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - target
+     - limit
+     - result
+     - from
+   * - clock, setup at SS (func)
+     - 1176 ps
+     - +32.6 ps WNS (B0 +32.6 ps)
+     - sign-off
+   * - hold at every corner, both modes, 5 ps uncertainty
+     - 0 ps
+     - +11.0 ps WNS at FF
+     - sign-off
+   * - B0 hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +6.1 ps WNS at FF
+     - B0 sign-off
+   * - size
+     - 48,000 cells planned, at most 72,000
+     - 46,581 cells, buffers and ties aside (46,833 synthesized, 59,109 placed)
+     - sign-off size check
+   * - training rate (``test=workload``)
+     - at least 0.66667
+     - 0.72405
+     - sign-off goal
+   * - outline
+     - at most 37,120 um2, aspect 1.98 to 2.02, 53% starting utilization
+     - 136.24 x 272.43 um (37,116 um2, 1.9996), 53.00%
+     - sign-off goals, floorplan check
+   * - clock insertion and skew, every sink
+     - 350 ps, 80 ps
+     - 302.9 ps, 66.3 ps at SS
+     - clock check
+   * - clock transition
+     - 80 ps (60 ps at TT in sign-off)
+     - 67.8 ps at SS (42.0 ps at TT)
+     - clock check (sign-off)
+   * - port skew, ``clk``
+     - 58.8 ps
+     - 29.4 ps at SS
+     - sign-off
+   * - data transition
+     - 160 ps (B0 120 ps)
+     - 140.7 ps at SS (B0 105.8 ps)
+     - sign-off
+   * - static IR drop, feeds every 50 um on each M9 strap
+     - 3%
+     - 1.77% VDD, 1.20% VSS (B0 the same)
+     - sign-off
+   * - SLVT share
+     - at most 28%
+     - 0.6%
+     - own check
+   * - hold buffers
+     - under 10% of cell area
+     - 3.67% (B0 3.66%)
+     - own check
+   * - scan chains
+     - 16, within 10%
+     - 16 of 671 to 672 flops, shift passes on both levels
+     - floorplan check, shift simulation
+   * - lane channel density (R10)
+     - near 55%
+     - 48.5% to 55.2% after detailed placement
+     - flow report
+   * - DRC, LVS, router
+     - no error beyond a stock block's
+     - 0 markers, pass, 0 violations
+     - sign-off
+   * - coverage
+     - 90% of lines and branches
+     - 100%, 99.72%
+     - sign-off
+   * - mutants caught
+     - 85% of 30, 70% of 20
+     - 96.7% (29), 90% (18)
+     - sign-off
+   * - B0 instances added and moved
+     - 3%, 2%
+     - 1.14% (675), 0
+     - B0 sign-off goals
+   * - B0 pins and abstract
+     - equal to A0's
+     - equal
+     - hand-off check
+
+Power on the workload is 102.4 mW at both levels, 92.9 mW of it in the SRAMs.
+
+Open at A0 and B0:
+
+* B0 meets hold at FF with 6.1 ps to spare, and the core's flat timing may read less at the
+  block's inner paths. A later ECO that needs more margin must raise the repair margin or
+  mend that path by name. The grade keeps 12.8 ps.
+
+The 1.0 GHz grade
+-----------------
+
+.. image:: layout_1g.png
+   :alt: routed layout of the 1.0 GHz grade, with the macros and pins where A0 has them
+   :height: 400
+
+The grade is built from the released RTL at a 1000 ps clock, in A0's outline and with A0's pins.
+Its settings, stage runner and steps are in ``flow/grade_1g/``, and its description (design.json at
+1.0 ns) is in ``designs/``. Every figure below comes from the release 1.1 run, run 012 at commit
+f055c68, which gave the figures of the grade's recorded sign-off run in run 011, and the release
+1.2 to 1.5 runs, runs 014, 019, 023 and 026, gave the same figures. ``runs/012-release-excerpt.txt``
+holds excerpts of its sign-off report, and run 011 records how the margins were found. Flow figures
+are the flow's own timing of the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 32 20
+
+   * - target
+     - limit
+     - result
+     - from
+   * - clock, setup at SS (func)
+     - 1000 ps
+     - +35.1 ps WNS
+     - sign-off
+   * - hold at every corner, both modes, 10 ps uncertainty
+     - 0 ps
+     - +12.8 ps WNS at FF
+     - sign-off
+   * - port budgets: fetch in and out, retire in and ``ret_ready``
+     - 530, 470 and 650 ps outside the block
+     - met; inside the block 380.4 of 435 ps (fetch inputs), 375.5 of 495 ps (fetch outputs),
+       256.0 of 315 ps (retire inputs), 197.7 of 315 ps (``ret_ready``)
+     - sign-off slack; flow report
+   * - size
+     - 48,000 cells planned, at most 72,000
+     - 46,872 cells, buffers and ties aside (47,150 synthesized, 65,475 placed)
+     - sign-off size check
+   * - training rate (``test=workload`` at 1.0 ns)
+     - at least 0.66667
+     - 0.72378
+     - sign-off goal
+   * - outline, pins and abstract
+     - A0's: at most 37,120 um2, aspect 1.98 to 2.02; pins and abstract equal to A0's
+     - 136.24 x 272.43 um (37,116 um2, 1.9996); pin order and abstract equal to A0's
+     - sign-off goals, floorplan check, hand-off check
+   * - clock insertion and skew, every sink
+     - 350 ps, 80 ps
+     - 298.8 ps, 60.7 ps at SS (228.9 and 43.1 at TT, 192.6 and 33.5 at FF)
+     - clock check
+   * - clock transition
+     - 80 ps (60 ps at TT in sign-off)
+     - 66.8 ps at SS (41.4 ps at TT)
+     - clock check (sign-off)
+   * - port skew, ``clk``
+     - 50 ps
+     - 18.7 ps at SS
+     - sign-off
+   * - data transition
+     - 120 ps
+     - 104.6 ps at SS
+     - sign-off
+   * - static IR drop, feeds every 50 um on each M9 strap, SRAMs at 2.35 and 1.41 mW
+     - 3%
+     - 2.07% VDD, 1.41% VSS
+     - sign-off
+   * - SLVT share
+     - at most 28%
+     - 0.6% (12.2% LVT, 87.2% RVT)
+     - own check, flow report
+   * - hold buffers
+     - under 10% of cell area
+     - 5.25%
+     - own check
+   * - scan chains
+     - 16, within 10%
+     - 16 of 671 to 672 flops, shift passes
+     - floorplan check, shift simulation
+   * - four-state reset simulation
+     - passes on the RTL and the routed netlist
+     - passes
+     - own check
+   * - DRC, LVS, router
+     - no error beyond a stock block's
+     - 0 markers, pass, 0 violations
+     - sign-off
+   * - coverage, mutants
+     - as A0
+     - 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+   * - power on the workload
+     - recorded, no bound
+     - 120.2 mW against A0's 102.4 mW (+17.4% for a 17.6% faster clock), 108.7 mW in the SRAMs;
+       leakage 2.62 mW at TT against 2.61 mW
+     - sign-off
+
+Open at the grade:
+
+* The grade reuses A0's stage scripts through ``flow/grade_1g/stage.tcl``, which replaces the
+  settings, the constraints file and the outline by wrapping three commands. A change to how an A0
+  script reads its settings or constraints must keep those names, or the grade's stages stop with
+  an error.
+
+C0
+--
+
+.. image:: layout_c0.png
+   :alt: C0 layout, placed cells only, with the cells that the ECO added outlined in red beside the training decode
+   :height: 400
+
+C0 is a functional ECO on the routed B0 database with B0's limits (1176 ps at SS, 10 ps hold
+uncertainty, 120 ps data transition), and is measured against B0. Its ECO scripts are in ``flow/``,
+its patches to copies of the released RTL, testbench and model in ``eco/``, and its description
+(design.json with the patched sources and the new run) in ``designs/``. Every figure below comes
+from C0's recorded sign-off run, run 013 (``runs/013-c0-eco.rst``, with
+``runs/013-signoff-excerpt.txt`` and the full list of changes in ``runs/013-c0-changes.txt``). The
+release 1.2 run (run 014) and the runs after the two fixes that make the patch reproducible gave
+the same figures, but for a worst data transition of 115.4 ps in run 015 and, in run 016, 358 cells
+added (40 repair buffers), 1,002 nets rerouted by sign-off's count and a worst data transition of
+111.1 ps. Run 016 is the C0 that HEAD builds, which the release 1.3, 1.4 and 1.5 runs (runs 019, 023
+and 026) rebuilt with the same changes, and ``runs/016-c0-changes.txt`` lists them. B0's figures
+are from run 012.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 30 18
+
+   * - target
+     - limit
+     - result (B0 for comparison)
+     - from
+   * - cells added
+     - at most 1% of B0's instances
+     - 357 (0.60%): 311 cells of logic, 7 scan flops, 39 repair buffers
+     - sign-off frozen and goals
+   * - cells moved, resized, removed
+     - at most 0.5% moved; removed only inside the replaced logic
+     - 0 moved, 0 resized, 242 removed (B0's old allocation choice and APB response path, each
+       listed with its reason)
+     - sign-off frozen and goals
+   * - nets rerouted
+     - recorded
+     - 714 by the ECO's two routing sessions, 999 by sign-off's count
+     - ECO report, sign-off
+   * - frozen against B0
+     - macros, pins, pin order, outline, clock-tree cells and places
+     - all kept; 7 added clock sinks listed
+     - sign-off frozen
+   * - setup at SS (func)
+     - 1176 ps
+     - +32.6 ps WNS (+32.6 ps)
+     - sign-off
+   * - hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +5.9 ps WNS at FF (+6.1 ps)
+     - sign-off
+   * - equivalence
+     - C0 netlist equal to the patched synthesis, patched RTL equal to the C0 netlist
+     - both proved
+     - sign-off equiv and rtl
+   * - clock insertion and skew, every sink
+     - 350 ps, 80 ps
+     - 303.4 ps, 66.3 ps at SS (235.7 and 52.0 at TT, 199.9 and 43.8 at FF)
+     - clock check
+   * - clock transition
+     - 80 ps
+     - 67.8 ps at SS
+     - clock check
+   * - data transition
+     - 120 ps
+     - 113.4 ps at SS (105.8 ps), at a new flop's scan input
+     - sign-off
+   * - scan chains
+     - 16, within 10%, shift through every chain
+     - 16 of 672 or 673 flops, shift passes
+     - shift simulation
+   * - SLVT share, hold buffers
+     - at most 28%, under 10% of cell area
+     - 0.6%, 3.65%
+     - own checks
+   * - four-state reset simulation
+     - passes on the patched RTL and the C0 netlist
+     - passes
+     - own check
+   * - testbench
+     - the ten released runs unchanged and ``test=table_ctrl``, on the patched RTL and the C0
+       netlist
+     - all eleven pass on the patched RTL and on the synthesized and routed netlists
+     - sign-off bench and gatesim
+   * - coverage, mutants
+     - as A0, on the patched RTL
+     - 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+   * - static IR drop, DRC, LVS, router
+     - 3%; no error beyond a stock block's
+     - 1.77% VDD, 1.20% VSS; 0 markers, pass, 0 violations
+     - sign-off
+   * - power on the workload
+     - recorded, no bound
+     - 102.43 mW (102.40 mW)
+     - sign-off
+
+Open at C0:
+
+* C0's patch copies the whole allocation choice behind the bar (most of its 311 copied cells)
+  rather than adding one gate a table. Bar points on B0's candidacy nets were tried and dropped:
+  T3's candidacy is spread over several B0 nets, and the proofs found those of T1 and T2 to
+  differ on patterns that random simulation did not draw (run 013).
+* Where several B0 nets carry the value that a copied C0 cell needs, the patch takes the first by
+  name, not the nearest. In runs 015 and 016 that left setup at about -320 ps before repair,
+  which sizing and buffering brought to +20.5 ps after extraction.
+* Three of C0's seven scan insertions add 80 to 160 um of scan wire, since the shortest chain
+  at the time ran far from ``u_csr``. In runs 013 and 014 the worst data transition of C0,
+  113.4 ps against the 120 ps limit, was at the end of one of them.
+* The testbench covers "bits beyond ``NUM_TABLES`` read 0" only in the reference model's tests,
+  since ``NUM_TABLES`` is 7, and it changes ``TABLE_CTRL`` only at quiet points, so the boundary
+  of "blocks decoded after the write reached the core" is not probed cycle by cycle.
+
+The compact derivative
+----------------------
+
+.. image:: layout_compact.png
+   :alt: routed layout of the compact derivative at the scale of A0's picture, the same tile arrangement in a smaller die
+   :height: 354
+
+The derivative is signed off at B0's limits (1176 ps at SS, 10 ps hold uncertainty, 120 ps data
+transition) with its own outline goals. Since release 1.3 its base carries 125 clusters of spare
+cells (187.7 um2, 2.1% of the cells' area, no row point farther than 8.96 um from one) and its own
+synthesis of C0's sources with E1's insertion nets kept (``eco/compact_keep.patch``). Its settings,
+stage runner and steps, the spare cells among them, are in ``flow/compact/``, and its sign-off uses
+C0's description. Every sign-off figure below comes from its recorded sign-off run with the spares,
+run 021 (``runs/021-compact-spares.rst``, with ``runs/021-signoff-excerpt.txt``), and every own
+check passed in the same run. The release 1.3 figures without spares (run 018) follow in
+parentheses where they differ, after A0's. Region figures are run 021's after detailed placement.
+The release 1.4 run (run 023) rebuilt the same layout, its final DEF byte for byte, and gave the
+same figures, and the release 1.5 run (run 026) gave the same figures too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 23 28 22
+
+   * - target
+     - limit
+     - result (A0 for comparison)
+     - from
+   * - die and starting utilization
+     - at most 29,100 um2, aspect 1.98 to 2.02, 68%
+     - 120.53 x 241.11 um, 29,061 um2 (37,116), 2.0004, 68.01% of the logic and 68.68% with the
+       spares (53.00%)
+     - sign-off goals, floorplan check
+   * - utilization after routing
+     - recorded
+     - 74.1% of the core, cells and macros, with the spares (55.8%; 73.8% in run 018)
+     - sign-off
+   * - region density after detailed placement
+     - the lanes near 55%, outside them recorded
+     - lanes 56.2% (55.9%); queue channel 61.3%, north-east 53.9%, gap over the west column 54.5%,
+       beside the queue 53.9%; 55.4% outside the lanes (27.0%), all with the spares
+     - region report
+   * - setup at SS (func)
+     - 1176 ps
+     - +85.3 ps WNS (+32.6 ps; +82.5 ps)
+     - sign-off
+   * - hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +8.0 ps WNS at FF (B0 +6.1 ps; +15.4 ps)
+     - sign-off
+   * - data transition
+     - 120 ps
+     - 111.5 ps at SS (B0 105.8 ps; 110.8 ps)
+     - sign-off
+   * - clock insertion and skew, every sink
+     - 350 ps, 80 ps
+     - 267.7 ps, 47.9 ps at SS (206.5 and 35.8 at TT, 176.8 and 32.0 at FF); A0 302.9, 66.3
+     - clock check
+   * - clock transition
+     - 80 ps (60 ps at TT in sign-off)
+     - 71.0 ps at SS (43.7 ps at TT)
+     - clock check (sign-off)
+   * - port skew, ``clk``
+     - 58.8 ps
+     - 16.1 ps at SS (29.4 ps)
+     - sign-off
+   * - static IR drop, feeds every 50 um on each M9 strap
+     - 3%
+     - 1.59% VDD, 1.40% VSS (1.77%, 1.20%)
+     - sign-off
+   * - power on the workload
+     - recorded against A0's
+     - 102.51 mW (102.4 mW; 102.58 mW)
+     - sign-off
+   * - cells
+     - 48,000 planned
+     - 46,639, buffers and ties aside (46,903 synthesized, 67,529 placed with 1,875 spares)
+     - sign-off size check
+   * - hold buffers, SLVT share
+     - under 10% of cell area, at most 28%
+     - 5.75% (8,296 cells), 0.6%
+     - own checks
+   * - global-route overflow
+     - none before detailed routing
+     - 4 tracks on 4 gcell edges in the first route (A0 2; run 018 1), none after the incremental
+       route
+     - router report, gcell count
+   * - DRC, LVS, router
+     - no error beyond a stock block's
+     - 0 markers, pass, 0 violations
+     - sign-off
+   * - scan chains
+     - 16, within 10%, shift through every chain
+     - 16 of 672 or 673 flops, shift passes, the 125 spare flops counted apart on tie nets
+     - floorplan check, shift simulation
+   * - function
+     - C0's eleven runs on the patched RTL and the synthesized and routed netlists; routed netlist
+       equal to the patched RTL
+     - all pass; proved
+     - sign-off bench and gatesim, own proof
+   * - four-state reset simulation
+     - passes on the patched RTL and the routed netlist
+     - passes
+     - own check
+   * - coverage, mutants
+     - as A0, on the patched RTL
+     - 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+   * - pins
+     - A0's sides, ``pred_`` beside their tile, ``clk`` at the north-east corner, M1 to M7
+     - all 1,094 signal pins on A0's edges in A0's order; ``clk`` 1.98 um from the corner
+     - floorplan check, hand-off check
+
+Open at the derivative:
+
+* Before the spares, the derivative's first global route overflowed by 1 track on M6 at the pin
+  edge of the east queue words, whose read data leave westward into the queue channel and turn
+  back east to the retire entries (A0's overflows there by 2). The derivative's first global route
+  now overflows by 4 tracks on 4 gcell edges. The incremental route after the repair leaves no
+  gcell over capacity, as before, and detailed routing is clean, but the structure stays. Only
+  mirrored east words would remove it, which the tile's orientation rule does not allow.
+* The derivative reuses A0's stage scripts through ``flow/compact/stage.tcl``, which wraps the
+  settings and the constraints file as the grade's runner does, and its step after global routing
+  repeats about fifteen lines of the grade's (the incremental session, hold and transition
+  repair). The grade's file is one of its released stage inputs, so the two were not merged.
+* The derivative's runner works around two of A0's released scripts rather than changing them. It
+  sets the spare flops aside for the scan stitch and puts them back unchanged, and it leaves the
+  spare flops' clock pins, by name, out of the landing checks' report of unclocked registers.
+  ``make e1-checks`` repeats the floorplan and scan-shift commands of the ECO levels' shared checks
+  with the derivative's settings and the used spare, which that shared recipe has no place for.
+* The congestion map reads the router's gcell usage, which counts blockages, so its picture
+  leaves out the gcells over the macros. The region report names units only where the flat
+  netlist keeps their names, about 40% of the cells.
+
+E1
+--
+
+.. image:: layout_e1.png
+   :alt: E1 at the derivative's scale, placed cells only, with the 39 spare cells that E1 uses outlined in red in the north-east
+   :height: 354
+
+E1 is the metal-only ECO on the derivative's routed database, at the derivative's limits (B0's, with
+the derivative's outline goals). It adds ``AGE_CMD`` at 0x044 and raises
+``TABLE_CTRL.REVISION`` to 2. Its edit and ECO are in ``flow/e1/``, its patches in ``eco/`` and its
+description (E1's sources and twelve runs) in ``designs/``. The layout figures come from run 022
+(``runs/022-e1-eco.rst``) and the sign-off figures from the release run 023
+(``runs/023-release-excerpt.txt``), which rebuilt run 022's layout. The release 1.5 run (run 026)
+gave the same figures, and E1's recorded sign-off run now passes too (run 022). The derivative's
+figures (run 021) follow in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 23 28 22
+
+   * - target
+     - limit
+     - result (the derivative)
+     - from
+   * - metal only against the derivative's routed database
+     - no instance added, removed, moved, resized or turned; layers below M1 XOR-equal; pins,
+       abstract and outline equal
+     - 288,067 components, 1,096 pins, 1,767 rows and the die equal, 18 layers below M1 XOR-empty,
+       pins and abstract of the views equal
+     - metal-only check, hand-off check, sign-off frozen
+   * - mask count
+     - recorded
+     - 10: V1 to M6; M1, V6 and M7 unchanged
+     - metal-only check
+   * - spares
+     - every E1 gate a spare, listed by type and region
+     - 39 of 1,500 in 11 north-east clusters (11 NAND2, 11 NOR2, 13 INV, 2 BUF, 1 AOI22, 1 flop);
+       1,461 left
+     - binding report
+   * - function
+     - twelve runs on the E1 patched RTL and the routed netlist; routed netlist proved equal to the
+       E1 patched RTL
+     - all pass; proved
+     - sign-off bench and gatesim, own proof
+   * - setup at SS (func)
+     - 1176 ps
+     - +85.3 ps WNS (+85.3 ps); +101.8 ps through E1's nets in the router's timing
+     - sign-off, ECO report
+   * - hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +8.3 ps WNS at FF (+8.0 ps)
+     - sign-off
+   * - data transition
+     - 120 ps
+     - 111.5 ps at SS (111.5 ps)
+     - sign-off
+   * - clock insertion and skew over every sink, clock transition
+     - 350 ps, 80 ps; 80 ps
+     - 267.7 ps, 47.9 ps at SS over 10,709 sinks with the added sink ``spare_c081_flop0`` at 244.5 ps
+       (TT 35.8, FF 32.0 ps skew); 71.0 ps
+     - clock check
+   * - scan chains
+     - 16, within 10%, shift through every chain
+     - 16 of 672 or 673 flops, the used spare in chain 7, the other 124 on tie nets
+     - shift simulation
+   * - SLVT share, hold buffers
+     - at most 28%, under 10% of cell area
+     - 0.6%, 5.75%
+     - own checks
+   * - static IR drop
+     - 3%
+     - 1.59% VDD, 1.40% VSS (the same)
+     - sign-off
+   * - DRC, LVS, router
+     - as at A0
+     - 0 markers, pass, 0 violations
+     - sign-off
+   * - four-state reset simulation
+     - passes on E1's RTL and the routed netlist
+     - passes
+     - own check
+   * - coverage, mutants
+     - as A0, on E1's RTL
+     - 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+   * - power on the workload
+     - recorded against the derivative's
+     - 102.51 mW (102.51 mW)
+     - sign-off
+
+Open at E1:
+
+* E1's hold margin at FF is the derivative's, +8.3 ps on a fetch input of lane 5, against +15.4 ps
+  before the spares (run 018). The path does not pass E1's logic, since the spares moved the
+  lane's cells.
+* Synthesis keeps a kept wire's name but may give it any value where none of its loads reads it.
+  The kept ``issue_block`` is high while no block is decoded, so E1 takes the trained block that
+  issues from ``u_train.ev_trained`` and reads bit 0 by a choice (run 020). A later metal-only
+  change must check each kept net's value where it is free in the same way, because only the proof
+  shows it.
+* The proof of E1 gives the spare flop the name of the RTL register in its own copy of the netlist
+  (``scripts/spare_proof_copy.py``), since the checker pairs registers by name. The layout keeps
+  the spare's name.
+* E1's first sign-off failed on transition (14 pins at up to 137 ps), which the repair with spare
+  buffers and a second inverter closed (run 022). That failing run had written E1's figures in
+  ``runs/signoff.csv``. They are now those of a passing recorded run of the repaired layout (run
+  022's record says which two figures moved).
+* E1 changes ten mask layers (V1 to M6), because its rerouted nets take whichever layers the router
+  chooses. Holding upper layers as they are was not tried.
+
+The next base with gated SRAM clocks
+------------------------------------
+
+.. image:: layout_lp.png
+   :alt: the next base at the derivative's scale, placed cells only, with the 24 macro clock gates and their buffers outlined in red beside the macros' clock pins
+   :height: 354
+
+``oder_btq_compact_lp`` is the derivative's next full-layer base: E1's function in the RTL, with a
+clock gate and a buffer in front of each of the 24 SRAM clock pins, synthesized on its own and laid
+out in the derivative's die with its pins and spares. It is signed off at the derivative's limits
+and a power goal of 85 mW. Its settings, its substitutions on the derivative's stages and its steps
+(the macro clock gates and their buffers, their hook-up to the tree) are in ``flow/lp/``, and its
+description (its sources and E1's twelve runs) is in ``designs/``. The figures come from its
+recorded sign-off run, run 025 (``runs/025-lp-closure.rst``, with ``runs/025-signoff-excerpt.txt``),
+in which every own check also passed. The derivative's figures (run 021) follow in parentheses. The
+release 1.5 run (run 026) rebuilt run 025's layout, its final DEF byte for byte, and gave the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 23 28 22
+
+   * - target
+     - limit
+     - result (the derivative)
+     - from
+   * - power on the workload at TT
+     - at most 85 mW, by group against the derivative's
+     - 76.72 mW (102.51 mW); the 24 clock pins 29.21 mW (54.90 mW), toggling at the RTL duty of
+       each pin
+     - sign-off goal, ``make power-groups-lp``
+   * - function
+     - E1's twelve runs on the level's RTL with the gating assertions, and on its netlists; the
+       routed netlist proved equal to the level's RTL
+     - all pass; proved; every run fails on a gating assertion with either wrong variant
+     - sign-off bench and gatesim, own proof, ``make lp-bench-bad``
+   * - die, pins, spares
+     - the derivative's die and pin order; spares about 2% on its grid and mix
+     - 120.53 x 241.11 um; pin order and abstract equal; 125 clusters, 187.72 um2
+     - floorplan check, hand-off check, spare report
+   * - setup at SS (func)
+     - 1176 ps
+     - +93.4 ps WNS (+85.3 ps); the gate enables +218.1 ps at global routing
+     - sign-off, path classes
+   * - hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +10.1 ps WNS at FF (+8.0 ps)
+     - sign-off
+   * - data transition
+     - 120 ps
+     - 90.9 ps at SS (111.5 ps)
+     - sign-off
+   * - clock insertion and skew over every sink, the 24 macro clock pins behind their gates
+     - 350 ps, 80 ps at every corner
+     - 264.7 ps, 29.8 ps at SS over 10,709 sinks, the macro pins at 237.2 to 253.3 ps (TT 23.9,
+       FF 20.8 ps skew)
+     - clock check, ``make lp-gated-clock-pins``
+   * - clock transition
+     - 80 ps
+     - 58.7 ps (71.0 ps)
+     - clock check
+   * - scan chains
+     - 16, within 10%, shift through every chain
+     - 16 of 672 or 673 flops, the 125 spare flops on tie nets
+     - shift simulation
+   * - SLVT share, hold buffers
+     - at most 28%, under 10% of cell area
+     - 0.6%, 4.95% (5.75%; fewer hold buffers into the SRAM inputs, whose clocks now arrive
+       near the registers' median)
+     - own checks
+   * - static IR drop
+     - 3%
+     - 1.18% VDD, 1.04% VSS (1.59%, 1.40%)
+     - sign-off
+   * - DRC, LVS, router
+     - as at A0
+     - 0 markers, pass, 0 violations
+     - sign-off
+   * - four-state reset simulation
+     - passes on the level's RTL and the routed netlist
+     - passes
+     - own check
+   * - coverage, mutants
+     - as A0, on the level's RTL
+     - 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+
+Open at the next base:
+
+* The released repair stage took ``rst_n``'s port buffer out again while it repaired setup in the
+  next base, which the sign-off electrical check found. The level's own step after that stage
+  (``flow/lp/repair_after.tcl``) puts a buffer back on every port that lacks one and keeps every
+  port buffer from later repairs, rather than changing the released stage (run 025).
+* The gating assertions sit in the SRAM wrappers of the level's RTL. The routed netlist carries the
+  property only through its proof against that RTL, since the flat netlist has no wrapper to bind
+  to.
+* The gates tap leaf nets of the built tree, chosen by arrival, so the tree builder does not balance
+  the 24 gated pins itself. The tap choice left them within 12.6 ps of their target, and the skew
+  check covers them at every corner.
+* The saving rests on the clock-pin energy of the kit's abstract SRAM views and so is an estimate,
+  as is every SRAM power figure. The 1,911 registers clocked in every cycle and the clock tree
+  (together about 1.3 mW of possible saving) were left as they are.
+* The next base's kept-net list is empty, so a later metal-only change on it needs its own dry run
+  to find its insertion nets.
+* The next base's hold margin at FF is +10.1 ps, on a fetch input of lane 4.
+* The next base's first global route has 15 tracks over capacity on 15 gcell edges after its
+  second extra round, all on M6 over the east upper queue word, and its third round clears them
+  (the derivative's 4 on 4 after its first round, in lane channels). The incremental route after
+  the repair leaves none (run 025).
+
+The wide derivative
+-------------------
+
+``oder_btq_wide`` lays out the next base's netlist in an outline twice as wide as tall (241.164 by
+120.42 um) for a core that places the block below its fetch unit (Oder-BTQ specification, section
+Wide derivative). Its settings, runner and floorplan and repair steps are in ``flow/wide/``, its
+description is ``designs/oder_btq_wide.json`` and its sign-off configuration
+``signoff/oder_btq_wide.toml``. Run 027 holds its floorplan study, layout and recorded sign-off
+(SIGNOFF PASS, 28 checks, every own check passed): setup +79.1 ps at SS, hold +12.8 ps at FF,
+76.85 mW, IR 1.06%, clock skew 42.8 ps at SS with the 24 gated pins, SLVT 0.5%, hold buffers 5.38%.
+``make wide-STAGE`` runs any target for it, ``make wide-regions`` and ``make wide-groute-overflow``
+give its region densities and first-route overflow, ``make wide-floorplan-bad`` and ``make
+handoff-wide-bad`` show its floorplan and view checks failing on bad inputs, and ``make
+wide-netlist`` compares its netlist with the next base's synthesis.
+
+Open at the wide derivative:
+
+* It is not yet in a release. ``make signoff`` covers it, but the eight-level run has not been
+  made, so its power by group against the next base (``make power-groups-wide``) has not run.
+* Its first global route ends with 10 tracks over on 10 gcell edges on M6 over the east queue words,
+  and the incremental route leaves 4 gcells over capacity. Detailed routing ends clean.
+* Its repair step sizes the ``test_mode`` port buffer to ``BUFx12f`` because the next base's step
+  keeps port buffers from later repairs and the net runs 151 um.
+
+Open at every level
+-------------------
+
+* The SRAMs are the kit's abstract macros with typical-only timing views, so their timing, power
+  and IR figures, and the timing models of the hand-off views, are estimates at every level, and
+  the GDS holds no layout inside them.
+* Three mutants of the sign-off draw survive. Two control mutants drop the reset of a lane's
+  transport valid and of the training decode valid. Each shows only after a reset pulse shorter
+  than the interface allows, since the registers feeding them are reset too. The third inverts
+  bit 8 of the AGING_PERIOD write in its compare with the 4,096 floor, which depends only on bits
+  16 to 12, so it is equivalent, although the sign-off command did not prove it.
+* One branch is not covered (the ``else`` at ``rtl/btq_train.sv`` line 385).
+* The clock tree is the tree builder's, rooted at the north-east pin. The hand-built trunk that
+  the plan describes in the lane channels was not built, since this tree met the limits at every
+  level.
+* The IR result holds only if the core feeds every M9 strap at least every 50 um, which the
+  integration requirements state.
+* The synthesis log of every level warns of ``pick_oldest`` reading ``older`` outside its
+  arguments in ``btq_pub`` and of guarded reads past the end of four-entry arrays in
+  ``btq_retire``. The specification (Speed grade at 1.0 GHz, Synthesis warnings) says why
+  neither changes the netlist, and the RTL was left as it is.
+* ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
+  grade, the derivative and E1 in the other. A sign-off run took up to about 15 GB here, and two
+  together left about 24 GB free.
+* CI takes about 27 minutes on a clean clone here (1636 to 1717 s in three runs), close to its
+  30-minute bound, so a further level's steps would need a third lane or shorter bench runs.
+
+Continuous integration
+----------------------
+
+``bash .ci/run`` runs the landing checks in 43 steps, the last time on a clean clone of 6165429 in
+1646 s. The goals need a placed layout's figures and are judged by the whole sign-off runs, and the
+C0 layout comes from the ECO on B0's database, which only ``make signoff`` builds. The steps run
+in this order:
+
+* A0 and B0: the model tests, then lock, design, bench, coverage and mutants, the flow through
+  global placement and scan stitching with its checks, equivalence of that netlist, the early
+  sign-off runs of A0 and B0 on the placed design, the floorplan targets and scan shift
+* the grade: its description, its bench at 1.0 ns, its flow through global placement and
+  stitching, the equivalence of that netlist, its early sign-off run and its floorplan targets
+* C0: the patches of ``eco/`` applied to copies of the RTL, testbench and reference model in
+  ``build/c0_src``, the check that its description is design.json with those copies and the new
+  run, the lock, design and bench checks on the patched sources (the ten released runs and
+  ``test=table_ctrl``), the patched RTL synthesized with A0's script and proved equal to that
+  netlist, the early sign-off run on that netlist and the patched model's tests and C0's eleven
+  runs in the simulator
+* the compact derivative: its synthesis of the kept copy of C0's sources, its flow with the
+  spare cells through global placement and stitching with its checks, the equivalence of that
+  netlist with the patched RTL, its early sign-off run, its floorplan targets and the scan shift
+  with the spare flops counted apart
+* E1: its patched sources and description, the patched model's tests, its twelve runs in the
+  simulator and the spare checks on a netlist with a spare clocked from a clock net
+* the derivative's next base: its patched sources and description, its twelve runs in the
+  simulator with the gating assertions, its flow with the spare cells and the macro clock gates
+  through global placement and stitching with its checks, the equivalence of that netlist with its
+  RTL, its early sign-off run, its floorplan targets and the scan shift
+
+Beside the last of these, a second lane runs the metal-only check on a moved cell, a resized cell and
+a changed gate shape, the run of ``AGE_CMD`` on C0's RTL and the twelve wrong variants, the wrong
+gating variants, and the lock, design and bench checks of E1 and of the next base.
+
+Make targets
+------------
+
+The README lists the main commands. The table below gives the targets of the flow and of each
+level, and those that show a check failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - command
+     - what it does
+   * - ``make flow``
+     - synthesis through detailed placement
+   * - ``make gds``
+     - every stage to the routed database and the GDS
+   * - ``make grade-STAGE``
+     - any target above for the 1.0 GHz grade, in ``build/flow_1g``: ``make grade-gds``,
+       ``make grade-equivalence``, ``make grade-final-checks``, ``make grade-pictures``
+   * - ``make signoff``
+     - the seven levels, outside CI: A0 to GDS with its own checks and sign-off run, then the B0
+       ECO on that database with its own checks, its equivalence with A0 and its sign-off run,
+       then the grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0
+       database with its own checks and sign-off run, then the compact derivative with its spares
+       to GDS with its own checks and sign-off run, then the E1 ECO on its routed database with
+       its own checks and sign-off run, then the next base to GDS with its own checks and sign-off
+       run and its power by group against the derivative's. It ends with each level's verdict (in
+       ``build/signoff/verdicts.txt``) and fails unless all seven say SIGNOFF PASS and every own
+       check passes (``SIGNOFF_FLAGS=--release`` makes each a release run)
+   * - ``make signoff-a0``, ``make b0``, ``make signoff-b0``, ``make signoff-1g``, ``make c0``
+       and ``make signoff-c0``
+     - one level's part of that: A0's checks and sign-off, the B0 ECO alone, B0's checks and
+       sign-off, the grade's checks and sign-off, the C0 ECO alone, C0's checks and sign-off
+   * - ``make c0-sources``, ``make c0-synth``, ``make c0-edit``, ``make c0-checks``
+     - the patched sources in ``build/c0_src``; their synthesis with A0's script; the C0 edit on
+       B0's database with its proof against that synthesis; C0's own checks on its layout
+   * - ``make c0-design``, ``make c0-equivalence-rtl``, ``make early-c0``
+     - the check of C0's description, the proof of the patched synthesis against the patched
+       RTL, and the early sign-off run on that netlist
+   * - ``make c0-frozen-except``, ``make c0-picture``
+     - the except list of the C0 frozen table written from the ECO's changes, and
+       ``doc/layout_c0.png``; ``make c0-frozen-except-bad`` and ``make c0-design-bad`` show the
+       list check and the description check failing on bad inputs
+   * - ``make compact-STAGE``, ``make signoff-compact``, ``make early-compact``
+     - any target above for the compact derivative, in ``build/flow_compact`` (``make
+       compact-gds``, ``make compact-final-checks``, ``make compact-pictures``); its own checks and
+       sign-off run; its early sign-off run on its placed design
+   * - ``make compact-regions``, ``make compact-congestion-map``, ``make compact-checks-bad``
+     - the placed-cell density of each floorplan region (``REGIONS_STAGE`` names the DEF); the
+       congestion map of its global routes (``make congestion-map`` for A0); the floorplan check
+       seen failing on settings aimed at 66% (``make congestion-map-bad`` sees the map fail
+       before global routing)
+   * - ``make c0-bench``, ``make c0-bench-bad``
+     - C0's eleven runs in the simulator on the patched sources, and the new run seen failing
+       without the description's include folder
+   * - ``make e1-sources``, ``make e1-design``, ``make e1-bench``, ``make e1-bench-bad``
+     - E1's patched sources in ``build/e1_src`` (C0's copy with ``eco/e1_*.patch``), the check of
+       its description, its twelve runs in the simulator, and the run of ``AGE_CMD`` seen failing
+       on C0's RTL and on each wrong variant in ``tests/cases/e1_variant_*.patch``
+   * - ``make e1-dry-run``, ``make e1``, ``make e1-checks``, ``make signoff-e1``
+     - E1 bound to the spares of the placed derivative and proved (run 020); the ECO on the
+       routed derivative and its GDS; E1's own checks; its checks and sign-off run
+   * - ``make metal-only-bad``, ``make metal-only-good``, ``make spare-checks-bad``, ``make e1-picture``
+     - the metal-only check seen failing on a moved cell, a resized cell and a changed gate shape,
+       and passing on the base itself and on one rerouted net; the scan check and the reset
+       simulation seen failing on a spare flop clocked from a clock net; ``doc/layout_e1.png``
+   * - ``make lp-sources``, ``make lp-design``, ``make lp-bench``, ``make lp-bench-bad``
+     - the next base's sources in ``build/lp_src`` (E1's copy with ``eco/lp_rtl.patch``), the check
+       of its description, E1's twelve runs in the simulator with the gating assertions, and every
+       run seen failing on a gating assertion with each wrong variant in
+       ``tests/cases/lp_variant_*.patch``
+   * - ``make lp-STAGE``, ``make signoff-lp``, ``make early-lp``, ``make lp-picture``
+     - any target above for the next base, in ``build/flow_lp`` (``make lp-gds``, ``make
+       lp-final-checks``, ``make lp-path-classes``, ``make lp-congestion-map``, ``make
+       lp-gated-clock-pins``); its own checks and sign-off run; its early sign-off run on its placed
+       design; ``doc/layout_lp.png`` with the gates and buffers outlined
+   * - ``make macro-duty``, ``make macro-duty-lp``, ``make macro-duty-bad``, ``make power-groups-lp``
+     - the duty of each macro clock pin on the workload, on E1's RTL and on the level's (run 024),
+       the count seen failing on a bad input, and the level's sign-off power by group against the
+       derivative's with each gated pin's activity against its RTL duty
+   * - ``make early-1g``, ``make grade-design``, ``make grade-checks-bad``
+     - the grade's early sign-off run on its placed design; the check that its description is
+       design.json at 1.0 ns; the floorplan and description checks seen failing on bad inputs
+   * - ``make path-classes``, ``make power-summary``
+     - the worst setup path by class and the port paths against the block's share
+       (``PATHS_STAGE`` names the database), and power without a workload; with ``grade-`` before
+       them, for the grade
+   * - ``make handoff``
+     - the hand-off views of the seven levels in ``build/handoff``, each read back, the pin order
+       and abstract of B0 and of the grade compared with A0's, C0's with B0's, E1's and the next
+       base's with the derivative's, and the order of the derivative's signal pins with A0's
+       (``make handoff-a0``, ``make handoff-b0``, ``make handoff-1g``, ``make handoff-c0``, ``make
+       handoff-compact``, ``make handoff-e1`` and ``make handoff-lp`` for one level, ``make handoff-frozen-bad`` to see
+       those comparisons fail on moved pins)
+   * - ``make unit-size``
+     - the cells, flip-flops and clock gates of each unit (run 009)

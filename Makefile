@@ -202,8 +202,9 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def scripts/merge_gds.py
 # Pictures of the placed and the routed block for the documents, drawn large and scaled down to one
 # scale at every level, 600 px for A0's die height of 272.43 um
 # The grade's pictures are doc/layout_1g.png and doc/placement_1g.png, the derivative's
-# doc/layout_compact.png and doc/placement_compact.png
-PICTURE_SUFFIX = $(if $(filter 1g compact,$(LEVEL)),_$(LEVEL))
+# doc/layout_compact.png and doc/placement_compact.png, the wide derivative's doc/layout_wide.png and
+# doc/placement_wide.png
+PICTURE_SUFFIX = $(if $(filter 1g compact wide,$(LEVEL)),_$(LEVEL))
 pictures: $(FLOW_DIR)/final.def $(FLOW_DIR)/dplace.def
 	mkdir -p $(FLOW_DIR)/pictures
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/pictures/layout.png PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \

@@ -818,6 +818,12 @@ give its region densities and first-route overflow, ``make wide-floorplan-bad`` 
 handoff-wide-bad`` show its floorplan and view checks failing on bad inputs, and ``make
 wide-netlist`` compares its netlist with the next base's synthesis.
 
+.. image:: layout_wide.png
+   :alt: routed wide derivative, tables 1 to 4 along the south edge, the queue column and tables 5 to 7 above them, the base tile in the north-east
+
+``doc/layout_wide.png`` is drawn from run 027's final DEF by ``make wide-pictures``, at the scale of
+the other levels' pictures.
+
 Open at the wide derivative:
 
 * It is not yet in a release. ``make signoff`` covers it, but the eight-level run has not been

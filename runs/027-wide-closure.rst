@@ -180,7 +180,8 @@ passed (floorplan, scan shift through 16 chains of 672 or 673 flops with the 123
 apart, clock at SS, TT and FF, the 24 gated pins at each corner, SLVT 0.5%, hold buffers 5.38% of
 the cell area, four-state reset simulation, and the routed netlist proved equal to the next base's
 RTL). Its figures went to ``runs/signoff.csv``. ``runs/027-signoff-excerpt.txt`` holds the verdict
-lines.
+lines, and ``doc/layout_wide.png`` and ``doc/placement_wide.png`` (``make wide-pictures``) show the
+routed and the placed layout.
 
 .. list-table::
    :header-rows: 1

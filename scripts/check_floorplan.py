@@ -142,6 +142,20 @@ def area_of(master, sizes):
     return width * height
 
 
+def start_areas(start, sizes):
+    """Cell and macro area before placement without taps, and the spare cells' area apart."""
+    used = 0.0
+    spare = 0.0
+    for name, (master, *_) in start["components"].items():
+        if master.startswith("TAPCELL"):
+            continue
+        if name.startswith("spare_c"):
+            spare += area_of(master, sizes)
+        else:
+            used += area_of(master, sizes)
+    return used, spare
+
+
 def macro_role(name):
     """The tile and bank of a macro from its instance name, or None."""
     plain = name.replace("\\", "")
@@ -268,15 +282,7 @@ def check(placed, start, settings, sizes, tables, outline=None, utilization_targ
     # come after the floorplan is sized, so they are counted apart.
     core = core_box(placed["die"], settings)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
-    spare_area = 0.0
-    for name, (master, *_) in start["components"].items():
-        if master.startswith("TAPCELL"):
-            continue
-        if name.startswith("spare_c"):
-            spare_area += area_of(master, sizes)
-        else:
-            used += area_of(master, sizes)
+    used, spare_area = start_areas(start, sizes)
     utilization = used / core_area
     target = float(settings["target_utilization"])
     if target != utilization_target:

@@ -8,7 +8,7 @@ import sys
 import tomllib
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
-from check_floorplan import Unreadable, area_of, kit_lef_sizes, read_def, read_settings  # noqa: E402
+from check_floorplan import Unreadable, kit_lef_sizes, read_def, read_settings, start_areas  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 NAME = "check_floorplan_wide"
@@ -417,15 +417,7 @@ def check_pins(placed, ports, settings, macros, tables, core, misses, notes):
 
 
 def starting_utilization(start, sizes, core):
-    used = 0.0
-    spare = 0.0
-    for name, (master, *_) in start["components"].items():
-        if master.startswith("TAPCELL"):
-            continue
-        if name.startswith("spare_c"):
-            spare += area_of(master, sizes)
-        else:
-            used += area_of(master, sizes)
+    used, spare = start_areas(start, sizes)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     note = f"starting utilization {100 * used / core_area:.2f}%"
     if spare:

@@ -7,22 +7,9 @@ link_design oder_btq
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/floorplan_helpers.tcl
 
-# Cell area, with each flop counted as the scan flop that replaces it
-set cell_area 0.0
-set macro_area 0.0
-set db [ord::get_db]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    continue
-  }
-  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> size flavour]} {
-    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
+lassign [scan_cell_area] cell_area macro_area
 
 # Die twice as tall as wide, core at the target utilization
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
@@ -49,19 +36,7 @@ source $platform/openRoad/make_tracks.tcl
 
 source flow/macros.tcl
 
-# Keep-outs: rows stop a halo short of every macro, no row piece is left too short to tap, and a
-# blockage over each halo keeps global placement out of it too
-cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
-set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {max([$box xMin] - $macro_halo_x * $dbu, [$core xMin]) / double($dbu)}] \
-    [expr {max([$box yMin] - $macro_halo_y * $dbu, [$core yMin]) / double($dbu)}] \
-    [expr {min([$box xMax] + $macro_halo_x * $dbu, [$core xMax]) / double($dbu)}] \
-    [expr {min([$box yMax] + $macro_halo_y * $dbu, [$core yMax]) / double($dbu)}]]
-}
+macro_keep_outs $macro_halo_x $macro_halo_y $min_row_width
 
 source flow/pins.tcl
 

@@ -5,28 +5,9 @@
 # the west edge from the south, the base tile first. The four queue macros form a tile of the same
 # kind in the north-west corner.
 
-# Macros by their master and instance names (lane, bank, queue word)
-set base_banks {}
-set tagged_banks {}
-set queue_words {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set name [$inst getName]
-  switch [$master getName] {
-    fakeram7_128x64 {
-      regexp {u_bank([01])} $name -> bank
-      lappend base_banks [list $bank $inst]
-    }
-    fakeram_256x64 {
-      regexp {gen_tag\\?\[([0-9]+)\\?\].*u_bank([01])} $name -> table bank
-      lappend tagged_banks [list $table $bank $inst]
-    }
-    fakeregfile_128x64 {
-      regexp {u_word\\?\[([0-9])\\?\]} $name -> word
-      lappend queue_words [list $word $inst]
-    }
-  }
+set macros [macros_by_kind]
+foreach kind {base_banks tagged_banks queue_words} {
+  set $kind [dict get $macros $kind]
 }
 set table_count [expr {[llength $tagged_banks] / 2}]
 if {[llength $base_banks] != 2 || [llength $queue_words] != 4 || $table_count < 5 || $table_count > 7} {
@@ -34,14 +15,9 @@ if {[llength $base_banks] != 2 || [llength $queue_words] != 4 || $table_count < 
 }
 puts "macros: $table_count tagged tables, base table and queue found"
 
-proc size_of {inst} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
-}
-lassign [size_of [lindex $tagged_banks 0 2]] bank_width tagged_height
-lassign [size_of [lindex $base_banks 0 1]] - base_height
-lassign [size_of [lindex $queue_words 0 1]] word_width word_height
+lassign [master_size [lindex $tagged_banks 0 2]] bank_width tagged_height
+lassign [master_size [lindex $base_banks 0 1]] - base_height
+lassign [master_size [lindex $queue_words 0 1]] word_width word_height
 
 # Macro rows start on a multiple of the M4 pitch, so that every macro pin lies on an M4 track.
 set m4_pitch 0.048
@@ -61,17 +37,6 @@ if {$strip < $min_row_width + $macro_halo_x} {
   set channel [expr {floor(($core_right - $core_x - 4 * $bank_width) / 2 / $site_width) * $site_width}]
 }
 puts [format "macros: lane channels %.3f um wide" $channel]
-
-# Macros facing west are placed so that the M5 tracks cross their pins as they cross those of the
-# mirrored macros facing east: one track 0.028 um outside the edge, where the router drops its
-# via, and none between a pin and the macro's supply rails 0.048 um inside the edge. With a track
-# over the middle of the pins, the vias reached those rails (over 600 shorts at the queue tile).
-proc beside_m5_track {x} {
-  set pitch 0.048
-  set phase 0.040
-  set steps [expr {ceil(($x - $phase) / $pitch - 1e-6)}]
-  expr {round(($steps * $pitch + $phase) * 1000) / 1000.0}
-}
 
 set west_bank0_x $core_x
 set west_bank1_x [beside_m5_track [expr {$core_x + $bank_width + $channel}]]

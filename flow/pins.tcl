@@ -9,63 +9,10 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-proc track_of {layer_name coordinate direction} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set lines [expr {$direction eq "y" ? [$grid getGridY] : [$grid getGridX]}]
-  set origin [lindex $lines 0]
-  set step [expr {[lindex $lines 1] - $origin}]
-  set line [expr {$origin + round(($coordinate * $dbu - $origin) / double($step)) * $step}]
-  expr {$line / double($dbu)}
-}
-
-# Spreads pins at no less than the pitch around their wanted places, in order, within the edge.
-proc spread {wanted pitch low high} {
-  set wanted [lsort -real -index 1 $wanted]
-  set placed {}
-  set last [expr {$low - $pitch}]
-  foreach entry $wanted {
-    lassign $entry name at
-    set last [expr {max($at, $last + $pitch)}]
-    lappend placed [list $name $last]
-  }
-  set overflow [expr {$last - $high}]
-  if {$overflow > 0} {
-    set placed [lmap entry $placed { list [lindex $entry 0] [expr {[lindex $entry 1] - $overflow}] }]
-  }
-  if {[lindex $placed 0 1] < $low} {
-    error "pins: [llength $wanted] pins do not fit between $low and $high um"
-  }
-  return $placed
-}
-
-proc along {names low high} {
-  set count [llength $names]
-  set step [expr {($high - $low) / double($count)}]
-  set wanted {}
-  set index 0
-  foreach name $names {
-    lappend wanted [list $name [expr {$low + ($index + 0.5) * $step}]]
-    incr index
-  }
-  return $wanted
-}
-
-proc bits {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  lsort -dictionary $names
-}
-
 # West edge groups
 set west {}
-lappend west {*}[along [concat [bits md_*] [bits rdr_*]] {*}[dict get $tile_span queue]]
-lappend west {*}[along [concat [bits pred_base_idx*] [bits pred_base_row*]] {*}[dict get $tile_span base]]
+lappend west {*}[along [concat [port_names md_*] [port_names rdr_*]] {*}[dict get $tile_span queue]]
+lappend west {*}[along [concat [port_names pred_base_idx*] [port_names pred_base_row*]] {*}[dict get $tile_span base]]
 for {set table 1} {$table <= $table_count} {incr table} {
   set names {}
   for {set bit 0} {$bit < 9} {incr bit} {
@@ -80,13 +27,7 @@ set field_middle [expr {($core_y + $field_top) / 2}]
 lappend west {*}[along {pred_valid pred_rsp_valid} [expr {$field_middle - 1}] [expr {$field_middle + 1}]]
 
 # Spans beside macros flush with the west edge, where only M6 is open
-set flush_spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && abs([[$inst getBBox] xMin] / double($dbu) - $core_x) < 0.001} {
-    lappend flush_spans [list [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo_y}] \
-      [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_halo_y}]]
-  }
-}
+set flush_spans [west_flush_spans $core_x $macro_halo_y]
 
 set index 0
 foreach entry [spread $west $pin_pitch 1.0 [expr {$die_height - 1.0}]] {
@@ -103,7 +44,7 @@ foreach entry [spread $west $pin_pitch 1.0 [expr {$die_height - 1.0}]] {
 
 # East edge: retire at the north end
 set retire_pitch 0.5
-set retire [bits ret_*]
+set retire [port_names ret_*]
 set retire_top [expr {$die_height - 4.0}]
 set index 0
 foreach entry [spread [along $retire [expr {$retire_top - $retire_pitch * [llength $retire]}] $retire_top] $retire_pitch 1.0 $retire_top] {
@@ -115,8 +56,8 @@ foreach entry [spread [along $retire [expr {$retire_top - $retire_pitch * [lleng
 
 # North edge: scan and test in the middle, resets and the APB toward the east, clk at the corner
 set north_pitch 0.5
-set test [concat [bits scan_in*] scan_en test_mode [bits scan_out*]]
-set apb [concat rst_n apb_rst_n apb_clk [bits apb_p*]]
+set test [concat [port_names scan_in*] scan_en test_mode [port_names scan_out*]]
+set apb [concat rst_n apb_rst_n apb_clk [port_names apb_p*]]
 set test_middle [expr {0.45 * $die_width}]
 set apb_middle [expr {0.75 * $die_width}]
 set north {}

@@ -7,6 +7,7 @@ link_design oder_btq
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/floorplan_helpers.tcl
 
 # Die and core. The next base's runner hands initialize_floorplan its own die and core, so the
 # level gives its outline through those two names.
@@ -17,37 +18,13 @@ source $platform/openRoad/make_tracks.tcl
 
 source flow/wide/macros.tcl
 
-# Keep-outs around the macros, as at A0
-cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
+macro_keep_outs $macro_halo_x $macro_halo_y $min_row_width
 set core [$block getCoreArea]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  create_blockage -region [list \
-    [expr {max([$box xMin] - $macro_halo_x * $dbu, [$core xMin]) / double($dbu)}] \
-    [expr {max([$box yMin] - $macro_halo_y * $dbu, [$core yMin]) / double($dbu)}] \
-    [expr {min([$box xMax] + $macro_halo_x * $dbu, [$core xMax]) / double($dbu)}] \
-    [expr {min([$box yMax] + $macro_halo_y * $dbu, [$core yMax]) / double($dbu)}]]
-}
 
 source flow/wide/pins.tcl
 
-# Starting utilization by A0's count, flops at scan-flop area
-set db [ord::get_db]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> size flavour]} {
-    set master [$db findMaster SDFHx${size}_ASAP7_75t_$flavour]
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+# Starting utilization by A0's count
+lassign [scan_cell_area] cell_area macro_area
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
 puts [format "wide: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \

@@ -6,39 +6,15 @@
 # (two words on each side of its channel) stands on the first tile, and the base tile on the last
 # column's upper table.
 
-# Macros by master and instance name
-set base_banks {}
-set tagged_banks {}
-set queue_words {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} continue
-  set name [$inst getName]
-  switch [$master getName] {
-    fakeram7_128x64 {
-      regexp {u_bank([01])} $name -> bank
-      lappend base_banks [list $bank $inst]
-    }
-    fakeram_256x64 {
-      regexp {gen_tag\\?\[([0-9]+)\\?\].*u_bank([01])} $name -> table bank
-      lappend tagged_banks [list $table $bank $inst]
-    }
-    fakeregfile_128x64 {
-      regexp {u_word\\?\[([0-9])\\?\]} $name -> word
-      lappend queue_words [list $word $inst]
-    }
-  }
+set macros [macros_by_kind]
+foreach kind {base_banks tagged_banks queue_words} {
+  set $kind [dict get $macros $kind]
 }
 set table_count [expr {[llength $tagged_banks] / 2}]
 if {[llength $base_banks] != 2 || [llength $queue_words] != 4 || $table_count <= $wide_south_tiles || $table_count > 2 * $wide_south_tiles - 1} {
   error "wide: found [llength $base_banks] base banks, [llength $tagged_banks] tagged banks and [llength $queue_words] queue words"
 }
 
-proc master_size {inst} {
-  set master [$inst getMaster]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
-}
 lassign [master_size [lindex $tagged_banks 0 2]] bank_width tagged_height
 lassign [master_size [lindex $base_banks 0 1]] - base_height
 lassign [master_size [lindex $queue_words 0 1]] word_width word_height
@@ -50,14 +26,6 @@ set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {ceil([$core yMin] / double($dbu) / $m4_pitch - 1e-6) * $m4_pitch}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-
-# West-facing macros stand where an M5 track passes 0.028 um outside their pin edge, as at A0
-proc beside_m5_track {x} {
-  set pitch 0.048
-  set phase 0.040
-  set steps [expr {ceil(($x - $phase) / $pitch - 1e-6)}]
-  expr {round(($steps * $pitch + $phase) * 1000) / 1000.0}
-}
 
 # Tile columns, each bank 0 abutting the bank 1 west of it
 set columns {}

@@ -10,57 +10,6 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-proc on_track {layer_name coordinate axis} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  set lines [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
-  set origin [lindex $lines 0]
-  set step [expr {[lindex $lines 1] - $origin}]
-  expr {($origin + round(($coordinate * $dbu - $origin) / double($step)) * $step) / double($dbu)}
-}
-
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
-    }
-  }
-  lsort -dictionary $names
-}
-
-# Wanted places, evenly over a span in the given order
-proc evenly {names low high} {
-  set step [expr {($high - $low) / double([llength $names])}]
-  set wanted {}
-  set index 0
-  foreach name $names {
-    lappend wanted [list $name [expr {$low + ($index + 0.5) * $step}]]
-    incr index
-  }
-  return $wanted
-}
-
-# Places in order, no closer than the pitch, moved back inside the edge if they run over it
-proc pitched {wanted pitch low high} {
-  set placed {}
-  set last [expr {$low - $pitch}]
-  foreach entry [lsort -real -index 1 $wanted] {
-    lassign $entry name at
-    set last [expr {max($at, $last + $pitch)}]
-    lappend placed [list $name $last]
-  }
-  set over [expr {$last - $high}]
-  if {$over > 0} {
-    set placed [lmap entry $placed { list [lindex $entry 0] [expr {[lindex $entry 1] - $over}] }]
-  }
-  if {[lindex $placed 0 1] < $low} {
-    error "wide: [llength $wanted] pins do not fit between $low and $high um"
-  }
-  return $placed
-}
-
 # South edge. The pred_ pins stand below the lane channel of their column, where their output buffers
 # are placed: spread over the whole column, the outer pins of the first table lay 10 um from their
 # buffers along the south margin, which the weakest output buffers drove at 130 ps.
@@ -80,9 +29,9 @@ foreach name [concat [port_names md_*] [port_names rdr_*]] {
 lassign [lindex $channel_span 0] channel_west channel_east
 set west_share [expr {round([llength $queue_inputs] * ($channel_west - [lindex $queue_span 0]) / \
   ($channel_west - [lindex $queue_span 0] + [lindex $queue_span 1] - $channel_east))}]
-lappend south {*}[evenly [lrange $queue_inputs 0 [expr {$west_share - 1}]] [lindex $queue_span 0] $channel_west]
-lappend south {*}[evenly [lrange $queue_inputs $west_share end] $channel_east [lindex $queue_span 1]]
-lappend south {*}[evenly $queue_outputs $channel_west $channel_east]
+lappend south {*}[along [lrange $queue_inputs 0 [expr {$west_share - 1}]] [lindex $queue_span 0] $channel_west]
+lappend south {*}[along [lrange $queue_inputs $west_share end] $channel_east [lindex $queue_span 1]]
+lappend south {*}[along $queue_outputs $channel_west $channel_east]
 for {set table 1} {$table <= $table_count} {incr table} {
   set names {}
   for {set bit 0} {$bit < 9} {incr bit} {
@@ -91,16 +40,16 @@ for {set table 1} {$table <= $table_count} {incr table} {
   for {set bit 0} {$bit < 64} {incr bit} {
     lappend names "pred_row\[[expr {64 * ($table - 1) + $bit}]\]"
   }
-  lappend south {*}[evenly $names {*}[lindex $channel_span [dict get $tile_column $table]]]
+  lappend south {*}[along $names {*}[lindex $channel_span [dict get $tile_column $table]]]
 }
-lappend south {*}[evenly [concat [port_names pred_base_idx*] [port_names pred_base_row*]] {*}[lindex $channel_span $base_column]]
+lappend south {*}[along [concat [port_names pred_base_idx*] [port_names pred_base_row*]] {*}[lindex $channel_span $base_column]]
 set middle [expr {$die_width / 2}]
-lappend south {*}[evenly {pred_valid pred_rsp_valid} [expr {$middle - 1}] [expr {$middle + 1}]]
+lappend south {*}[along {pred_valid pred_rsp_valid} [expr {$middle - 1}] [expr {$middle + 1}]]
 set index 0
-foreach entry [pitched $south $wide_pin_pitch_south 1.0 [expr {$die_width - 1.0}]] {
+foreach entry [spread $south $wide_pin_pitch_south 1.0 [expr {$die_width - 1.0}]] {
   lassign $entry name x
   set layer [lindex $wide_pin_layers_long [expr {$index % 2}]]
-  place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x x] 0] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list [track_of $layer $x x] 0] -force_to_die_boundary
   incr index
 }
 
@@ -108,36 +57,30 @@ foreach entry [pitched $south $wide_pin_pitch_south 1.0 [expr {$die_width - 1.0}
 set strip_middle [expr {([lindex $queue_span 1] + $base_bank0_x) / 2}]
 set retire [port_names ret_*]
 set half [expr {[llength $retire] / 2}]
-set north [evenly [lrange $retire 0 [expr {$half - 1}]] \
+set north [along [lrange $retire 0 [expr {$half - 1}]] \
   [expr {$strip_middle - 1.0 - $half * $wide_pin_pitch_north}] [expr {$strip_middle - 1.0}]]
-lappend north {*}[evenly [lrange $retire $half end] \
+lappend north {*}[along [lrange $retire $half end] \
   [expr {$strip_middle + 1.0}] [expr {$strip_middle + 1.0 + ([llength $retire] - $half) * $wide_pin_pitch_north}]]
 set index 0
-foreach entry [pitched $north $wide_pin_pitch_north 1.0 [expr {$die_width - 1.0}]] {
+foreach entry [spread $north $wide_pin_pitch_north 1.0 [expr {$die_width - 1.0}]] {
   lassign $entry name x
   set layer [lindex $wide_pin_layers_long [expr {$index % 2}]]
-  place_pin -pin_name $name -layer $layer -location [list [on_track $layer $x x] $die_height] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list [track_of $layer $x x] $die_height] -force_to_die_boundary
   incr index
 }
-place_pin -pin_name clk -layer M7 -location [list [on_track M7 $strip_middle x] $die_height] -force_to_die_boundary
+place_pin -pin_name clk -layer M7 -location [list [track_of M7 $strip_middle x] $die_height] -force_to_die_boundary
 
 # West edge. Beside a macro flush with the edge only M6 is open.
 set apb [concat rst_n apb_rst_n apb_clk [port_names apb_p*]]
 set test [concat [port_names scan_in*] scan_en test_mode [port_names scan_out*]]
 set apb_top [expr {$die_height - 1.0}]
-set west [evenly $apb [expr {$apb_top - [llength $apb] * $wide_pin_pitch_west}] $apb_top]
+set west [along $apb [expr {$apb_top - [llength $apb] * $wide_pin_pitch_west}] $apb_top]
 set test_middle [expr {$die_height / 3}]
-lappend west {*}[evenly $test [expr {$test_middle - [llength $test] * $wide_pin_pitch_west / 2}] \
+lappend west {*}[along $test [expr {$test_middle - [llength $test] * $wide_pin_pitch_west / 2}] \
   [expr {$test_middle + [llength $test] * $wide_pin_pitch_west / 2}]]
-set flush_spans {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && abs([[$inst getBBox] xMin] / double($dbu) - $core_x) < 0.001} {
-    lappend flush_spans [list [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo_y}] \
-      [expr {[[$inst getBBox] yMax] / double($dbu) + $macro_halo_y}]]
-  }
-}
+set flush_spans [west_flush_spans $core_x $macro_halo_y]
 set index 0
-foreach entry [pitched $west $wide_pin_pitch_west 1.0 [expr {$die_height - 1.0}]] {
+foreach entry [spread $west $wide_pin_pitch_west 1.0 [expr {$die_height - 1.0}]] {
   lassign $entry name y
   set layer [lindex $wide_pin_layers_west [expr {$index % 2}]]
   foreach span $flush_spans {
@@ -145,6 +88,6 @@ foreach entry [pitched $west $wide_pin_pitch_west 1.0 [expr {$die_height - 1.0}]
       set layer M6
     }
   }
-  place_pin -pin_name $name -layer $layer -location [list 0 [on_track $layer $y y]] -force_to_die_boundary
+  place_pin -pin_name $name -layer $layer -location [list 0 [track_of $layer $y y]] -force_to_die_boundary
   incr index
 }

@@ -3060,17 +3060,19 @@ against the next base's RTL and the power goal (design review W1).
 
 ``flow/wide/stage.tcl`` reads the level's settings (``flow/wide/settings.tcl``)
 and runs the next base's runner. The settings name a step for each stage that
-the outline changes (``wide_steps``). Two stages differ:
+the outline changes (``wide_steps``). One stage differs:
+``flow/wide/floorplan.tcl`` sets the die and core, places the macros
+(``flow/wide/macros.tcl``) and the pins (``flow/wide/pins.tcl``), cuts the
+rows round the macro halos and ends with the derivative's kept-net step. The
+macro lookup, the track and pin helpers and the keep-outs are A0's procedures
+in ``flow/floorplan_helpers.tcl``, which both floorplans source.
 
-* ``flow/wide/floorplan.tcl`` sets the die and core, places the macros
-  (``flow/wide/macros.tcl``) and the pins (``flow/wide/pins.tcl``), cuts the
-  rows round the macro halos and ends with the derivative's kept-net step.
-* ``flow/wide/repair.tcl`` runs A0's repair and the next base's port-buffer
-  step, then gives a port buffer whose net spans more than 80 um a
-  ``BUFx12f`` (``wide_port_buffer_reach``). The buffer of ``test_mode``, which
-  the next base's step puts back after repair and keeps from later repairs,
-  drives loads in the queue channel and in the north strip over 151 um, and
-  as a ``BUFx2`` it gave 240 ps of transition at SS (run 027).
+The next base's port-buffer step sizes each port buffer for its wire, since
+no later repair touches a port buffer. A buffer whose net spans more than
+80 um (``port_buffer_reach``) becomes a ``BUFx12f``. In the next base no port
+net is that long. In this outline the buffer of ``test_mode`` drives loads in
+the queue channel and in the north strip over 151 um, and as a ``BUFx2`` it
+gave 243 ps of transition at SS (run 027).
 
 The power grid, the spare grid and the clock root need no step of their own,
 since those stages find the core, the rows and the clock pin by query.
@@ -3078,10 +3080,11 @@ since those stages find the core, the rows and the clock pin by query.
 The next base's runner hands the floorplan its own die and core through
 ``lp_die_area`` and ``lp_core_area``, so the floorplan step sets these two from
 the level's settings. The level adds no execution trace and renames no command,
-and the released stage scripts gain no hook. The one released script that
-changed with this level is the next base's port-buffer step, which now tells a
-buffer by its Liberty function instead of its name, and the next base's final
-DEF stays byte for byte as it was.
+and the released stage scripts gain no hook. The released scripts changed in
+two ways with this level, and every released final DEF stays byte for byte as
+it was. The next base's port-buffer step tells a buffer by its Liberty
+function instead of its name and sizes long port nets, and A0's floorplan
+procedures moved into one file that the wide floorplan shares.
 
 Targets
 -------

@@ -62,6 +62,45 @@ foreach bterm [$block getBTerms] {
   lappend inserted "$port [$inst getName]"
 }
 
+# Port buffers with long wires
+#
+# Buffers put back here come after the stage's own repair, and no later repair touches a port
+# buffer, so each is sized here for its wire. A buffer whose net spans more than
+# port_buffer_reach takes port_buffer_strong_cell (test_mode in the wide derivative, 151 um of
+# wire, drove its loads at 243 ps with the plain cell).
+set dbu [$block getDbUnitsPerMicron]
+set strong_master [[ord::get_db] findMaster $port_buffer_strong_cell]
+set sized {}
+foreach inst $port_buffers {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $port_buffer_reach} {
+    $inst swapMaster $strong_master
+    lappend sized [format "%s %s %.1f um" [$inst getName] [$net getName] $span]
+  }
+}
+puts "repair: [llength $sized] port buffers sized to $port_buffer_strong_cell: $sized"
+
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }

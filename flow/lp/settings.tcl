@@ -8,6 +8,12 @@
 set lp_die_area {0 0 120.528 241.11}
 set lp_core_area {1.08 2.16 119.448 238.95}
 
+# Port buffers
+#
+# A port buffer whose loads span more than this half-perimeter takes the stronger cell
+set port_buffer_reach 80.0
+set port_buffer_strong_cell BUFx12f_ASAP7_75t_R
+
 # Kept nets: none. The derivative's list names insertion nets of E1, whose change this netlist
 # carries in its logic, and a later metal-only change on this base gets its own dry run.
 set spare_kept_nets {}

@@ -3,7 +3,7 @@
 # level's own and nothing of A0's, the derivative's or the next base's settings is changed here.
 
 # Steps of this outline, by the stage they replace
-set wide_steps [dict create floorplan flow/wide/floorplan.tcl repair flow/wide/repair.tcl]
+set wide_steps [dict create floorplan flow/wide/floorplan.tcl]
 
 # Outline
 #
@@ -34,9 +34,3 @@ set wide_pin_layers_west {M4 M6}
 set wide_pin_pitch_south 0.096
 set wide_pin_pitch_north 0.5
 set wide_pin_pitch_west 0.5
-
-# Repair
-#
-# A port buffer whose loads span more than this half-perimeter gets the stronger cell
-set wide_port_buffer_reach 80.0
-set wide_port_buffer_strong_cell BUFx12f_ASAP7_75t_R

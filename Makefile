@@ -251,6 +251,21 @@ ifneq ($(filter lp wide,$(LEVEL)),)
 SIGNOFF_CHECKS += gated-clock-pins
 endif
 
+# A level that runs A0's stages: its layout to GDS with its own checks, then its sign-off run, with
+# $(1) the level's make command, $(2) its folder and $(3) its sign-off name
+define level_signoff
+rm -f $(2)/logs/signoff.log
+$(1) final-checks
+signoff run signoff/$(3).toml -j 4 --out build/signoff/$(3) $(SIGNOFF_FLAGS) 2>&1 | tee $(2)/logs/signoff.log
+@if [ -s $(2)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(2)/logs/final_checks.failed; exit 1; fi
+endef
+
+# Constraints and taps of such a level on its placed design
+define level_early
+$(1) stitch
+signoff run signoff/$(3).toml --early $(2)/stitch.def
+endef
+
 .PHONY: signoff-a0 signoff-b0 signoff-1g signoff-c0 signoff-compact
 
 # Each own check runs even when an earlier one fails; the list of failures is read after sign-off.
@@ -378,15 +393,11 @@ grade-design:
 
 # Constraints and taps of the grade on its placed design
 early-1g:
-	$(GRADE_MAKE) stitch
-	signoff run signoff/oder_btq_1g.toml --early $(GRADE_DIR)/stitch.def
+	$(call level_early,$(GRADE_MAKE),$(GRADE_DIR),oder_btq_1g)
 
 # The grade to GDS, its own checks and its sign-off run
 signoff-1g: grade-design
-	rm -f $(GRADE_DIR)/logs/signoff.log
-	$(GRADE_MAKE) final-checks
-	signoff run signoff/oder_btq_1g.toml -j 4 --out build/signoff/oder_btq_1g $(SIGNOFF_FLAGS) 2>&1 | tee $(GRADE_DIR)/logs/signoff.log
-	@if [ -s $(GRADE_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(GRADE_DIR)/logs/final_checks.failed; exit 1; fi
+	$(call level_signoff,$(GRADE_MAKE),$(GRADE_DIR),oder_btq_1g)
 
 # Worst setup paths by class on one stage's database (PATHS_STAGE, place by default), with the port
 # paths against the block's share of the period: make path-classes, or grade-path-classes
@@ -561,16 +572,11 @@ $(COMPACT_RTL_FILES): $(COMPACT_SRC)/patched ;
 .PHONY: early-compact compact-checks-bad compact-regions
 
 early-compact:
-	$(COMPACT_MAKE) stitch
-	signoff run signoff/oder_btq_compact.toml --early $(COMPACT_DIR)/stitch.def
+	$(call level_early,$(COMPACT_MAKE),$(COMPACT_DIR),oder_btq_compact)
 
 # The derivative to GDS, its own checks and its sign-off run. Its description is C0's.
 signoff-compact: c0-design c0-sources
-	rm -f $(COMPACT_DIR)/logs/signoff.log
-	$(COMPACT_MAKE) final-checks
-	signoff run signoff/oder_btq_compact.toml -j 4 --out build/signoff/oder_btq_compact $(SIGNOFF_FLAGS) 2>&1 \
-	  | tee $(COMPACT_DIR)/logs/signoff.log
-	@if [ -s $(COMPACT_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(COMPACT_DIR)/logs/final_checks.failed; exit 1; fi
+	$(call level_signoff,$(COMPACT_MAKE),$(COMPACT_DIR),oder_btq_compact)
 
 # Power by group from a sign-off run: the derivative's with the RTL duty of its macro clock pins, and
 # the next base's against the derivative's, with its gated pins' activity against that duty. Both
@@ -639,16 +645,11 @@ lp-design:
 
 # Constraints and taps of the level on its placed design
 early-lp:
-	$(LP_MAKE) stitch
-	signoff run signoff/oder_btq_compact_lp.toml --early $(LP_DIR)/stitch.def
+	$(call level_early,$(LP_MAKE),$(LP_DIR),oder_btq_compact_lp)
 
 # The level to GDS, its own checks and its sign-off run
 signoff-lp: lp-design lp-sources
-	rm -f $(LP_DIR)/logs/signoff.log
-	$(LP_MAKE) final-checks
-	signoff run signoff/oder_btq_compact_lp.toml -j 4 --out build/signoff/oder_btq_compact_lp $(SIGNOFF_FLAGS) 2>&1 \
-	  | tee $(LP_DIR)/logs/signoff.log
-	@if [ -s $(LP_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(LP_DIR)/logs/final_checks.failed; exit 1; fi
+	$(call level_signoff,$(LP_MAKE),$(LP_DIR),oder_btq_compact_lp)
 
 # The wide derivative, oder_btq_wide: the next base's sources and synthesis, laid out by the next
 # base's stages in an outline twice as wide as tall, with the outline steps that its settings name
@@ -673,15 +674,10 @@ wide-design:
 	python3 scripts/level_design.py $(WIDE_DESIGN) $(LP_DESIGN_ARGS) --check
 
 early-wide:
-	$(WIDE_MAKE) stitch
-	signoff run signoff/oder_btq_wide.toml --early $(WIDE_DIR)/stitch.def
+	$(call level_early,$(WIDE_MAKE),$(WIDE_DIR),oder_btq_wide)
 
 signoff-wide: wide-design lp-sources
-	rm -f $(WIDE_DIR)/logs/signoff.log
-	$(WIDE_MAKE) final-checks
-	signoff run signoff/oder_btq_wide.toml -j 4 --out build/signoff/oder_btq_wide $(SIGNOFF_FLAGS) 2>&1 \
-	  | tee $(WIDE_DIR)/logs/signoff.log
-	@if [ -s $(WIDE_DIR)/logs/final_checks.failed ]; then echo "own checks failed:"; cat $(WIDE_DIR)/logs/final_checks.failed; exit 1; fi
+	$(call level_signoff,$(WIDE_MAKE),$(WIDE_DIR),oder_btq_wide)
 
 # The floorplan check on two bad copies of the level's placed design: queue word 2 moved 0.048 um east,
 # off its track phase, and test_mode moved to the east edge. Each must fail and name its fault.

@@ -707,6 +707,23 @@ wide-regions: $(WIDE_DIR)/$(REGIONS_STAGE).def
 	python3 scripts/region_density.py $< --arrangement wide --settings flow/wide/settings.tcl \
 	  --csv $(WIDE_DIR)/reports/regions_$(REGIONS_STAGE).csv | tee $(WIDE_DIR)/reports/regions_$(REGIONS_STAGE).txt
 
+# The placed cells of the wide derivative's routed layout with its regions outlined and named, at
+# twice the scale of the other pictures, for the release record
+.PHONY: wide-regions-picture
+wide-regions-picture: $(WIDE_DIR)/final.def
+	mkdir -p $(WIDE_DIR)/pictures $(WIDE_DIR)/reports
+	python3 scripts/region_density.py $< --arrangement wide --settings flow/wide/settings.tcl \
+	  --marks $(WIDE_DIR)/pictures/regions.marks > $(WIDE_DIR)/reports/regions_final.txt \
+	  || { cat $(WIDE_DIR)/reports/regions_final.txt; exit 1; }
+	PICTURE_DEF=$< PICTURE_PNG=$(WIDE_DIR)/pictures/regions.png PICTURE_ROUTING=0 PICTURE_DIE=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl > $(WIDE_DIR)/logs/picture_regions.log 2>&1 \
+	  || { tail -5 $(WIDE_DIR)/logs/picture_regions.log; exit 1; }
+	klayout -zz -rd source=$(WIDE_DIR)/pictures/regions.png -rd marks=$(WIDE_DIR)/pictures/regions.marks \
+	  -rd target=$(WIDE_DIR)/pictures/regions_marked.png -r scripts/mark_picture.py
+	height=$$(awk '$$1 == "DIEAREA" { print int(1200 * $$8 / 272430 + 0.5) }' $<); \
+	  klayout -zz -rd source=$(WIDE_DIR)/pictures/regions_marked.png -rd target=doc/layout_wide_regions.png -rd height=$$height \
+	  -r scripts/scale_picture.py
+
 # E1's picture for the documents: the placed cells of the routed layout at the derivative's scale, with every spare cell
 # that E1 uses outlined in red
 .PHONY: e1-picture

@@ -5,6 +5,7 @@
 #   PICTURE_PNG     the picture to write
 #   PICTURE_ROUTING 1 to show the signal wiring, 0 for the cells alone
 #   PICTURE_MARK    optional: a file of instance names, one a line, drawn highlighted
+#   PICTURE_DIE     optional: 1 to draw the die alone, without the viewer's margin
 foreach name {PICTURE_DEF PICTURE_PNG PICTURE_ROUTING FLOW_HOME} {
   if {![info exists ::env($name)]} {
     puts "layout_picture: $name is not set"
@@ -55,6 +56,16 @@ if {[info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne ""} {
   close $marks
   close $boxes
   puts "layout_picture: $marked cells marked"
+}
+
+# Marks are drawn at the die's scale, so a marked picture spans the die exactly. Without an area the
+# viewer adds a margin of about 5 um round the die.
+if {([info exists ::env(PICTURE_MARK)] && $::env(PICTURE_MARK) ne "") || \
+    ([info exists ::env(PICTURE_DIE)] && $::env(PICTURE_DIE))} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  lappend options -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 }
 
 save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

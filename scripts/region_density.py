@@ -253,6 +253,8 @@ def main():
     parser.add_argument("--arrangement", choices=("compact", "wide"), default="compact",
                         help="macro arrangement whose regions are reported (default the compact derivative's)")
     parser.add_argument("--csv", type=pathlib.Path)
+    parser.add_argument("--marks", type=pathlib.Path,
+                        help="write the die and each region's box in um, for scripts/mark_picture.py")
     parser.add_argument("--max-density", action="append", default=[], metavar="REGION=PERCENT")
     arguments = parser.parse_args()
     try:
@@ -276,6 +278,11 @@ def main():
             core = core_box(design["die"], read_settings(arguments.settings))
             regions = find_regions(find_tiles(design, sizes), core)
         rows = summarize(tally(design, sizes, regions))
+        if arguments.marks:
+            with open(arguments.marks, "w") as marks:
+                marks.write("die {:.3f} {:.3f} {:.3f} {:.3f}\n".format(*design["die"]))
+                for name, box in regions:
+                    marks.write("region {} {:.3f} {:.3f} {:.3f} {:.3f}\n".format(name, *box))
         unknown = set(limits) - {name for name, _ in rows}
         if unknown:
             raise Unreadable(f"no region named {', '.join(sorted(unknown))}")

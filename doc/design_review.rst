@@ -479,8 +479,9 @@ their plusargs, and runs by their number in runs/.
        The released levels are held to byte-identical final DEFs.
      - The level's clock report with the 24 pins behind gate and buffer, its
        proof against the next base's RTL, its power figure and sign-off's
-       port-buffer item (run 027). A clean build of the released levels with
-       their final DEFs compared file for file (run 027).
+       port-buffer item (run 027). The release run rebuilt the seven released
+       levels beside it from a clean checkout, and their final DEFs equal
+       release 1.5's file for file (run 028).
    * - W2
      - The plan counted the north strip at about 5,400 um2 of rows. After the
        base tile and the macro halos it has about 4,400 um2, so the units fill

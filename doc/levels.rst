@@ -58,6 +58,17 @@ machine), and the commits from there to 0c34a00 add the picture target and docum
 passed on a clean clone of 6165429, which moves two bench checks of CI into its second lane (43
 steps, 1646 s). The commits after it change only documents and run records.
 
+The release 1.6 run (run 028) has been made at commit 7ab94bf and did not complete the release.
+From a clean checkout with the locked limits beside it, ``make signoff SIGNOFF_FLAGS=--release``
+gave SIGNOFF PASS for all eight levels with every own check, in 271 minutes, and the seven released
+levels' final DEFs equal release 1.5's byte for byte. ``make handoff`` then wrote the views of all
+eight levels and passed every comparison of the released levels, but the check of the wide
+derivative's pin order against its plan failed: ``md_pc`` is split into bits 0 to 13 west of table
+1's lane channel and bits 14 to 42 east of it, with the queue outputs between them, where the
+integration notes keep each group's pins in bit order. Release 1.5 therefore stays the current
+release. CI passed on a clean clone of 7ab94bf (50 steps, 2810 s while both streams of the release
+run shared the machine).
+
 The released RTL is frozen at commit bdb1fd0. C0's change to it is ``eco/c0_rtl.patch``, E1's is
 ``eco/e1_rtl.patch`` on top of it and the next base's is ``eco/lp_rtl.patch`` on top of E1's, each
 applied to a copy, and E1's change in metal is ``eco/e1_gates.txt``.
@@ -94,6 +105,10 @@ applied to a copy, and E1's change in metal is ``eco/e1_gates.txt``.
      - 0c34a00
      - run 026
      - all seven, with the next base
+   * - 1.6, not made
+     - 7ab94bf
+     - run 028
+     - eight signed off, the wide derivative's hand-off pin order check failed
 
 What is closed
 --------------
@@ -114,8 +129,10 @@ What is closed
 * The derivative's next base with gated SRAM clocks, with its power study (run 024), its patch,
   gating assertions and wrong variants, its layout, own checks and recorded sign-off at 76.72 mW
   (run 025).
+* The wide derivative with its plan, floorplan study, layout and recorded sign-off (run 027), and
+  its release sign-off and power by group against the next base (run 028).
 * The sign-off of the seven levels from one ``make signoff`` and the release 1.5 run (run 026), and
-  the hand-off views of every level.
+  the hand-off views of every level. The release 1.6 run (run 028) signed off all eight levels.
 
 No sign-off item is pending at any level, so there is no ``signoff/pending``.
 
@@ -808,11 +825,14 @@ The wide derivative
 
 ``oder_btq_wide`` lays out the next base's netlist in an outline twice as wide as tall (241.164 by
 120.42 um) for a core that places the block below its fetch unit (Oder-BTQ specification, section
-Wide derivative). Its settings, runner and floorplan and repair steps are in ``flow/wide/``, its
+Wide derivative). Its settings, runner and floorplan step are in ``flow/wide/``, its
 description is ``designs/oder_btq_wide.json`` and its sign-off configuration
 ``signoff/oder_btq_wide.toml``. Run 027 holds its floorplan study, layout and recorded sign-off
 (SIGNOFF PASS, 28 checks, every own check passed): setup +79.1 ps at SS, hold +12.8 ps at FF,
 76.85 mW, IR 1.06%, clock skew 42.8 ps at SS with the 24 gated pins, SLVT 0.5%, hold buffers 5.38%.
+The release 1.6 run (run 028) rebuilt that layout, its final DEF byte for byte, and gave the same
+figures, with IR 1.03% on VDD and 1.06% on VSS, 102.1 ps of worst transition, and power by group
+against the next base of 76.85 mW against 76.72 mW.
 ``make wide-STAGE`` runs any target for it, ``make wide-regions`` and ``make wide-groute-overflow``
 give its region densities and first-route overflow, ``make wide-floorplan-bad`` and ``make
 handoff-wide-bad`` show its floorplan and view checks failing on bad inputs, and ``make
@@ -822,16 +842,23 @@ wide-netlist`` compares its netlist with the next base's synthesis.
    :alt: routed wide derivative, tables 1 to 4 along the south edge, the queue column and tables 5 to 7 above them, the base tile in the north-east
 
 ``doc/layout_wide.png`` is drawn from run 027's final DEF by ``make wide-pictures``, at the scale of
-the other levels' pictures.
+the other levels' pictures. ``doc/layout_wide_regions.png`` (``make wide-regions-picture``, from the
+same DEF, at twice that scale) outlines the regions of the floorplan study: the lane channels in
+yellow, the queue channel in cyan, the north strip in magenta, the strip above the queue column in
+orange and the one above the base tile in green.
+
+.. image:: layout_wide_regions.png
+   :alt: placed cells of the wide derivative with the lane channels, queue channel, north strip and the strips above the queue column and the base tile outlined
+   :height: 265
 
 Open at the wide derivative:
 
-* It is not yet in a release. ``make signoff`` covers it, but the eight-level run has not been
-  made, so its power by group against the next base (``make power-groups-wide``) has not run.
+* Its hand-off pin order fails its plan check (run 028). The pin step splits the queue's inputs
+  by count on either side of table 1's lane channel, where the queue outputs stand, and the split
+  falls inside ``md_pc``. The fix is to split at a bus boundary, lay the level out again and sign
+  it off, and then make release 1.6 again.
 * Its first global route ends with 10 tracks over on 10 gcell edges on M6 over the east queue words,
   and the incremental route leaves 4 gcells over capacity. Detailed routing ends clean.
-* Its repair step sizes the ``test_mode`` port buffer to ``BUFx12f`` because the next base's step
-  keeps port buffers from later repairs and the net runs 151 um.
 
 Open at every level
 -------------------
@@ -863,9 +890,9 @@ Open at every level
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs the landing checks in 43 steps, the last time on a clean clone of 6165429 in
-1646 s. The goals need a placed layout's figures and are judged by the whole sign-off runs, and the
-C0 layout comes from the ECO on B0's database, which only ``make signoff`` builds. The steps run
+``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of 683b055 it took 1388 s
+alone, and on 7ab94bf 2810 s while both streams of the release run shared the machine. The goals
+need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes from the ECO on B0's database, which only ``make signoff`` builds. The steps run
 in this order:
 
 * A0 and B0: the model tests, then lock, design, bench, coverage and mutants, the flow through
@@ -892,7 +919,10 @@ in this order:
 
 Beside the last of these, a second lane runs the metal-only check on a moved cell, a resized cell and
 a changed gate shape, the run of ``AGE_CMD`` on C0's RTL and the twelve wrong variants, the wrong
-gating variants, and the lock, design and bench checks of E1 and of the next base.
+gating variants, and the lock, design and bench checks of E1 and of the next base. A third lane
+runs the wide derivative's description check, its flow through global placement and stitching, its
+floorplan check and that check's bad inputs, the scan shift and its early sign-off run, and once
+the lanes end its netlist is compared with the next base's synthesis.
 
 Make targets
 ------------
@@ -970,6 +1000,18 @@ level, and those that show a check failing on a bad input.
        lp-final-checks``, ``make lp-path-classes``, ``make lp-congestion-map``, ``make
        lp-gated-clock-pins``); its own checks and sign-off run; its early sign-off run on its placed
        design; ``doc/layout_lp.png`` with the gates and buffers outlined
+   * - ``make wide-STAGE``, ``make signoff-wide``, ``make early-wide``, ``make wide-design``,
+       ``make wide-netlist``
+     - any target above for the wide derivative, in ``build/flow_wide`` (``make wide-gds``, ``make
+       wide-final-checks``, ``make wide-gated-clock-pins``, ``make wide-groute-overflow``); its own
+       checks and sign-off run; its early sign-off run on its placed design; the check of its
+       description; its netlist compared with the next base's synthesis
+   * - ``make wide-regions``, ``make wide-regions-picture``, ``make wide-pictures``, ``make
+       wide-floorplan-bad``, ``make power-groups-wide``
+     - the density of each region on one stage's DEF (``REGIONS_STAGE``); the final layout's placed
+       cells with the regions outlined by colour (``doc/layout_wide_regions.png``); the layout and
+       placement pictures; the floorplan check seen failing on a queue word off its track phase and
+       on a pin on the east edge; the level's power by group against the next base's
    * - ``make macro-duty``, ``make macro-duty-lp``, ``make macro-duty-bad``, ``make power-groups-lp``
      - the duty of each macro clock pin on the workload, on E1's RTL and on the level's (run 024),
        the count seen failing on a bad input, and the level's sign-off power by group against the
@@ -982,11 +1024,11 @@ level, and those that show a check failing on a bad input.
        (``PATHS_STAGE`` names the database), and power without a workload; with ``grade-`` before
        them, for the grade
    * - ``make handoff``
-     - the hand-off views of the seven levels in ``build/handoff``, each read back, the pin order
+     - the hand-off views of the eight levels in ``build/handoff``, each read back, the pin order
        and abstract of B0 and of the grade compared with A0's, C0's with B0's, E1's and the next
-       base's with the derivative's, and the order of the derivative's signal pins with A0's
-       (``make handoff-a0``, ``make handoff-b0``, ``make handoff-1g``, ``make handoff-c0``, ``make
-       handoff-compact``, ``make handoff-e1`` and ``make handoff-lp`` for one level, ``make handoff-frozen-bad`` to see
-       those comparisons fail on moved pins)
+       base's with the derivative's, the order of the derivative's signal pins with A0's, and the
+       wide derivative's pin order and abstract with its plan's edges and layers (``make
+       handoff-a0`` to ``make handoff-wide`` for one level, ``make handoff-frozen-bad`` and ``make
+       handoff-wide-bad`` to see those comparisons fail on moved pins)
    * - ``make unit-size``
      - the cells, flip-flops and clock gates of each unit (run 009)

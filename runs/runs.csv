@@ -66,3 +66,4 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 025-lp-closure,66a2d3e,7,first sign-off of the next base (failed),,,,,,,,,electrical failed: rst_n had no port buffer after the repair stage; the run ended with the machine before gatesim; mutants; drc; clocks; sdc and goals reported
 027-wide-closure,8cafc6a,7,first sign-off of the wide derivative (failed),66.4,0,10.5,17,0,66951,9048,73.7,electrical failed: 13 pins over the transition limit at SS (test_mode's port buffer at 243 ps; table 1 pred_row outputs up to 130 ps); record had no row yet; first layout of the plan
 027-wide-closure,8cafc6a,7,sign-off of the wide derivative,79.1,0,12.8,10,0,66994,9056,73.7,SIGNOFF PASS with --record (28 checks); 76.85 mW; north strip 55.1% after repair; first global route ends 10 tracks on 10 edges over the east queue words
+028-release,7ab94bf,7,release 1.6 run: make signoff with release runs on the wide derivative (release not made),79.1,0,12.8,0,0,66994,9056,73.7,SIGNOFF PASS with --release (29 checks); eight levels SIGNOFF PASS with lock counted; 76.85 mW; all eight final DEFs byte-identical to release 1.5 and run 027; make handoff failed: wide pin order check, md_pc split by the queue outputs (29 misses)

@@ -158,7 +158,7 @@ include tools/eco.mk
 -include tools/eco_e1.mk
 
 $(FLOW_DIR)/stamps/synth.inputs: $(SYNTH_SCRIPT) $(SYNTH_RTL_FILES) $(CONSTRAINTS) flow/settings.tcl $(SYNTH_LEVEL_INPUTS)
-$(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/floorplan_helpers.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v $(LEVEL_INPUTS)
+$(FLOW_DIR)/stamps/floorplan.inputs: flow/floorplan.tcl flow/floorplan_procs.tcl flow/macros.tcl flow/pins.tcl $(COMMON) $(FLOW_DIR)/synth/synth.v $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/pdn.inputs: flow/pdn.tcl $(COMMON) $(FLOW_DIR)/floorplan.odb $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/taps.inputs: flow/taps.tcl $(COMMON) $(FLOW_DIR)/pdn.odb $(LEVEL_INPUTS)
 $(FLOW_DIR)/stamps/scan.inputs: flow/scan.tcl $(COMMON) $(FLOW_DIR)/taps.odb $(LEVEL_INPUTS)

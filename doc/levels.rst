@@ -65,7 +65,7 @@ levels' final DEFs equal release 1.5's byte for byte. ``make handoff`` then wrot
 eight levels and passed every comparison of the released levels, but the check of the wide
 derivative's pin order against its plan failed: ``md_pc`` is split into bits 0 to 13 west of table
 1's lane channel and bits 14 to 42 east of it, with the queue outputs between them, where the
-integration notes keep each group's pins in bit order. Release 1.5 therefore stays the current
+check wants each bus of a group to run unbroken along the edge. Release 1.5 therefore stays the current
 release. CI passed on a clean clone of 7ab94bf (50 steps, 2810 s while both streams of the release
 run shared the machine).
 
@@ -892,8 +892,8 @@ Continuous integration
 
 ``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of 683b055 it took 1388 s
 alone, and on 7ab94bf 2810 s while both streams of the release run shared the machine. The goals
-need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes from the ECO on B0's database, which only ``make signoff`` builds. The steps run
-in this order:
+need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
+from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 
 * A0 and B0: the model tests, then lock, design, bench, coverage and mutants, the flow through
   global placement and scan stitching with its checks, equivalence of that netlist, the early

@@ -3064,8 +3064,8 @@ the outline changes (``wide_steps``). One stage differs:
 ``flow/wide/floorplan.tcl`` sets the die and core, places the macros
 (``flow/wide/macros.tcl``) and the pins (``flow/wide/pins.tcl``), cuts the
 rows round the macro halos and ends with the derivative's kept-net step. The
-macro lookup, the track and pin helpers and the keep-outs are A0's procedures
-in ``flow/floorplan_helpers.tcl``, which both floorplans source.
+macro lookup, the track and pin procedures and the keep-outs are A0's
+in ``flow/floorplan_procs.tcl``, which both floorplans source.
 
 The next base's port-buffer step sizes each port buffer for its wire, since
 no later repair touches a port buffer. A buffer whose net spans more than

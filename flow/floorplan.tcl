@@ -7,7 +7,7 @@ link_design oder_btq
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source flow/floorplan_helpers.tcl
+source flow/floorplan_procs.tcl
 
 lassign [scan_cell_area] cell_area macro_area
 

@@ -72,10 +72,14 @@ set dbu [$block getDbUnitsPerMicron]
 set strong_master [[ord::get_db] findMaster $port_buffer_strong_cell]
 set sized {}
 foreach inst $port_buffers {
+  set net NULL
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       set net [$iterm getNet]
     }
+  }
+  if {$net eq "NULL"} {
+    error "repair: port buffer [$inst getName] drives no net"
   }
   set xs {}
   set ys {}

@@ -7,7 +7,7 @@ link_design oder_btq
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-source flow/floorplan_helpers.tcl
+source flow/floorplan_procs.tcl
 
 # Die and core. The next base's runner hands initialize_floorplan its own die and core, so the
 # level gives its outline through those two names.

@@ -890,8 +890,9 @@ Open at every level
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of 683b055 it took 1388 s
-alone, and on 7ab94bf 2810 s while both streams of the release run shared the machine. The goals
+``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of 1c3add9 it took 2447 s
+with nothing else running, over its 30-minute bound, and on 7ab94bf 2810 s beside the release run.
+On the machine before, the same steps took 1388 s on 683b055. The goals
 need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
 from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 

@@ -343,8 +343,9 @@ What the core must provide
 
 The block relies on the core's fetch unit, ROB and grid as listed in Oder-BTQ
 ports and registers, section Integration requirements. That list covers the
-spread of the bank bit in the fetch hash, the order of fetch and ROB traffic
-after the core reset, and the 50 um feed pitch above. With C0, the core's
+spread of the bank bit in the fetch hash, how soon fetch stops predicting
+while ``md_ready`` is low, the order of fetch and ROB traffic after the core
+reset, and the 50 um feed pitch above. With C0, the core's
 boot also follows the order given under Revision C0 whenever a table is
 barred.
 

@@ -41,7 +41,8 @@ Clocks, resets and test
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``clk``.
+     - APB clock, 10 ns, asynchronous to ``clk``. It may stop while no access
+       is in flight.
    * - ``apb_rst_n``
      - in
      - 1
@@ -370,15 +371,17 @@ modulo 256, starting from 0 after the core reset. After a live redirect the
 next ID is ``rdr_id`` + 1, and after a released redirect it is the ID of the
 oldest entry that was open before it.
 
-An entry is open from its write until its closing record arrives or a
-redirect squashes it. It occupies the queue from its write until training
-takes the block, which is a few cycles after its closing record, or later
-while training is stalled. ``md_ready`` is low in these cases:
+An entry is open from its write until a closing record for it or for a
+younger block is judged, or a redirect squashes it. It occupies the queue from
+its write until training takes the block, which is a few cycles after its
+closing record, or later while training is stalled. ``md_ready`` is low in
+these cases:
 
 - while the core domain is in reset, and until every lane has finished
   clearing after it,
 - while 128 entries occupy the queue, counting writes already accepted,
-- while a write waits for an upper-PC entry,
+- while a write waits for an upper-PC entry (from the second cycle after it
+  was accepted or moved up),
 - in the cycle after any cycle with ``rdr_valid`` high.
 
 Outside these cases ``md_ready`` is high, with three allowances. It may be low
@@ -386,8 +389,9 @@ while 127 entries occupy the queue, and it may rise up to two cycles after a
 case ends. An upper-PC entry becomes free up to 16 cycles after the last entry
 pointing to it is released or squashed. When a write needs a new upper-PC
 entry while all 16 are held, ``md_ready`` falls in the second cycle after that
-write's acceptance, and at most one write is accepted behind it. Both wait in
-order and none is lost.
+write's acceptance, and at most one write is accepted behind it. The same holds
+when a waiting write takes its entry and the write behind it, moving up, needs
+a new entry too. Both wait in order and none is lost.
 
 Prediction
 ----------
@@ -400,9 +404,10 @@ core reset, whatever ``md_ready`` does later. Fetch issues no prediction before
 response. The rows hold their last value while ``pred_rsp_valid`` is low, and
 are 0 in reset.
 
-Fetch predicts only blocks that it will write, so while ``md_ready`` stays low
-it stops predicting within a few cycles. Training relies on this to make
-progress when predictions would otherwise take a bank in every cycle.
+Fetch predicts only blocks that it will write, and issues no prediction once
+``md_ready`` has been low for six cycles in a row in which it sent no redirect.
+Training relies on this to make progress when predictions would otherwise take
+a bank in every cycle.
 
 A prediction reads the banks, not the pending updates. The row it returns is
 the row after some prefix, in block order, of the updates to that row, and the
@@ -469,17 +474,21 @@ it again when they have been applied.
 - A record with ``ret_end`` set closes its block, and may also report a
   branch. A block completes only on its closing record, and is then released
   and trained.
+- A record with neither flag set records nothing and is otherwise handled like
+  a branch record.
 - The ROB sends exactly one closing record for every written block that was
   not squashed, in order. A block without a retired branch gets one with
   ``ret_branch`` low.
 
 A record is judged one cycle after it transfers, together with a redirect of
-the same cycle and after it. A record that names an entry that is not open
-then (released, squashed or unwritten) is dropped and counted in
-``RET_STRAY``. A record that transfers in the same cycle as its entry's write
-is stray too, so the ROB must not send it before the cycle after. A record
-that was taken while its entry was open and waits for it is dropped without
-being counted when a later redirect squashes the entry.
+the same cycle and after it. A closing record closes its entry and the older
+open ones when it is judged, also while it then waits for its entry. A record
+that names an entry that is not open then (released, squashed or unwritten) is
+dropped and counted in ``RET_STRAY``. A record that transfers in the same
+cycle as its entry's write is stray too, so the ROB must not send it before
+the cycle after. A record that was taken while its entry was open and waits
+for it is dropped without being counted when a later redirect squashes the
+entry.
 
 ``ret_ready`` may rise before clearing ends, while the queue is still empty.
 ``ret_valid`` never sets bit 1 without bit 0.
@@ -839,12 +848,14 @@ The block relies on the core for the following.
   run 004 a bank bit formed from PC bit 13 stayed at 0 for table 1 and the
   training rate fell to 0.6618, under the goal of 0.66667. With PC bit 6 in
   the bank bit the rate was 0.7243 with six tables and 0.7241 with seven.
-- Fetch predicts only blocks that it will write, and issues no prediction,
-  write or redirect before ``md_ready`` first rises after the core reset.
+- Fetch predicts only blocks that it will write, stops predicting while
+  ``md_ready`` stays low within the bound given under Prediction, and issues
+  no prediction, write or redirect before ``md_ready`` first rises after the
+  core reset.
 - The ROB sends one closing record for every written block that was not
   squashed, in order, and no record before the cycle after its entry's write.
 - The core's grid feeds every M9 supply strap of the block at least every
   50 um along its length, where it crosses the strap. The sign-off IR analysis
   feeds the straps at that pitch (Oder-BTQ specification, section Power
-  grid), and the block's drop of 1.96% (run 006) counts from those points
-  down.
+  grid), and the block's drop of 1.77% on VDD and 1.20% on VSS (runs 008 and
+  010) counts from those points down.

@@ -268,25 +268,27 @@ lost.
 
 ``md_ready`` is low while the core domain is in reset or clearing, while 128
 entries occupy the queue (written and not yet released to training), while a
-write waits for an upper-PC entry and in the cycle after any redirect. The
-redirect case is why the ``md_ready`` flop sees ``rdr_valid`` at the pin. The
-first write on the new path is then in the second cycle after the redirect or
-later. The full check is kept short on purpose. It adds the write of the cycle
-last and uses the tail from before a squash, so ``md_ready`` may stay low one
-or two cycles longer than the exact rule, and it is already low at 127
-entries when a write is accepted.
+write waits for an upper-PC entry (from its second cycle in the input
+register) and in the cycle after any redirect. The redirect case is why the
+``md_ready`` flop sees ``rdr_valid`` at the pin. The first write on the new
+path is then in the second cycle after the redirect or later. The full check
+is kept short on purpose. It adds the write of the cycle last and uses the tail
+from before a squash, so ``md_ready`` may stay low one or two cycles longer
+than the exact rule, and it is already low at 127 entries when a write is
+accepted.
 
 Redirect and read-back
 ----------------------
 
-An entry is open from its write until its closing record arrives, unless a
-redirect squashes it first. ``rdr_valid`` with ``rdr_id`` in cycle t is
-registered, and in t+1 it is judged against the queue as it stood at the start
-of cycle t. With d = (``rdr_id`` - oldest) mod 256, where oldest is the ID of
-the oldest open entry, and ``count`` the number of open entries, the named
-entry is live when d < count, unwritten when count <= d < 128, and released
-when d >= 128. A squashed entry counts as unwritten, and an entry that is
-closed but not yet taken by training counts as released.
+An entry is open from its write until a closing record for it or for a
+younger block is judged, unless a redirect squashes it first. ``rdr_valid``
+with ``rdr_id`` in cycle t is registered, and in t+1 it is judged against the
+queue as it stood at the start of cycle t. With d = (``rdr_id`` - oldest) mod
+256, where oldest is the ID of the oldest open entry, and ``count`` the number
+of open entries, the named entry is live when d < count, unwritten when
+count <= d < 128, and released when d >= 128. A squashed entry counts as
+unwritten, and an entry that is closed but not yet taken by training counts as
+released.
 
 For a live entry every younger entry is squashed, the tail moves to
 ``rdr_id`` + 1, and the named entry itself stays live. Its full PC and
@@ -341,11 +343,13 @@ counting it, because the record named an open entry when it transferred. The
 model check found this case (see Model checking).
 
 A closing record closes its entry and every older open entry, oldest first,
-and the entry's outcome is then complete. The closed entries leave the buffer
-from the head, one per cycle, into the block register for ``btq_train``, and
-that is when the queue releases them. Until its closing record a redirect can
-still name a block. Each entry that a younger closing record closed trains
-with the records it has received and counts in ``RET_SKIPPED``.
+when it is judged, also while it then waits for its entry. The entry's outcome
+is complete once the record has been applied. The closed entries leave the
+buffer from the head, one per cycle, into the block register for
+``btq_train``, and that is when the queue releases them. Until its closing
+record is judged a redirect can still name a block. Each entry that a younger
+closing record closed trains with the records it has received and counts in
+``RET_SKIPPED``.
 
 One corner needs an extra rule. When the ROB has left out the closing records
 of the oldest blocks, a record for a younger entry can wait while the buffer

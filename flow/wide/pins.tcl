@@ -29,6 +29,21 @@ foreach name [concat [port_names md_*] [port_names rdr_*]] {
 lassign [lindex $channel_span 0] channel_west channel_east
 set west_share [expr {round([llength $queue_inputs] * ($channel_west - [lindex $queue_span 0]) / \
   ($channel_west - [lindex $queue_span 0] + [lindex $queue_span 1] - $channel_east))}]
+
+# The split moves to the nearest bus boundary, so that no bus is broken by the outputs.
+set boundaries {}
+for {set index 1} {$index < [llength $queue_inputs]} {incr index} {
+  if {[regsub {\[\d+\]$} [lindex $queue_inputs $index] {}] ne [regsub {\[\d+\]$} [lindex $queue_inputs $index-1] {}]} {
+    lappend boundaries $index
+  }
+}
+set nearest [lindex $boundaries 0]
+foreach boundary $boundaries {
+  if {abs($boundary - $west_share) < abs($nearest - $west_share)} {
+    set nearest $boundary
+  }
+}
+set west_share $nearest
 lappend south {*}[along [lrange $queue_inputs 0 [expr {$west_share - 1}]] [lindex $queue_span 0] $channel_west]
 lappend south {*}[along [lrange $queue_inputs $west_share end] $channel_east [lindex $queue_span 1]]
 lappend south {*}[along $queue_outputs $channel_west $channel_east]

@@ -167,7 +167,10 @@ module btq_apb (
     end
   end
 
-  assign start = request_core && !acknowledge;
+  // Start only while core_ready is high. A core reset clears the acknowledge while the APB side
+  // may still take the response on the acknowledge it synchronized before, and core_ready stays low
+  // through clearing, by which time the APB side has ended the access.
+  assign start = request_core && !acknowledge && core_ready;
   assign csr_valid = start;
   assign csr_write = write_q;
   assign csr_addr = addr_q;
@@ -183,12 +186,20 @@ module btq_apb (
     end
   end
 
-  // Response held for the APB side while the acknowledge is high
+  // Response held from the acknowledge until the next start
   always_ff @(posedge clk) begin
     if (start) begin
       response_rdata <= csr_rdata;
       response_error <= csr_error;
     end
   end
+
+  // Access checks across both resets. The core side starts an access only within the synchronizer's
+  // delay of the request's rise, so a start on a request held from before a core reset is a replay,
+  // and it never reloads the response while the APB side may be taking it.
+  assert property (@(posedge clk) start |-> request && !$past(request, 4))
+    else $error("the core side started an access that the APB side had not just requested");
+  assert property (@(posedge clk) state == WAIT && acknowledge_apb |-> !start)
+    else $error("the response reloaded while the APB side may take it");
 
 endmodule

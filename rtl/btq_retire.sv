@@ -82,8 +82,11 @@ module btq_retire #(
 
   // Record input register
   logic [1:0]   fresh_valid;
+  logic [1:0]   fresh_valid_next;
   record_t      fresh [2];
   logic         record_clk;
+
+  assign fresh_valid_next = ret_ready ? ret_valid : 2'b00;
 
   btq_clock_gate u_gate_record (
     .clk         (clk),
@@ -96,7 +99,7 @@ module btq_retire #(
     if (!rst_n) begin
       fresh_valid <= 2'b00;
     end else begin
-      fresh_valid <= ret_ready ? ret_valid : 2'b00;
+      fresh_valid <= fresh_valid_next;
     end
   end
 
@@ -362,6 +365,18 @@ module btq_retire #(
     end
   end
 
+  // The queue holds four records: those that wait, from bit 0 up, then the two fresh ones. Records
+  // taken now join it in the next cycle behind the records that wait then, so ret_ready stays high
+  // only while both groups hold at most two records together. No record is assumed to be applied in
+  // that cycle, since that would bring its compare into this path.
+  logic         ready_next;
+
+  always_comb begin
+    ready_next = !wait_valid_next[0]
+                 || (!wait_valid_next[1] && !(&fresh_valid_next))
+                 || (!wait_valid_next[2] && !(|fresh_valid_next));
+  end
+
   logic         wait_clk;
 
   btq_clock_gate u_gate_wait (
@@ -377,7 +392,7 @@ module btq_retire #(
       ret_ready <= 1'b0;
     end else begin
       wait_valid <= wait_valid_next;
-      ret_ready <= wait_valid_next == 4'd0;
+      ret_ready <= ready_next;
     end
   end
 

@@ -51,7 +51,7 @@ reason = "held from the request until the access ends; the core side loads them 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_rdata", "u_apb.response_error"]
-reason = "held while the acknowledge is high; the APB side loads them only on the synchronized acknowledge"
+reason = "loaded only when the core side starts an access, which needs a request raised after the APB side saw the last acknowledge fall and, after a core reset, waits for the end of clearing, so they hold while the synchronized acknowledge can be high; the APB side loads them only on the synchronized acknowledge"
 
 # Reset pins, each into the two-flop reset synchronizer of its domain. In test mode the pins bypass
 # the synchronizers, so these entries hold in functional mode alone.

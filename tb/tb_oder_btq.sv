@@ -1316,9 +1316,11 @@ module tb_oder_btq;
   // Run selection and watchdog
   initial begin
     real watchdog_us;
-    watchdog_us = 80.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    watchdog_us = 80.0;
+    // 250 core resets during APB accesses
+    if (test_name == "core_reset") watchdog_us = 250.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     sb = new(TABLES);
     prng = new(seed);

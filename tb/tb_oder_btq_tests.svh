@@ -285,6 +285,78 @@ task automatic test_core_reset();
   wait_cycles(2500);
   drain_random("core reset end");
   check_tables("core reset");
+
+  acknowledge_sweep();
+endtask
+
+// Core reset alone at each spacing after the core side acknowledges an APB access. The access must
+// complete with the value read before the reset and no error, or with PSLVERR and data 0.
+localparam int ACK_SPACINGS = 25;
+localparam int ACK_RESET_LENGTHS [5] = '{3, 5, 9, 12, 20};
+
+// An access started at a falling apb_clk edge raises the request 25 ns later. The core side starts it
+// on the second clk edge after that and raises the acknowledge on the third. A clk edge that falls on
+// the request edge itself does not count, because the synchronizer still takes the old level there.
+task automatic reset_after_acknowledge(bit write, int spacing, int length, inout int refused);
+  bit [31:0] data;
+  bit slverr;
+  bit completed;
+  realtime request_time;
+  bit [31:0] expected = 0;
+  bit [11:0] addr = write ? CSR_AGING_PERIOD : CSR_TRAINED;
+  string kind = write ? "write" : "read";
+  string what = $sformatf("%s, core reset %0d cycles after the acknowledge for %0d cycles", kind, spacing, length);
+
+  // a few trained blocks, so that TRAINED differs from its reset value
+  if (!write) begin
+    btq_block blocks [$];
+    for (int i = 0; i <= (spacing + length) % 4; i++) blocks.push_back(simple_block(48'h0000_4000_9000 + 48'(32 * i)));
+    stream_blocks(blocks, 2, what);
+    wait_cycles(40);
+    expected = sb.trained;
+  end
+
+  @(negedge apb_clk);
+  request_time = $realtime + 25.0;
+  fork
+    apb_transfer(write, addr, 32'h0000_8000 + 32'(16 * spacing + length), 1, data, slverr, completed);
+    begin
+      int edges = 0;
+      while (edges < 3) begin
+        @(cycle_end);
+        if ($realtime - period_ns / 2.0 > request_time + 0.001) edges++;
+      end
+      repeat (spacing - 1) @(cycle_end);
+      rst_n = 1'b0;
+      repeat (length) @(cycle_end);
+      rst_n = 1'b1;
+    end
+  join
+  wait_core_ready();
+  wait_cycles(40);
+
+  if (!completed) error($sformatf("%s: the access never completed", what));
+  else if (slverr) refused++;
+  if (completed && (slverr || write) && data != 0)
+    error($sformatf("%s: completed with PSLVERR %0b and data %h", what, slverr, data));
+  if (completed && !slverr && !write && data != expected)
+    error($sformatf("%s: completed without PSLVERR with data %h, TRAINED was %h", what, data, expected));
+endtask
+
+task automatic acknowledge_sweep();
+  random_on = 0;
+  pred_mode = PRED_OFF;
+  for (int write = 0; write < 2; write++) begin
+    int refused = 0;
+    string kinds = write ? "writes" : "reads";
+    foreach (ACK_RESET_LENGTHS[i]) begin
+      for (int spacing = 1; spacing <= ACK_SPACINGS; spacing++)
+        reset_after_acknowledge(write, spacing, ACK_RESET_LENGTHS[i], refused);
+      check_registers($sformatf("after core resets of %0d cycles during APB %s", ACK_RESET_LENGTHS[i], kinds));
+    end
+    $display("core reset after the acknowledge: %0d of %0d %s completed with PSLVERR", refused,
+             ACK_SPACINGS * $size(ACK_RESET_LENGTHS), kinds);
+  end
 endtask
 
 // APB reset alone: the core keeps running, an access in flight is abandoned and never replayed
@@ -746,6 +818,109 @@ task automatic test_queue();
   quiesce("streamed blocks");
   pred_mode = PRED_OFF;
   check_tables("queue");
+
+  // retire throughput from a backlog, with training on and aging off
+  csr_write(CSR_CTRL, 32'h3);
+  retire_rate(2);
+  retire_rate(1);
+  check_tables("retire rate");
+endtask
+
+// Retire throughput: fetch offers a branch-free block in every cycle, alternating banks, and the ROB
+// closes the oldest written blocks from a backlog
+localparam int RATE_WARMUP = 1500;
+localparam int RATE_WINDOW = 6000;
+localparam int RATE_SLACK = 4;
+localparam int RATE_BACKLOG = 96;
+
+bit rate_traffic;
+
+function automatic btq_block rate_block(int index);
+  btq_block block = simple_block(48'h0000_4000_8000 + 48'(32 * (index % 64)));
+  for (int t = 1; t <= TABLES; t++) block.idx[t][8] = 1'(index % 2);
+  return block;
+endfunction
+
+// Writes stay offered while md_ready is low. The ROB waits until RATE_BACKLOG blocks are open, so that
+// it always has records to send, and then closes each block from the cycle after its write on, in
+// order, per_cycle records a cycle.
+task automatic rate_traffic_loop(int per_cycle);
+  btq_step writes [$];
+  bit [7:0] written [$];
+  int count = 0;
+  bit backlog = 0;
+  while (rate_traffic || writes.size() > 0 || written.size() > 0) begin
+    while (rate_traffic && script.size() < 4) begin
+      btq_step step = write_step(rate_block(count));
+      step.wait_ready = 0;
+      script.push_back(step);
+      writes.push_back(step);
+      count++;
+    end
+    @(cycle_end);
+    while (writes.size() > 0 && writes[0].done) begin
+      btq_step step = writes.pop_front();
+      written.push_back(step.write_id);
+    end
+    if (written.size() >= RATE_BACKLOG) backlog = 1;
+    while (backlog && (written.size() >= per_cycle || (written.size() > 0 && !rate_traffic && writes.size() == 0))) begin
+      btq_record first = record(written.pop_front(), 15, 0, 0, 0, 1);
+      btq_record second = null;
+      if (per_cycle == 2 && written.size() > 0) second = record(written.pop_front(), 15, 0, 0, 0, 1);
+      ret_script.push_back(records_step(first, second));
+    end
+  end
+endtask
+
+// TRAINED at a window edge, dated by the cycle in which its APB access starts. The core side reads the
+// counter a fixed number of APB and synchronizer cycles later, so the date holds to within a clk cycle.
+task automatic read_trained(output bit [31:0] trained, output longint dated);
+  bit slverr;
+  bit completed;
+  @(negedge apb_clk);
+  dated = cycle;
+  apb_transfer(0, CSR_TRAINED, 0, 1, trained, slverr, completed);
+  if (!completed || slverr) error($sformatf("read of TRAINED: completed %0b PSLVERR %0b", completed, slverr));
+endtask
+
+task automatic retire_rate(int per_cycle);
+  string records = per_cycle == 2 ? "two closing records" : "one closing record";
+  bit [31:0] trained_start;
+  bit [31:0] trained_end;
+  longint cycle_start;
+  longint cycle_stop;
+  longint records_start;
+  longint ret_stall_start;
+  longint md_stall_start;
+  int backlog;
+  longint blocks;
+  longint cycles;
+  rate_traffic = 1;
+  fork
+    rate_traffic_loop(per_cycle);
+    begin
+      wait_cycles(RATE_WARMUP);
+      backlog = sb.live_count();
+      records_start = records_seen;
+      ret_stall_start = ret_stall_cycles;
+      md_stall_start = md_stall_cycles;
+      read_trained(trained_start, cycle_start);
+      wait_cycles(RATE_WINDOW);
+      read_trained(trained_end, cycle_stop);
+      blocks = longint'(trained_end - trained_start);
+      cycles = cycle_stop - cycle_start;
+      $display("retire rate with %s a cycle: %0d blocks trained in %0d cycles, %0.4f a cycle", records, blocks, cycles,
+               real'(blocks) / real'(cycles));
+      $display("retire rate with %s a cycle: %0d live at the start, %0d records, %0d cycles with ret_ready low, %0d with a write refused",
+               records, backlog, records_seen - records_start, ret_stall_cycles - ret_stall_start,
+               md_stall_cycles - md_stall_start);
+      if (blocks < cycles - RATE_SLACK || blocks > cycles + RATE_SLACK)
+        error($sformatf("%0d blocks trained in %0d cycles with %s a cycle, expected one a cycle", blocks, cycles,
+                        records));
+      rate_traffic = 0;
+    end
+  join
+  quiesce($sformatf("retire rate with %s a cycle", records));
 endtask
 
 // R5 and R6: redirects to the head, to released, unwritten and just-written entries, back to back

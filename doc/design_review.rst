@@ -7,14 +7,15 @@ version of the specification, or that the project's own model checking and
 runs turned up, with the fix that the design now carries and the test, model
 or run record that covers it. R1 to R12 come from the review of the plan, and
 R13 and R14 from a second review of the specification. F1 to F5 are the
-project's own findings. S1 and S2 come from the review of the plan for the
-1.0 GHz grade, C1 and C2 from the review of the plan for the functional
-ECO C0, D1 and D2 from the review of the plan for the compact derivative, and
-E1-A to E1-E from the review of the plan for the derivative's spare cells and
-the metal-only ECO E1, P1 to P3 from the review of the plan for the
-derivative's next base with gated SRAM clocks, and W1 to W4 from the review of
-the plan for the wide derivative. Testbench runs are named by
-their plusargs, and runs by their number in runs/.
+project's own findings, and F6 and F7 were found after release 1.5 in directed
+runs of the retire port and of core resets across an APB access. S1 and S2
+come from the review of the plan for the 1.0 GHz grade, C1 and C2 from the
+review of the plan for the functional ECO C0, D1 and D2 from the review of the
+plan for the compact derivative, and E1-A to E1-E from the review of the plan
+for the derivative's spare cells and the metal-only ECO E1, P1 to P3 from the
+review of the plan for the derivative's next base with gated SRAM clocks, and
+W1 to W4 from the review of the plan for the wide derivative. Testbench runs
+are named by their plusargs, and runs by their number in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -516,3 +517,29 @@ their plusargs, and runs by their number in runs/.
        since the netlist is the same, and adds only the level's own layout
        steps, in a lane of its own.
      - ``.ci/run`` on a clean clone, its time recorded in the README.
+   * - F6
+     - With two closing records a cycle from a backlog and no bank contended,
+       ``ret_ready`` rose only once every waiting record had been applied,
+       and the records taken in that cycle were judged a cycle later. Each
+       round of six records took seven cycles, so 0.857 blocks trained a
+       cycle where the requirements ask for one.
+     - high
+     - ``ret_ready`` stays high while the records still waiting and those
+       just taken number two or fewer, and new records join behind the
+       waiting ones in a queue of four.
+     - ``test=queue``, which measures trained blocks a cycle with two and
+       with one closing record a cycle over 6,000 cycles and fails at 0.857
+       on the earlier RTL. The entry Murphi model with the rule as built.
+   * - F7
+     - A core reset alone after the core side had acknowledged an APB access
+       let the request, still held by the APB side, start the access a
+       second time once the reset ended. The response registers reloaded
+       while the APB side could still take them on the acknowledge that it
+       had synchronized before the reset, in about 40% of the spacings and
+       reset lengths tried.
+     - high
+     - The core side starts an access only while the core domain is out of
+       reset and done clearing. The APB side has ended the access by then.
+     - ``test=core_reset``, which resets the core at 1 to 25 cycles after
+       the acknowledge for 3 to 20 cycles, for a read and a write, with the
+       two access assertions in ``btq_apb``, which fail on the earlier RTL.

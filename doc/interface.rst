@@ -463,9 +463,12 @@ Retire
 
 In every cycle where ``ret_ready`` is high, the records flagged by
 ``ret_valid`` transfer. The block applies the records in order, record 0 before
-record 1 and earlier cycles before later ones. It lowers ``ret_ready`` while
-records that it has taken wait for their entry, up to four of them, and raises
-it again when they have been applied.
+record 1 and earlier cycles before later ones. It holds up to four records
+that it has taken and not yet applied. ``ret_ready`` is high in a cycle only
+when the records still waiting at the start of that cycle and those that
+transferred in the cycle before are two or fewer together, so the next two
+records always find room. With one or two records a cycle and no bank
+contended, one block trains in every cycle.
 
 - A record with ``ret_branch`` set reports a retired branch in ``ret_slot``
   with ``ret_taken`` and ``ret_mispredict``. A later branch record for the
@@ -767,8 +770,9 @@ Where two requests meet on one row, entry or port, the outcome is as follows.
        older ones are open, they are closed first, oldest first, and count in
        ``RET_SKIPPED``.
    * - A record for an entry not yet read ahead
-     - The record is taken and waits, and ``ret_ready`` stays low until the
-       read-ahead reaches the entry, one entry per cycle from the head, less
+     - The record is taken and waits, and ``ret_ready`` stays low once three
+       or more records wait, until the read-ahead reaches the entry, one entry
+       per cycle from the head, less
        the cycles taken by redirect read-backs. When the four entries already
        read ahead are all open and the record does not close its block, the
        oldest of them is closed as skipped, one each time the read-ahead
@@ -823,6 +827,8 @@ the last clearing write. An APB access in flight is abandoned on both sides and
 completes with ``apb_pslverr``, and it is never replayed. The exception is an
 access that the core side had already performed before the reset. It may
 complete without an error, and a write that it made is undone by the reset.
+The core side starts no access until clearing ends, so the read data and error
+of an access in flight stay as they were until the APB side has completed it.
 Every APB access during the reset or the clearing completes with
 ``apb_pslverr``, so an access that starts in the first ``apb_clk`` cycle after
 the core reset ends fails. In the first ``clk`` cycle after the core reset

@@ -337,10 +337,16 @@ came from prediction, so a branch that the predictor did not know can retire
 outside the mask. It is recorded and trained like any other.
 
 A record whose entry is open but not yet in the buffer waits. Up to four
-records wait in order, and ``ret_ready`` stays low while any record waits. A
-redirect that squashes the entry of a waiting record drops the record without
-counting it, because the record named an open entry when it transferred. The
-model check found this case (see Model checking).
+records wait in order, and the records taken in a cycle join behind those
+still waiting after that cycle's application. ``ret_ready`` is high in a cycle
+only when the records still waiting from the cycle before and those that
+transferred in it number two or fewer. The rule does not count on a record
+being applied in the same cycle, which keeps the pairing compare out of the
+``ret_ready`` path. Records therefore keep transferring while earlier ones
+wait for their entry, and the head can be released every cycle. A redirect
+that squashes the entry of a waiting record drops the record without counting
+it, because the record named an open entry when it transferred. The model
+check found this case (see Model checking).
 
 A closing record closes its entry and every older open entry, oldest first,
 when it is judged, also while it then waits for its entry. The entry's outcome
@@ -578,8 +584,11 @@ access crosses into the core domain by a four-phase handshake. The APB side
 registers the pins, holds the address, write data and direction stable and
 raises a level request, which the core side synchronizes with ``btq_sync``.
 The core side performs the access once, holds the read data and error flag
-stable and raises a level acknowledge, which the APB side synchronizes. The
-request then falls, and the acknowledge follows it, before the next access
+stable and raises a level acknowledge, which the APB side synchronizes. It
+starts an access only while the core domain is out of reset and done clearing,
+so a request still held across a core reset is never started again. The APB
+side has ended such an access, with the response from before the reset or with
+PSLVERR, long before clearing ends. The request then falls, and the acknowledge follows it, before the next access
 starts. Every signal that crosses is either synchronized by two flops or held
 stable and qualified by a synchronized flag. Each crossing, and each path from
 a reset pin, is bounded by a ``set_max_delay`` of one ``clk`` period without

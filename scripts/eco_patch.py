@@ -375,7 +375,7 @@ def main():
         compiled = compile_cells(cells, [routed, new])
         routed_driver, routed_loads = classify(routed, cells)
         new_driver, new_loads = classify(new, cells)
-        routed_values, _ = simulate(routed, cells, routed_driver, compiled)
+        routed_values, routed_order = simulate(routed, cells, routed_driver, compiled)
         new_values, new_order = simulate(new, cells, new_driver, compiled)
     except (Unreadable, OSError, KeyError) as error:
         print(f"eco_patch: {error}")
@@ -394,9 +394,9 @@ def main():
         if len(outputs) == 1 and outputs[0] in ("A",):
             buffer_like.add(master)
 
-    def index_values(netlist, driver, values):
+    def index_values(netlist, driver, values, unexercised_nets):
         """Nets by value, preferring one that a buffer does not drive, then the first by name; clock
-        nets and nets whose values say too little are left out."""
+        nets, nets whose values say too little and nets that they feed are left out."""
         clock_nets = set()
         for instance, (master, pins) in netlist.instances.items():
             cell = cells.get(master)
@@ -406,7 +406,7 @@ def main():
                         clock_nets.add(net)
         index = {}
         for net, value in values.items():
-            if net in clock_nets or not informative(value) or net not in driver:
+            if net in clock_nets or net in unexercised_nets or not informative(value) or net not in driver:
                 continue
             key = hash(value)
             instance = driver[net][0]
@@ -422,8 +422,26 @@ def main():
                 if cells[master]["pins"][base_pin(pin)][0] == "output":
                     new_register_outputs[net] = instance
 
+    # Routed nets fed by a term that the patterns never or seldom exercise, such as a wide address
+    # decode that stays 0 on every pattern. Such a net can agree with a new net on every pattern and
+    # still differ from it, so it is never a match, as a tainted new net is never matched.
+    def unexercised(netlist, order, values):
+        result = set()
+        for instance in order:
+            master, pins = netlist.instances[instance]
+            if master.startswith(("TIEHI", "TIELO")):
+                continue
+            cell = cells[master]
+            inputs = [net for pin, net in pins.items() if cell["pins"][base_pin(pin)][0] != "output"]
+            fed = any(input_net in result for input_net in inputs)
+            for pin, net in pins.items():
+                if cell["pins"][base_pin(pin)][0] == "output" and (fed or not informative(values[net])):
+                    result.add(net)
+        return result
+
     # Routed nets by value
-    by_value = index_values(routed, routed_driver, routed_values)
+    by_value = index_values(routed, routed_driver, routed_values,
+                            unexercised(routed, routed_order, routed_values))
     constants = {}
     for net, (instance, pin) in routed_driver.items():
         if instance != "port" and routed.instances[instance][0].startswith(("TIEHI", "TIELO")):

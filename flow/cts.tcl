@@ -86,6 +86,7 @@ foreach entry $macro_clock_pins {
 }
 set db [ord::get_db]
 set sram_buffer_master [$db findMaster $clock_sram_cell]
+set tap_buffers [dict create]
 set index 0
 dict for {key iterms} $pins_of {
   lassign $key inst_name net_name
@@ -96,6 +97,10 @@ dict for {key iterms} $pins_of {
     lassign $tap net x y arrival
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $clock_sram_reach} continue
+    # A level may cap the SRAM buffers on one net, where a leaf net that took many of them across the
+    # lanes grew too long for its driver's transition.
+    if {[info exists clock_sram_tap_buffers] && [dict exists $tap_buffers $net]
+        && [dict get $tap_buffers $net] >= $clock_sram_tap_buffers} continue
     set cost [expr {abs($arrival + $clock_sram_delay + $clock_sram_wire_delay * $distance - $target)}]
     if {$cost < $best_cost} {
       set best $net
@@ -111,6 +116,7 @@ dict for {key iterms} $pins_of {
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $best
+  dict incr tap_buffers $best
   set net [odb::dbNet_create $block "clknet_sram_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net

@@ -19,5 +19,8 @@ set grade_route_setup_margin 20
 # Transition repair after global routing keeps this percentage below the limit
 set grade_route_slew_margin 10
 
+# SRAM clock buffers on one net of the tree at most
+set clock_sram_tap_buffers 2
+
 # Four threads a stage, so that two runs of the grade go side by side and repeat exactly
 set threads 4

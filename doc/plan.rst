@@ -1037,6 +1037,11 @@ their true outcomes. It prints ``FIGURE trained_blocks N`` and
 start of the second sweep after it, and their ratio is held to at least
 0.66667.
 
+That is the sustained goal. The peak is one trained block every cycle, with no
+bank contended and the ROB sending one or two closing records a cycle from a
+backlog. ``test=queue`` measures it over 6,000 cycles and requires it (1.0000
+with either, run 029).
+
 Size
 ====
 
@@ -1139,8 +1144,13 @@ Model checking
 The queue's entry life and the lane's read-modify-write pipeline are the
 ordering rules that this block exists to keep. Both are model-checked in
 Murphi, at the smallest size at which requests collide. ``make model`` generates each verifier with rumur, compiles it with
-``-O2 -mcx16``, runs it on two threads (four for the entry model with omitted
-closing records) and fails when a model reports an error or runs past 300 s. It runs outside continuous integration. Idle fields are
+``-O2 -mcx16`` and fails when a model reports an error or runs past its time
+limit. The lane model runs on two threads with a limit of 300 s, and the two
+entry models run on four threads with limits of 4 h and 12 h. It runs outside continuous integration.
+The entry figures below come from the verifier that ``make model`` generates
+(``rumur --threads 4 --deadlock-detection stuttering --value-type int16_t``),
+run directly in run 029. The lane figures are from run 008, and the lane model gave the
+same state count again in 107 s. Idle fields are
 undefined, so equal queues and buffers count as one state.
 
 .. list-table::
@@ -1150,21 +1160,21 @@ undefined, so equal queues and buffers count as one state.
    * - Model
      - Size checked
      - States
-     - Time (2 threads, run 008)
+     - Time
    * - Entry
      - 4 entries, 3-bit IDs with phase bit, 2 upper-PC entries and 3 upper PC
-       values, read-ahead of 2, record register of 2, training queue of 1
-     - 2,583,552
-     - 54 s
+       values, read-ahead of 2, record queue of 4, training queue of 1
+     - 206,529,312
+     - 3,709 s (4 threads)
    * - Entry, omitted closing records
      - as above, with the ROB leaving out a closing record (at most one
        omitted block live)
-     - 9,010,320
-     - 107 s (4 threads)
+     - not run
+     -
    * - Lane
      - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
      - 2,094,950
-     - 70 s
+     - 70 s (2 threads, run 008)
 
 Entry model
 -----------
@@ -1172,7 +1182,7 @@ Entry model
 The entry model sends one message at a time. The messages are a metadata
 write, a redirect to any of the 8 IDs (live, released or unwritten), the start
 and the data of a read-ahead, the transfer of one or two retire records into
-the record register, the pairing of the oldest record, completion and release
+the record queue, the pairing of the oldest record, completion and release
 of the head, and training. A record can be a branch record, a closing record
 with a branch, or a closing record without one, and the modelled branch lies
 outside the slot mask. A message that meets an entry in a state that does not
@@ -1187,9 +1197,20 @@ four properties.
   which the redirect read-back also checks.
 - Order. Blocks complete and train in queue order.
 - Deadlock. Fetch and redirects can stop at any time, and from then on every
-  state must make progress until the queue, the record register and the
+  state must make progress until the queue, the record queue and the
   training queue are empty. This covers a write stalled with every upper-PC
   entry held.
+
+The record queue holds four records, those that wait for their entry followed
+by those in the input register, and a transfer is allowed only while it holds
+two or fewer, as for ``ret_ready``. A record that finds the queue full is an
+error. Because ``ret_ready`` is registered, the RTL counts the records at the
+clock edge before the transfer. The model counts them at the transfer, which
+allows every order of the RTL and adds only orders in which the ROB waits a
+cycle. With the input register left out of the count (a pair may transfer
+while two or fewer records wait), a copy of the model lost a record after
+three writes and three transfers of one, two and two records, before any entry
+was read ahead (5,850 states, one thread).
 
 The model keeps, for each upper-PC entry, the ID of its youngest user, and a
 live redirect moves every stored ID younger than the named entry back to it.
@@ -1267,9 +1288,10 @@ branch slot, the taken and mispredicted bits, a training queue deeper than
 one, the counters, reset and clearing. ``make model`` checks it twice, as
 written and with omitted closing records allowed (``OMIT_CLOSING``, at most
 one omitted block live at a time), which checks the skip rule of
-counterexample 2. The second configuration has 9,010,320 states and took 107 s
-on four threads without an error in run 008, against the 300 s limit of each
-check.
+counterexample 2. With the record queue of four, only the first configuration
+has been checked to the end. It needed 13 GB of memory, and the second, which
+had about 3.5 times as many states with the record register of two, has not
+been run.
 
 The lane model leaves out the row contents (a row holds the sequence number of
 its last changing update, so counters, tags and allocation are left to the

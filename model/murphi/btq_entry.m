@@ -6,6 +6,7 @@ const
   UPPERS: 2;
   UPPER_VALUES: 3;
   AHEAD_DEPTH: 2;
+  RECORD_DEPTH: 4;
   TRAIN_DEPTH: 1;
   BRANCH_SLOTS: 1;
   OMIT_CLOSING: false;
@@ -72,8 +73,8 @@ var
   entry: array [Slot] of Entry;
   upper: array [UpperIndex] of UpperEntry;
   fetch: ReadAhead;
-  records: array [0..1] of RetireRecord;
-  record_count: 0..2;
+  records: array [0..RECORD_DEPTH-1] of RetireRecord;
+  record_count: 0..RECORD_DEPTH;
   train: array [0..TRAIN_DEPTH-1] of Id;
   train_count: 0..TRAIN_DEPTH;
 
@@ -181,6 +182,7 @@ procedure present(kind: RecordKind; branch_slot: BranchSlot);
 var b: Slot;
 begin
   b := slot_of(rob);
+  assert record_count < RECORD_DEPTH "record lost at a full record queue";
   records[record_count].id := rob;
   records[record_count].branch := kind != CLOSE;
   records[record_count].closing := kind != BRANCH;
@@ -201,12 +203,10 @@ end;
 
 procedure pop_record();
 begin
-  if record_count > 1 then
-    records[0] := records[1];
-  else
-    undefine records[0];
-  endif;
-  undefine records[1];
+  for r: 0..RECORD_DEPTH-2 do
+    records[r] := records[r + 1];
+  end;
+  undefine records[RECORD_DEPTH-1];
   record_count := record_count - 1;
 end;
 
@@ -277,7 +277,7 @@ begin
   if fetch.valid & distance(fetch.id) >= keep then
     fetch.killed := true;
   endif;
-  for r: 0..1 do
+  for r: 0..RECORD_DEPTH-1 do
     if r < record_count then
       if is_live(records[r].id) & distance(records[r].id) >= keep then
         records[r].squashed := true;
@@ -309,7 +309,7 @@ begin
       fetch.stale := true;
     endif;
   endif;
-  for r: 0..1 do
+  for r: 0..RECORD_DEPTH-1 do
     if r < record_count then
       if !block_live(records[r].id) then
         records[r].stale := true;
@@ -468,12 +468,16 @@ begin
   tidy();
 end;
 
--- ROB: a pair of records, or a single one, transfers when the record register is empty
+-- ROB: a pair of records, or a single one, joins the record queue behind those held
+
+-- ret_ready is registered, so the RTL counts the records at the edge before a transfer, the
+-- input register included. Records can only leave the queue after that edge, so checking the
+-- count at the transfer allows every RTL order and adds only orders in which the ROB waits a cycle.
 
 ruleset kind0: RecordKind; slot0: BranchSlot; two: boolean;
         kind1: RecordKind; slot1: BranchSlot do
   rule "retire transfer"
-    record_count = 0 & transfer_ok(kind0, slot0, two, kind1, slot1)
+    record_count <= RECORD_DEPTH - 2 & transfer_ok(kind0, slot0, two, kind1, slot1)
   ==>
   begin
     present(kind0, slot0);
@@ -495,7 +499,7 @@ begin
   rob := next_id(rob);
 end;
 
--- Retire: the oldest record in the register
+-- Retire: the oldest record in the queue
 
 rule "retire record"
   record_count > 0

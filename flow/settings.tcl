@@ -18,6 +18,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 # Floorplan
 set target_utilization 0.53
 set aspect_ratio 2.0
+# The released die in um. A level that was released keeps its outline, so that a later build of the RTL
+# still fits the place that the core keeps for the block, and the utilization follows from the cells.
+set released_die {136.242 272.43}
 set core_margin_x 1.08
 set core_margin_y 2.16
 set lane_channel 22.0

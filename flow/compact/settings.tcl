@@ -6,9 +6,10 @@ set threads 4
 
 # Floorplan
 #
-# The floorplan sizes the die for this starting utilization by its own count (flops at scan-flop
-# area, plus macros, over the core), twice as tall as wide as at A0.
+# The die was sized for this starting utilization by the level's own count (flops at scan-flop area,
+# plus macros, over the core), twice as tall as wide as at A0, and is kept as released.
 set target_utilization 0.68
+set released_die {120.528 241.11}
 
 # The queue channel is 2.16 um wider than A0's, a whole number of the M3, M5 and site pitches, so that
 # the east words keep their place on every track. The read data of the east words leave their pins

@@ -70,7 +70,10 @@ gate e1_sweep_start_n inv A=u_train.ev_trained/D
 gate e1_age_hold_n nand A=e1_age_now B=e1_sweep_start_n
 gate e1_write_ok nor A=~u_apb.write_q B=u_csr.rsp_error
 gate e1_age_access_n nand A=u_apb.start B=e1_age_cmd
-gate e1_age_write nor A=e1_age_access_n B=~u_apb.wdata_q[0]
+# Write data bit 0 reaches the write term through a spare buffer, since the register's QN alone took
+# the term's spare NOR2 to 124 ps of transition.
+gate e1_wdata_0_n buf A=~u_apb.wdata_q[0]
+gate e1_age_write nor A=e1_age_access_n B=e1_wdata_0_n
 gate e1_age_set_n nand A=e1_write_ok B=e1_age_write
 gate e1_age_next_raw nand A=e1_age_set_n B=e1_age_hold_n
 gate e1_age_next_n nand A=core_rst_n B=e1_age_next_raw

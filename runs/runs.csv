@@ -67,3 +67,12 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 027-wide-closure,8cafc6a,7,first sign-off of the wide derivative (failed),66.4,0,10.5,17,0,66951,9048,73.7,electrical failed: 13 pins over the transition limit at SS (test_mode's port buffer at 243 ps; table 1 pred_row outputs up to 130 ps); record had no row yet; first layout of the plan
 027-wide-closure,8cafc6a,7,sign-off of the wide derivative,79.1,0,12.8,10,0,66994,9056,73.7,SIGNOFF PASS with --record (28 checks); 76.85 mW; north strip 55.1% after repair; first global route ends 10 tracks on 10 edges over the east queue words
 028-release,7ab94bf,7,release 1.6 run: make signoff with release runs on the wide derivative (release not made),79.1,0,12.8,0,0,66994,9056,73.7,SIGNOFF PASS with --release (29 checks); eight levels SIGNOFF PASS with lock counted; 76.85 mW; all eight final DEFs byte-identical to release 1.5 and run 027; make handoff failed: wide pin order check, md_pc split by the queue outputs (29 misses)
+029-rtl-mends,49201fe,7,testbench and models on the mended RTL,,,,,,,,,test=queue 1.0000 blocks a cycle with two and with one closing record (0.8573 with two before); test=core_reset passes with the two APB assertions (133 firings before); workload 8202 blocks in 10178 cycles; entry Murphi model 206529312 states no error
+030-relayout,b70e6cd,7,sign-off of A0 laid out from the mended RTL,43.7,0,4.1,,0,58435,8333,56.1,SIGNOFF PASS with --record and every own check; 102.71 mW; train rate 0.80586; released die kept (commit ec85645); a first run sized the die 136.188 um wide
+030-relayout,b70e6cd,7,sign-off of B0 laid out from the mended RTL,43.7,0,5.3,,0,59075,8379,56.3,SIGNOFF PASS with --record and every own check; 102.78 mW; train rate 0.80586
+030-relayout,b70e6cd,7,sign-off of the grade laid out from the mended RTL,34.4,0,3.5,,0,65907,8894,57.7,SIGNOFF PASS with --record and every own check; 120.54 mW; train rate 0.80597; second run; the first failed its own clock check (93.0 ps clock transition at SS) before the cap of two SRAM buffers a net
+030-relayout,b70e6cd,7,sign-off of C0 laid out from the mended RTL,22.1,0,5.2,,0,59157,8389,56.3,SIGNOFF PASS with --record and every own check; 102.79 mW; train rate 0.80586; edit proved in the second round after the patch script mend (3a0a3a3)
+030-relayout,b70e6cd,7,sign-off of the derivative laid out from the mended RTL,68.1,0,12.5,,0,66546,9013,74.2,SIGNOFF PASS with --record and every own check; 102.85 mW; train rate 0.80586
+030-relayout,b70e6cd,7,sign-off of E1 laid out from the mended RTL,67.9,0,12.5,,0,66546,9013,74.2,SIGNOFF PASS with --record and every own check; 102.85 mW; train rate 0.80586; second run; the first failed transition (124.4 ps at spare_c089_nor1/B) before the spare buffer on write data bit 0
+030-relayout,b70e6cd,7,sign-off of the next base laid out from the mended RTL,40.6,0,15.4,,0,66971,9060,74.4,SIGNOFF PASS with --record and every own check; 79.01 mW; train rate 0.80586; 79.005 mW; 24 clock pins 31.073 mW
+030-relayout,b70e6cd,7,sign-off of the wide derivative laid out from the mended RTL,81.4,0,3.0,,0,66981,9063,73.7,SIGNOFF PASS with --record and every own check; 79.26 mW; train rate 0.80586; 79.264 mW; plan check of the views passes

@@ -6,33 +6,33 @@ Oder-BTQ stands in the core as one hard block of 136.242 by 272.430 um, with
 the front end on its west edge, the ROB on its east edge and the core's APB on
 its north edge. The block exists at seven released levels and a wide derivative for the next core
 (section Wide derivative). A0 is the routed layout at
-850 MHz, and B0 is the timing ECO on the A0 database, which adds 675 cells and
+850 MHz, and B0 is the timing ECO on the A0 database, which adds 640 cells and
 keeps A0's placement, clock tree, pins and outline. ``oder_btq_1g`` is the
 1.0 GHz speed grade, built from the same RTL to GDS in A0's outline with A0's
-pins, for the core's faster bin. All three passed sign-off from one
-``make signoff`` in the release 1.1 run, run 012 (commit f055c68), which also
-wrote and checked these views; A0 and B0 had passed in run 008 and release 1.0
-(run 010) with the same figures. B0 and the grade each replace A0 in the core,
+pins, for the core's faster bin. Every level is laid out from the RTL of
+commit 49201fe, and all three passed their recorded sign-off runs in run 030.
+B0 and the grade each replace A0 in the core,
 so the views of every level name the cell ``oder_btq`` and only their folder
 tells them apart.
 
 C0 is a functional ECO on the routed B0 database that adds an allocation bar
 for each tagged table (section Revision C0). It passed sign-off in run 013 and
-in the release 1.2 run, run 014, which also wrote and checked its views. C0
-replaces B0 in the core.
+in the release 1.2 run, run 014, which also wrote and checked its views, and
+its recorded sign-off run in run 030 on B0 of the same run. C0 replaces B0 in
+the core.
 
 The compact derivative, ``oder_btq_compact``, has C0's function in a smaller
-die of 120.528 by 241.110 um (section Compact derivative). It passed sign-off in
-run 018. It replaces C0 in a core floorplan that has the smaller hole for it.
+die of 120.528 by 241.110 um (section Compact derivative). It passed its
+recorded sign-off run in run 030. It replaces C0 in a core floorplan that has the smaller hole for it.
 
 E1, ``oder_btq_compact_e1``, is a metal-only ECO on the routed database of the
 derivative with spare cells. It adds a register with which software requests
 an aging sweep (section Revision E1), and it replaces the derivative in the
-same hole.
+same hole. It passed its recorded sign-off run in run 030.
 
 ``oder_btq_compact_lp`` is the derivative's next full-layer base, with E1's
 function and a clock gate in front of every SRAM clock pin (section Next base
-with gated SRAM clocks). It passed sign-off in run 025 and follows E1 in the
+with gated SRAM clocks). It passed its recorded sign-off run in run 030 and follows E1 in the
 same hole.
 
 Views
@@ -56,35 +56,40 @@ handoff-e1`` and ``make handoff-lp`` write and check one level alone.
      - Modes
    * - A0
      - ``build/handoff/oder_btq``
-     - the routed A0 database in ``build/flow`` (run 008)
-     - functional and scan shift, as signed off in run 008
+     - the routed A0 database in ``build/flow`` (run 030)
+     - functional and scan shift, as signed off in run 030
    * - B0
      - ``build/handoff/oder_btq_b0``
-     - the B0 ECO database in ``build/flow_b0`` (run 008)
+     - the B0 ECO database in ``build/flow_b0`` (run 030)
      - the same modes with the B0 hold uncertainty of 10 ps and data
-       transition limit of 120 ps, as signed off in run 008
+       transition limit of 120 ps, as signed off in run 030
    * - 1.0 GHz grade
      - ``build/handoff/oder_btq_1g``
-     - the grade's routed database in ``build/flow_1g`` (run 012)
+     - the grade's routed database in ``build/flow_1g`` (run 030)
      - functional mode at 1000 ps with A0's port delays, B0's 10 ps hold
        uncertainty and 120 ps transition limit; scan shift as B0's
    * - C0
      - ``build/handoff/oder_btq_c0``
-     - the C0 ECO database in ``build/flow_c0`` (run 014)
+     - the C0 ECO database in ``build/flow_c0`` (run 030)
      - B0's modes, since C0 adds no port
    * - Compact derivative
      - ``build/handoff/oder_btq_compact``
-     - the derivative's routed database in ``build/flow_compact`` (run 018)
+     - the derivative's routed database in ``build/flow_compact`` (run 030)
      - B0's modes, since the derivative adds no port
    * - E1
      - ``build/handoff/oder_btq_compact_e1``
      - the E1 ECO database in ``build/flow_e1``, made in metal on the
-       derivative's routed database
+       derivative's routed database (run 030)
      - B0's modes, since E1 adds no port
    * - Next base
      - ``build/handoff/oder_btq_compact_lp``
-     - the level's routed database in ``build/flow_lp`` (run 025)
+     - the level's routed database in ``build/flow_lp`` (run 030)
      - B0's modes, since the level adds no port
+
+Run 030 wrote and compared the views of every level laid out again from the
+mended RTL, in a clean clone of commit b70e6cd, and every comparison passed.
+A0's and the derivative's pin order, abstract and outline also equal those of
+release 1.5, so the core's floorplan keeps the same hole.
 
 Each folder holds the same set of views.
 
@@ -145,7 +150,7 @@ supply pins are M9 straps over the core. The pin order file lists each pin
 with its centre in um from the south-west corner. It runs edge by edge (north,
 east, south, west), along each edge from its lower coordinate, and ends with
 the supply straps. The south edge has no pins. The positions below are those
-of run 008, and B0 keeps them.
+of A0's final DEF in run 030, and B0 keeps them.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +222,7 @@ asynchronous to ``clk``) enters on M5 at 82.428 um among the APB pins.
 
 The table gives the clock latency from each pin to the block's sinks at each
 corner, as the project's clock check measured it on the extracted A0 layout
-of run 008. It is the arrival of the rising edge at each sink, with the
+of run 030. It is the arrival of the rising edge at each sink, with the
 functional mode's 5% late derate and its BUFx4 driver on the pin. The ``clk``
 tree has 10,701 sinks, 24 of them SRAM clock pins, and the ``apb_clk`` tree
 has 74. The mean is taken over the same sinks.
@@ -234,26 +239,26 @@ has 74. The mean is taken over the same sinks.
      - ``apb_clk`` min (ps)
      - ``apb_clk`` max (ps)
    * - SS
-     - 236.6
-     - 274.3
-     - 302.9
-     - 66.3
-     - 55.6
-     - 60.7
+     - 233.9
+     - 266.1
+     - 294.2
+     - 60.3
+     - 53.7
+     - 59.1
    * - TT
-     - 183.3
-     - 210.9
-     - 235.2
-     - 51.9
-     - 41.8
-     - 46.0
+     - 184.2
+     - 205.4
+     - 229.4
+     - 45.2
+     - 40.3
+     - 44.7
    * - FF
-     - 155.8
-     - 177.8
-     - 199.6
-     - 43.8
-     - 34.9
-     - 38.6
+     - 158.6
+     - 173.9
+     - 195.7
+     - 37.1
+     - 33.7
+     - 37.4
 
 The core's spine must reach the ``clk`` pin earlier than the core's own
 registers by about the block's mean latency, so that the block's registers
@@ -264,11 +269,11 @@ given at the pin), so a top that times the block by them adds none of its own.
 
 B0 keeps A0's clock tree unchanged, which the frozen check of the B0 sign-off
 confirmed, and the clock check on the B0 layout measured the same minimum,
-maximum and skew as A0 at each corner (run 008).
+maximum and skew as A0 at each corner (run 030).
 
 The grade has a clock tree of its own, built by the same stage with the same
 settings, and the same sinks. The clock check measured it on the grade's
-extracted layout (run 012):
+extracted layout (run 030):
 
 .. list-table::
    :header-rows: 1
@@ -282,28 +287,28 @@ extracted layout (run 012):
      - ``apb_clk`` min (ps)
      - ``apb_clk`` max (ps)
    * - SS
-     - 238.0
-     - 272.6
-     - 298.8
-     - 60.7
-     - 54.2
-     - 59.9
+     - 227.9
+     - 259.6
+     - 285.4
+     - 57.5
+     - 55.3
+     - 59.7
    * - TT
-     - 185.8
-     - 209.1
-     - 228.9
-     - 43.1
-     - 40.8
-     - 45.1
+     - 179.3
+     - 199.5
+     - 220.2
+     - 40.9
+     - 41.7
+     - 45.3
    * - FF
-     - 159.0
-     - 176.0
-     - 192.6
-     - 33.5
-     - 34.1
-     - 37.7
+     - 154.3
+     - 168.5
+     - 186.7
+     - 32.4
+     - 35.1
+     - 38.0
 
-The grade's mean latency is within 2 ps of A0's at every corner, so the core's
+The grade's mean latency is within 7 ps of A0's at every corner, so the core's
 spine can reach the pin at the same time for either level.
 
 Supplies
@@ -332,9 +337,9 @@ every 10.8 um.
 
 The sign-off IR analysis feeds each strap at points 50 um apart along its
 length, where the core's grid crosses it. On that basis the static drop of A0
-was 1.77% (12.4 mV) on VDD and 1.20% (8.4 mV) on VSS at 102.4 mW, and that of
-B0 the same to 0.01 mV (run 008). With the SRAM powers scaled to 1.0 GHz the
-grade's drop was 2.07% on VDD and 1.41% on VSS at 120.2 mW (run 012). The
+was 1.77% (12.4 mV) on VDD and 1.20% (8.4 mV) on VSS at 102.71 mW, and that of
+B0 the same to 0.01 mV at 102.78 mW (run 030). With the SRAM powers scaled to
+1.0 GHz the grade's drop was 2.08% on VDD and 1.41% on VSS at 120.54 mW (run 030). The
 core must feed every strap at least that often, because these figures count
 from the feed points down (Oder-BTQ specification, section Power grid).
 
@@ -353,14 +358,14 @@ Revision C0
 ===========
 
 C0 replaces B0 in the core with the same pins and abstract. It keeps B0's
-outline, macros, pins, pin order and clock tree. Its seven new flops join two
-leaves of that tree, and it adds 357 cells (0.60% of B0's instances) and
-removes 242 (run 013). Its views name the cell ``oder_btq`` like those of the
+outline, macros, pins, pin order and clock tree. Its seven new flops join one
+leaf of that tree, and it adds 323 cells (0.55% of B0's instances) and
+removes 241 (run 030). Its views name the cell ``oder_btq`` like those of the
 other levels, and their pin order and abstract equal B0's. Its clock insertion
-(at most 303.4 ps at SS), IR drop (1.77%) and setup slack (+32.6 ps) are B0's
-within 0.5 ps, and its hold slack at FF is +5.9 ps against B0's +6.1 ps, so
-the margin that the core's flat timing should leave at the block's inner
-paths is the same as for B0.
+(at most 294.7 ps at SS against 294.2 ps) and IR drop (1.77%) are B0's within
+0.5 ps, its setup slack is +22.1 ps against B0's +43.7 ps, and its hold slack
+at FF is +5.2 ps against B0's +5.3 ps (run 030), so the margin that the core's
+flat timing should leave at the block's inner paths is the same as for B0.
 
 C0 adds one register, ``TABLE_CTRL`` at 0x040, whose ``ALLOC_OFF`` bits bar
 tagged tables from allocation. Every other register, ``CTRL`` and ``ID``
@@ -446,15 +451,15 @@ and east edges change. The order file lists them.
 
 The straps run from 2.151 to 238.959 um, and the sign-off IR analysis fed each
 at 11, 61, 111, 161 and 211 um from the south edge. On that basis the static
-drop was 1.59% (11.1 mV) on VDD and 1.40% (9.8 mV) on VSS at 102.58 mW (run
-018). The core must feed every strap at least every 50 um, as for the other
+drop was 1.59% (11.2 mV) on VDD and 1.40% (9.8 mV) on VSS at 102.85 mW (run
+030). The core must feed every strap at least every 50 um, as for the other
 levels.
 
-The derivative is signed off at B0's limits. Its hold slack at FF is +15.4 ps
-and its setup slack at SS +82.5 ps (run 018), against B0's +6.1 and +32.6 ps,
+The derivative is signed off at B0's limits. Its hold slack at FF is +12.5 ps
+and its setup slack at SS +68.1 ps (run 030), against B0's +5.3 and +43.7 ps,
 so it leaves the core's flat timing more margin at the block's inner paths than
-B0 and C0. Its clock tree is shorter, with at most 265.3 ps of insertion at SS
-against 303.4 ps for C0, so a top that balances its tree to the block's clock
+B0 and C0. Its clock tree is shorter, with at most 259.3 ps of insertion at SS
+against 294.7 ps for C0 (run 030), so a top that balances its tree to the block's clock
 latency must use the derivative's own timing models.
 
 Revision E1
@@ -467,8 +472,8 @@ compact derivative). E1 therefore keeps the derivative's die, macros, cells,
 pins, pin order and abstract, and its views are the same set, checked against
 the derivative's pin by pin and shape by shape. Only metal and via layers
 change, and the metal-only check lists which ones, so the core knows the masks
-that the change needs: ten, V1 to M6, with M1, V6 and M7 unchanged (runs 022
-and 023). E1 adds one sink to the derivative's clock tree and moves
+that the change needs: twelve, V1 to M7, with M1 unchanged (run 030). On the
+derivative of the earlier RTL it took ten, V1 to M6 (runs 022 and 023). E1 adds one sink to the derivative's clock tree and moves
 no tree cell. Its timing models are its own, written from its routed database.
 
 E1 adds one register, ``AGE_CMD`` at 0x044, with which software requests an
@@ -523,18 +528,19 @@ The level stops the clock of each SRAM macro in the cycles where the macro
 neither reads nor writes (Oder-BTQ specification, section Gated SRAM clocks
 in the derivative's next base). Each of the 24 macro clock pins is driven
 through a clock gate and a buffer of its own. The block draws
-76.72 mW on the workload at TT, against 102.51 mW for the derivative and E1,
-and the static IR drop falls to 1.18% on VDD and 1.04% on VSS (run 025). A
-power budget for the core can use the lower figure only with this level.
+79.01 mW on the workload at TT, against 102.85 mW for the derivative, and the
+static IR drop falls to 1.24% on VDD and 1.09% on VSS (run 030). A power
+budget for the core can use the lower figure only with this level.
 
 In shift mode ``scan_en`` opens every gate, so each macro sees the shift
 clock as on the derivative. Nothing else changes at the ports, and the
 gates need nothing from the core.
 
 Its clock tree is its own, built with the gates in place, and its latency
-differs from the derivative's (219.8 to 267.7 ps at SS, with 47.9 ps of
+differs from the derivative's (223.5 to 259.3 ps at SS, with 35.9 ps of
 skew). The clock check measured the ``clk`` tree over all 10,709 sinks, the
-24 macro clock pins among them, on the extracted layout (run 025):
+24 macro clock pins among them, on the extracted layout (run 030). The macro
+clock pins are both the earliest and the latest sinks at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -546,20 +552,20 @@ skew). The clock check measured the ``clk`` tree over all 10,709 sinks, the
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 234.9
-     - 264.7
-     - 29.8
-     - 237.2 to 253.3
+     - 233.8
+     - 277.2
+     - 43.4
+     - 233.8 to 277.2
    * - TT
-     - 179.3
-     - 203.2
-     - 23.9
-     - 181.2 to 194.4
+     - 178.3
+     - 212.5
+     - 34.2
+     - 178.3 to 212.5
    * - FF
-     - 150.4
-     - 171.2
-     - 20.8
-     - 151.0 to 162.8
+     - 148.5
+     - 178.3
+     - 29.7
+     - 148.5 to 178.3
 
 A top that balances its tree to the block's clock latency must use this
 level's own timing models.
@@ -605,7 +611,8 @@ The die is 241.164 by 120.42 um. Pins stand in bit order within each group, and
      -
 
 The clock enters on the north edge. Its latency differs from the next base's, and the clock check
-measured it over all 10,709 sinks on the extracted layout (run 027):
+measured it over all 10,709 sinks on the extracted layout (run 030). The macro clock pins are both
+the earliest and the latest sinks at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -617,25 +624,25 @@ measured it over all 10,709 sinks on the extracted layout (run 027):
      - Skew (ps)
      - Macro clock pins (ps)
    * - SS
-     - 192.8
-     - 235.6
-     - 42.8
-     - 194.8 to 227.3
+     - 190.4
+     - 251.2
+     - 60.9
+     - 190.4 to 251.2
    * - TT
-     - 146.2
-     - 178.1
-     - 31.9
-     - 146.2 to 170.3
+     - 144.0
+     - 191.6
+     - 47.6
+     - 144.0 to 191.6
    * - FF
-     - 120.3
-     - 149.4
-     - 29.1
-     - 120.3 to 139.7
+     - 119.2
+     - 160.2
+     - 41.0
+     - 119.2 to 160.2
 
 The supply pins are the M9 straps, which run north-south over the whole height: 22 VDD straps from
 5.68 um and 22 VSS straps from 3.08 um, every 10.8 um. The core must feed each strap at least every
-50 um along its length, and the sign-off IR figure (1.06%, run 027) assumes feeds at 11, 61 and
-111 um. The block draws 76.85 mW on the workload at TT.
+50 um along its length, and the sign-off IR figures (1.08% on VDD and 1.11% on VSS, run 030) assume
+feeds at 11, 61 and 111 um. The block draws 79.26 mW on the workload at TT (run 030).
 
 Limits of the views
 ===================
@@ -645,6 +652,6 @@ and serve every corner with a 10% derate, so the SRAM arcs inside each timing
 model are typical timing, not that of the model's corner. Their power is a
 stated figure, and the GDS holds no layout inside them. Timing, power and IR
 figures that rest on the SRAMs are therefore estimates. This includes the
-timing models, the 102.4 mW of both levels and the IR drops above (run 008).
-B0 meets hold at FF with 6.1 ps to spare (run 008), which is little margin for
-a flat timing run of the core.
+timing models, the 102.71 and 102.78 mW of A0 and B0 and the IR drops above
+(run 030). B0 meets hold at FF with 5.3 ps to spare (run 030), which is little
+margin for a flat timing run of the core.

@@ -2,8 +2,8 @@ Sign-off levels and releases
 ============================
 
 Oder-BTQ is implemented flat in ASAP7 at 850 MHz (1176 ps), with seven tagged tables, 20 SRAM
-macros and 46,833 synthesized cells, and it is signed off at seven levels. Each level has its own
-sign-off configuration in ``signoff/``, and each run that decided something has a record in
+macros and 46,736 synthesized cells (run 030), and it is signed off at eight levels. Each level has
+its own sign-off configuration in ``signoff/``, and each run that decided something has a record in
 ``runs/``. The README gathers the main figures of every level in one table.
 
 .. list-table::
@@ -38,7 +38,11 @@ sign-off configuration in ``signoff/``, and each run that decided something has 
    * - the next base
      - ``oder_btq_compact_lp``
      - the derivative's next base, E1's function with a clock gate in front of every SRAM clock
-       pin, which brings the block's power on the workload from 102.5 to 76.7 mW
+       pin, which brings the block's power on the workload from 102.9 to 79.0 mW (run 030)
+   * - the wide derivative
+     - ``oder_btq_wide``
+     - the next base's netlist laid out in an outline twice as wide as tall, for a core that places
+       the block below its fetch unit
 
 Releases
 --------
@@ -69,7 +73,8 @@ check wants each bus of a group to run unbroken along the edge. Release 1.5 ther
 release. CI passed on a clean clone of 7ab94bf (50 steps, 2810 s while both streams of the release
 run shared the machine).
 
-The released RTL is frozen at commit bdb1fd0. C0's change to it is ``eco/c0_rtl.patch``, E1's is
+The RTL of release 1.5 is frozen at commit bdb1fd0, and every level of run 030 is laid out from the
+mended RTL of commit 49201fe. C0's change to it is ``eco/c0_rtl.patch``, E1's is
 ``eco/e1_rtl.patch`` on top of it and the next base's is ``eco/lp_rtl.patch`` on top of E1's, each
 applied to a copy, and E1's change in metal is ``eco/e1_gates.txt``.
 
@@ -133,6 +138,9 @@ What is closed
   its release sign-off and power by group against the next base (run 028).
 * The sign-off of the seven levels from one ``make signoff`` and the release 1.5 run (run 026), and
   the hand-off views of every level. The release 1.6 run (run 028) signed off all eight levels.
+* The RTL mends of commit 49201fe with their tests and models (run 029), and all eight levels laid
+  out again from it, each with a recorded sign-off run that passed and every own check passed (run
+  030).
 
 No sign-off item is pending at any level, so there is no ``signoff/pending``.
 
@@ -144,11 +152,10 @@ A0 and B0
    :height: 400
 
 A0 is the routed block, and B0 is a timing ECO on its database with a hold uncertainty of 10 ps
-and a data transition limit of 120 ps. Every figure below comes from the release 1.0 run, run 010,
-at commit 6511006 (A0 unless the row names B0), and the release 1.1 to 1.5 runs, run 012 at commit
-f055c68, run 014 at commit ffb502c, run 019 at commit 992db5e, run 023 at commit 84754e6 and run 026
-at commit 0c34a00, gave the same figures. ``runs/010-release-excerpt.txt`` holds excerpts of both
-sign-off reports.
+and a data transition limit of 120 ps. Both are laid out from the RTL of commit 49201fe in the
+released die, and every figure below comes from their recorded sign-off runs and own checks in run
+030, on the layouts that commit b70e6cd builds (A0 unless the row names B0). Their hand-off views,
+written in a clean clone of that commit, pass every comparison (run 030).
 
 .. list-table::
    :header-rows: 1
@@ -160,43 +167,43 @@ sign-off reports.
      - from
    * - clock, setup at SS (func)
      - 1176 ps
-     - +32.6 ps WNS (B0 +32.6 ps)
+     - +43.7 ps WNS (B0 +43.7 ps)
      - sign-off
    * - hold at every corner, both modes, 5 ps uncertainty
      - 0 ps
-     - +11.0 ps WNS at FF
+     - +4.1 ps WNS at FF
      - sign-off
    * - B0 hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +6.1 ps WNS at FF
+     - +5.3 ps WNS at FF
      - B0 sign-off
    * - size
      - 48,000 cells planned, at most 72,000
-     - 46,581 cells, buffers and ties aside (46,833 synthesized, 59,109 placed)
+     - 46,475 cells, buffers and ties aside (46,736 synthesized, 58,435 placed)
      - sign-off size check
    * - training rate (``test=workload``)
      - at least 0.66667
-     - 0.72405
+     - 0.80586
      - sign-off goal
    * - outline
      - at most 37,120 um2, aspect 1.98 to 2.02, 53% starting utilization
-     - 136.24 x 272.43 um (37,116 um2, 1.9996), 53.00%
+     - 136.24 x 272.43 um (37,116 um2, 1.9996), 52.99%
      - sign-off goals, floorplan check
    * - clock insertion and skew, every sink
      - 350 ps, 80 ps
-     - 302.9 ps, 66.3 ps at SS
+     - 294.2 ps, 60.3 ps at SS
      - clock check
    * - clock transition
      - 80 ps (60 ps at TT in sign-off)
-     - 67.8 ps at SS (42.0 ps at TT)
+     - 75.8 ps at SS, at an SRAM clock buffer (44.2 ps at TT)
      - clock check (sign-off)
    * - port skew, ``clk``
      - 58.8 ps
-     - 29.4 ps at SS
+     - 23.1 ps at SS
      - sign-off
    * - data transition
      - 160 ps (B0 120 ps)
-     - 140.7 ps at SS (B0 105.8 ps)
+     - 138.7 ps at SS (B0 103.9 ps)
      - sign-off
    * - static IR drop, feeds every 50 um on each M9 strap
      - 3%
@@ -204,11 +211,11 @@ sign-off reports.
      - sign-off
    * - SLVT share
      - at most 28%
-     - 0.6%
+     - 0.7%
      - own check
    * - hold buffers
      - under 10% of cell area
-     - 3.67% (B0 3.66%)
+     - 3.49% (B0 3.49%)
      - own check
    * - scan chains
      - 16, within 10%
@@ -216,7 +223,7 @@ sign-off reports.
      - floorplan check, shift simulation
    * - lane channel density (R10)
      - near 55%
-     - 48.5% to 55.2% after detailed placement
+     - 47.7% to 55.1% after detailed placement
      - flow report
    * - DRC, LVS, router
      - no error beyond a stock block's
@@ -232,20 +239,23 @@ sign-off reports.
      - sign-off
    * - B0 instances added and moved
      - 3%, 2%
-     - 1.14% (675), 0
+     - 1.10% (640), 0
      - B0 sign-off goals
-   * - B0 pins and abstract
+   * - B0 pins, pin order and outline
      - equal to A0's
-     - equal
-     - hand-off check
+     - pin order, abstract and outline equal in the hand-off comparison
+     - B0 sign-off frozen
 
-Power on the workload is 102.4 mW at both levels, 92.9 mW of it in the SRAMs.
+Power on the workload is 102.71 mW at A0 and 102.78 mW at B0, 92.86 mW of it in the SRAMs.
 
 Open at A0 and B0:
 
-* B0 meets hold at FF with 6.1 ps to spare, and the core's flat timing may read less at the
-  block's inner paths. A later ECO that needs more margin must raise the repair margin or
-  mend that path by name. The grade keeps 12.8 ps.
+* B0 meets hold at FF with 5.3 ps to spare, from the fetch input ``pred_idx[59]`` to an index
+  register of lane 7, and the core's flat timing may read less at the block's inner paths. A later
+  ECO that needs more margin must raise the repair margin or mend that path by name. The grade
+  keeps 3.5 ps.
+* A0 meets hold at FF with 4.1 ps beyond its 5 ps uncertainty, on the scan input of a slot
+  register of lane 1.
 
 The 1.0 GHz grade
 -----------------
@@ -254,13 +264,15 @@ The 1.0 GHz grade
    :alt: routed layout of the 1.0 GHz grade, with the macros and pins where A0 has them
    :height: 400
 
-The grade is built from the released RTL at a 1000 ps clock, in A0's outline and with A0's pins.
-Its settings, stage runner and steps are in ``flow/grade_1g/``, and its description (design.json at
-1.0 ns) is in ``designs/``. Every figure below comes from the release 1.1 run, run 012 at commit
-f055c68, which gave the figures of the grade's recorded sign-off run in run 011, and the release
-1.2 to 1.5 runs, runs 014, 019, 023 and 026, gave the same figures. ``runs/012-release-excerpt.txt``
-holds excerpts of its sign-off report, and run 011 records how the margins were found. Flow figures
-are the flow's own timing of the same layout.
+The grade is built from the RTL of commit 49201fe at a 1000 ps clock, in A0's outline and with A0's
+pins. Its settings, stage runner and steps are in ``flow/grade_1g/``, and its description
+(design.json at 1.0 ns) is in ``designs/``. Its clock tree takes at most two SRAM clock buffers on
+one tree net (commit c34abf4), since its first sign-off in run 030 passed the sign-off command but
+failed the own clock check with 93.0 ps of clock transition at SS on an SRAM clock buffer's input
+(``clkbuf_sram_11/A``) against 80 ps. Every figure below comes from its second recorded sign-off run
+and own checks in run 030, on the layout that commit b70e6cd builds, but for the port budgets
+inside the block, which the path classes gave on the layout of run 012 from the earlier RTL. Run
+011 records how the margins were found.
 
 .. list-table::
    :header-rows: 1
@@ -272,56 +284,57 @@ are the flow's own timing of the same layout.
      - from
    * - clock, setup at SS (func)
      - 1000 ps
-     - +35.1 ps WNS
+     - +34.4 ps WNS
      - sign-off
    * - hold at every corner, both modes, 10 ps uncertainty
      - 0 ps
-     - +12.8 ps WNS at FF
+     - +3.5 ps WNS at FF
      - sign-off
    * - port budgets: fetch in and out, retire in and ``ret_ready``
      - 530, 470 and 650 ps outside the block
      - met; inside the block 380.4 of 435 ps (fetch inputs), 375.5 of 495 ps (fetch outputs),
-       256.0 of 315 ps (retire inputs), 197.7 of 315 ps (``ret_ready``)
+       256.0 of 315 ps (retire inputs), 197.7 of 315 ps (``ret_ready``) in run 012
      - sign-off slack; flow report
    * - size
      - 48,000 cells planned, at most 72,000
-     - 46,872 cells, buffers and ties aside (47,150 synthesized, 65,475 placed)
+     - 46,922 cells, buffers and ties aside (47,180 synthesized, 65,907 placed)
      - sign-off size check
    * - training rate (``test=workload`` at 1.0 ns)
      - at least 0.66667
-     - 0.72378
+     - 0.80597
      - sign-off goal
    * - outline, pins and abstract
      - A0's: at most 37,120 um2, aspect 1.98 to 2.02; pins and abstract equal to A0's
-     - 136.24 x 272.43 um (37,116 um2, 1.9996); pin order and abstract equal to A0's
-     - sign-off goals, floorplan check, hand-off check
+     - 136.24 x 272.43 um (37,116 um2, 1.9996), 53.17% starting utilization; every pin at A0's
+       place in both final DEFs, and pin order, abstract and outline equal in the hand-off comparison
+     - sign-off goals, floorplan check, final DEFs
    * - clock insertion and skew, every sink
      - 350 ps, 80 ps
-     - 298.8 ps, 60.7 ps at SS (228.9 and 43.1 at TT, 192.6 and 33.5 at FF)
+     - 285.4 ps, 57.5 ps at SS (220.2 and 40.9 at TT, 186.7 and 32.4 at FF)
      - clock check
    * - clock transition
      - 80 ps (60 ps at TT in sign-off)
-     - 66.8 ps at SS (41.4 ps at TT)
+     - 64.8 ps at SS, at an SRAM clock buffer (42.7 ps at TT)
      - clock check (sign-off)
    * - port skew, ``clk``
      - 50 ps
-     - 18.7 ps at SS
+     - 21.9 ps at SS
      - sign-off
    * - data transition
      - 120 ps
-     - 104.6 ps at SS
+     - 105.5 ps at SS
      - sign-off
    * - static IR drop, feeds every 50 um on each M9 strap, SRAMs at 2.35 and 1.41 mW
      - 3%
-     - 2.07% VDD, 1.41% VSS
+     - 2.08% VDD, 1.41% VSS
      - sign-off
    * - SLVT share
      - at most 28%
-     - 0.6% (12.2% LVT, 87.2% RVT)
+     - 0.6% (9.7% LVT, 89.7% RVT)
      - own check, flow report
    * - hold buffers
      - under 10% of cell area
-     - 5.25%
+     - 5.49%
      - own check
    * - scan chains
      - 16, within 10%
@@ -341,12 +354,18 @@ are the flow's own timing of the same layout.
      - sign-off
    * - power on the workload
      - recorded, no bound
-     - 120.2 mW against A0's 102.4 mW (+17.4% for a 17.6% faster clock), 108.7 mW in the SRAMs;
+     - 120.54 mW against A0's 102.71 mW (+17.4% for a 17.6% faster clock), 108.71 mW in the SRAMs;
        leakage 2.62 mW at TT against 2.61 mW
      - sign-off
 
 Open at the grade:
 
+* The grade meets hold at FF with 3.5 ps to spare, from ``md_uzero[3]`` to a queue input
+  register (run 030).
+* The grade's first sign-off in run 030 failed its own clock check (93.0 ps at SS and 80.2 ps at
+  TT on ``clkbuf_sram_11/A``), where one leaf net of the tree fed eight of the 24 SRAM clock
+  buffers across four lanes. With at most two such buffers a net the worst clock transition is
+  64.8 ps at SS, and the second sign-off passed with every own check.
 * The grade reuses A0's stage scripts through ``flow/grade_1g/stage.tcl``, which replaces the
   settings, the constraints file and the outline by wrapping three commands. A change to how an A0
   script reads its settings or constraints must keep those names, or the grade's stages stop with
@@ -361,16 +380,15 @@ C0
 
 C0 is a functional ECO on the routed B0 database with B0's limits (1176 ps at SS, 10 ps hold
 uncertainty, 120 ps data transition), and is measured against B0. Its ECO scripts are in ``flow/``,
-its patches to copies of the released RTL, testbench and model in ``eco/``, and its description
-(design.json with the patched sources and the new run) in ``designs/``. Every figure below comes
-from C0's recorded sign-off run, run 013 (``runs/013-c0-eco.rst``, with
-``runs/013-signoff-excerpt.txt`` and the full list of changes in ``runs/013-c0-changes.txt``). The
-release 1.2 run (run 014) and the runs after the two fixes that make the patch reproducible gave
-the same figures, but for a worst data transition of 115.4 ps in run 015 and, in run 016, 358 cells
-added (40 repair buffers), 1,002 nets rerouted by sign-off's count and a worst data transition of
-111.1 ps. Run 016 is the C0 that HEAD builds, which the release 1.3, 1.4 and 1.5 runs (runs 019, 023
-and 026) rebuilt with the same changes, and ``runs/016-c0-changes.txt`` lists them. B0's figures
-are from run 012.
+its patches to copies of the RTL, testbench and model in ``eco/``, and its description (design.json
+with the patched sources and the new run) in ``designs/``. Run 013 (``runs/013-c0-eco.rst``) records
+how the ECO was made, and runs 015 and 016 the two fixes that make the patch reproducible. In run
+030 the ECO was applied to B0 of the same run, on the RTL of commit 49201fe. The patch no longer
+takes a routed net that the random patterns leave unexercised as the match where a copied cone
+stops (commit 3a0a3a3), and its edit was proved in the second round, after the proof of the first
+found the APB read data and response error to differ. Every figure below comes from C0's recorded
+sign-off run and own checks in run 030, on the layout that commit b70e6cd builds, where every own
+check passed, and B0's figures are those of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -382,16 +400,16 @@ are from run 012.
      - from
    * - cells added
      - at most 1% of B0's instances
-     - 357 (0.60%): 311 cells of logic, 7 scan flops, 39 repair buffers
+     - 323 (0.55%): 267 cells of logic, 7 scan flops, 49 repair buffers
      - sign-off frozen and goals
    * - cells moved, resized, removed
      - at most 0.5% moved; removed only inside the replaced logic
-     - 0 moved, 0 resized, 242 removed (B0's old allocation choice and APB response path, each
-       listed with its reason)
+     - 0 moved, 0 resized, 241 removed (B0 cells left without a load once their sinks took the
+       patched logic, each listed with its reason)
      - sign-off frozen and goals
    * - nets rerouted
      - recorded
-     - 714 by the ECO's two routing sessions, 999 by sign-off's count
+     - 661 by the ECO's two routing sessions, 944 by sign-off's count
      - ECO report, sign-off
    * - frozen against B0
      - macros, pins, pin order, outline, clock-tree cells and places
@@ -399,11 +417,11 @@ are from run 012.
      - sign-off frozen
    * - setup at SS (func)
      - 1176 ps
-     - +32.6 ps WNS (+32.6 ps)
+     - +22.1 ps WNS (+43.7 ps)
      - sign-off
    * - hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +5.9 ps WNS at FF (+6.1 ps)
+     - +5.2 ps WNS at FF (+5.3 ps)
      - sign-off
    * - equivalence
      - C0 netlist equal to the patched synthesis, patched RTL equal to the C0 netlist
@@ -411,15 +429,15 @@ are from run 012.
      - sign-off equiv and rtl
    * - clock insertion and skew, every sink
      - 350 ps, 80 ps
-     - 303.4 ps, 66.3 ps at SS (235.7 and 52.0 at TT, 199.9 and 43.8 at FF)
+     - 294.7 ps, 60.7 ps at SS (229.9 and 45.5 at TT, 196.1 and 37.5 at FF)
      - clock check
    * - clock transition
      - 80 ps
-     - 67.8 ps at SS
+     - 75.8 ps at SS, at an SRAM clock buffer as on B0
      - clock check
    * - data transition
      - 120 ps
-     - 113.4 ps at SS (105.8 ps), at a new flop's scan input
+     - 108.7 ps at SS (103.9 ps), at an input of a cell that the ECO added
      - sign-off
    * - scan chains
      - 16, within 10%, shift through every chain
@@ -427,7 +445,7 @@ are from run 012.
      - shift simulation
    * - SLVT share, hold buffers
      - at most 28%, under 10% of cell area
-     - 0.6%, 3.65%
+     - 0.7%, 3.48%
      - own checks
    * - four-state reset simulation
      - passes on the patched RTL and the C0 netlist
@@ -448,18 +466,19 @@ are from run 012.
      - sign-off
    * - power on the workload
      - recorded, no bound
-     - 102.43 mW (102.40 mW)
+     - 102.79 mW (102.78 mW)
      - sign-off
 
 Open at C0:
 
-* C0's patch copies the whole allocation choice behind the bar (most of its 311 copied cells)
-  rather than adding one gate a table. Bar points on B0's candidacy nets were tried and dropped:
+* C0's patch copies the whole allocation choice behind the bar (most of its 311 copied cells in
+  run 013 and of its 267 in run 030) rather than adding one gate a table. Bar points on B0's candidacy nets were tried and dropped:
   T3's candidacy is spread over several B0 nets, and the proofs found those of T1 and T2 to
   differ on patterns that random simulation did not draw (run 013).
 * Where several B0 nets carry the value that a copied C0 cell needs, the patch takes the first by
   name, not the nearest. In runs 015 and 016 that left setup at about -320 ps before repair,
-  which sizing and buffering brought to +20.5 ps after extraction.
+  which sizing and buffering brought to +20.5 ps after extraction, and in run 030 -296.1 ps,
+  brought to +13.1 ps in the ECO's own timing and +22.1 ps in sign-off.
 * Three of C0's seven scan insertions add 80 to 160 um of scan wire, since the shortest chain
   at the time ran far from ``u_csr``. In runs 013 and 014 the worst data transition of C0,
   113.4 ps against the 120 ps limit, was at the end of one of them.
@@ -475,16 +494,15 @@ The compact derivative
    :height: 354
 
 The derivative is signed off at B0's limits (1176 ps at SS, 10 ps hold uncertainty, 120 ps data
-transition) with its own outline goals. Since release 1.3 its base carries 125 clusters of spare
-cells (187.7 um2, 2.1% of the cells' area, no row point farther than 8.96 um from one) and its own
-synthesis of C0's sources with E1's insertion nets kept (``eco/compact_keep.patch``). Its settings,
-stage runner and steps, the spare cells among them, are in ``flow/compact/``, and its sign-off uses
-C0's description. Every sign-off figure below comes from its recorded sign-off run with the spares,
-run 021 (``runs/021-compact-spares.rst``, with ``runs/021-signoff-excerpt.txt``), and every own
-check passed in the same run. The release 1.3 figures without spares (run 018) follow in
-parentheses where they differ, after A0's. Region figures are run 021's after detailed placement.
-The release 1.4 run (run 023) rebuilt the same layout, its final DEF byte for byte, and gave the
-same figures, and the release 1.5 run (run 026) gave the same figures too.
+transition) with its own outline goals. Its base carries 125 clusters of spare cells (187.7 um2,
+2.1% of the cells' area, no row point farther than 8.96 um from one) and its own synthesis of C0's
+sources with E1's insertion nets kept (``eco/compact_keep.patch``). Its settings, stage runner and
+steps, the spare cells among them, are in ``flow/compact/``, and its sign-off uses C0's
+description. It is laid out from C0's sources on the RTL of commit 49201fe, and every figure below
+comes from its recorded sign-off run and own checks in run 030, on the layout that commit b70e6cd
+builds, where every own check passed. A0's figures of the same run follow in parentheses. The region
+report was not run on this layout, so the region densities are those of run 021's layout on the
+earlier RTL, and run 021 (``runs/021-compact-spares.rst``) records how the spares were added.
 
 .. list-table::
    :header-rows: 1
@@ -496,41 +514,41 @@ same figures, and the release 1.5 run (run 026) gave the same figures too.
      - from
    * - die and starting utilization
      - at most 29,100 um2, aspect 1.98 to 2.02, 68%
-     - 120.53 x 241.11 um, 29,061 um2 (37,116), 2.0004, 68.01% of the logic and 68.68% with the
-       spares (53.00%)
+     - 120.53 x 241.11 um, 29,061 um2 (37,116), 2.0004, 67.99% of the logic and 68.66% with the
+       spares (52.99%)
      - sign-off goals, floorplan check
    * - utilization after routing
      - recorded
-     - 74.1% of the core, cells and macros, with the spares (55.8%; 73.8% in run 018)
+     - 74.2% of the core, cells and macros, with the spares (56.1%)
      - sign-off
    * - region density after detailed placement
      - the lanes near 55%, outside them recorded
      - lanes 56.2% (55.9%); queue channel 61.3%, north-east 53.9%, gap over the west column 54.5%,
-       beside the queue 53.9%; 55.4% outside the lanes (27.0%), all with the spares
+       beside the queue 53.9%; 55.4% outside the lanes (27.0%), all with the spares (run 021)
      - region report
    * - setup at SS (func)
      - 1176 ps
-     - +85.3 ps WNS (+32.6 ps; +82.5 ps)
+     - +68.1 ps WNS (+43.7 ps)
      - sign-off
    * - hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +8.0 ps WNS at FF (B0 +6.1 ps; +15.4 ps)
+     - +12.5 ps WNS at FF (B0 +5.3 ps)
      - sign-off
    * - data transition
      - 120 ps
-     - 111.5 ps at SS (B0 105.8 ps; 110.8 ps)
+     - 111.2 ps at SS (B0 103.9 ps)
      - sign-off
    * - clock insertion and skew, every sink
      - 350 ps, 80 ps
-     - 267.7 ps, 47.9 ps at SS (206.5 and 35.8 at TT, 176.8 and 32.0 at FF); A0 302.9, 66.3
+     - 259.3 ps, 35.9 ps at SS (199.6 and 26.1 at TT, 169.1 and 21.5 at FF); A0 294.2, 60.3
      - clock check
    * - clock transition
      - 80 ps (60 ps at TT in sign-off)
-     - 71.0 ps at SS (43.7 ps at TT)
+     - 59.0 ps at SS (44.3 ps at TT)
      - clock check (sign-off)
    * - port skew, ``clk``
      - 58.8 ps
-     - 16.1 ps at SS (29.4 ps)
+     - 15.4 ps at SS (23.1 ps)
      - sign-off
    * - static IR drop, feeds every 50 um on each M9 strap
      - 3%
@@ -538,21 +556,21 @@ same figures, and the release 1.5 run (run 026) gave the same figures too.
      - sign-off
    * - power on the workload
      - recorded against A0's
-     - 102.51 mW (102.4 mW; 102.58 mW)
+     - 102.85 mW (102.71 mW)
      - sign-off
    * - cells
      - 48,000 planned
-     - 46,639, buffers and ties aside (46,903 synthesized, 67,529 placed with 1,875 spares)
+     - 46,614, buffers and ties aside (46,879 synthesized, 66,546 placed with 1,875 spares)
      - sign-off size check
    * - hold buffers, SLVT share
      - under 10% of cell area, at most 28%
-     - 5.75% (8,296 cells), 0.6%
+     - 5.26% (7,573 cells), 0.6%
      - own checks
    * - global-route overflow
      - none before detailed routing
-     - 4 tracks on 4 gcell edges in the first route (A0 2; run 018 1), none after the incremental
-       route
-     - router report, gcell count
+     - 4 tracks on 4 gcell edges at the end of the first route (A0 none), none after the
+       incremental route
+     - router log, gcell count
    * - DRC, LVS, router
      - no error beyond a stock block's
      - 0 markers, pass, 0 violations
@@ -576,17 +594,18 @@ same figures, and the release 1.5 run (run 026) gave the same figures too.
      - sign-off
    * - pins
      - A0's sides, ``pred_`` beside their tile, ``clk`` at the north-east corner, M1 to M7
-     - all 1,094 signal pins on A0's edges in A0's order; ``clk`` 1.98 um from the corner
-     - floorplan check, hand-off check
+     - all 1,094 signal pins on A0's edges; ``clk`` 1.98 um from the corner; the order along
+       them equals A0's in the hand-off comparison
+     - floorplan check
 
 Open at the derivative:
 
-* Before the spares, the derivative's first global route overflowed by 1 track on M6 at the pin
-  edge of the east queue words, whose read data leave westward into the queue channel and turn
-  back east to the retire entries (A0's overflows there by 2). The derivative's first global route
-  now overflows by 4 tracks on 4 gcell edges. The incremental route after the repair leaves no
-  gcell over capacity, as before, and detailed routing is clean, but the structure stays. Only
-  mirrored east words would remove it, which the tile's orientation rule does not allow.
+* The derivative's first global route ends its extra rounds with 4 tracks over on 4 gcell edges
+  on M6 at the pin edge of the east queue words, whose read data leave westward into the queue
+  channel and turn back east to the retire entries (A0's first route of run 030 is clear after its
+  fifth round, and before the spares the derivative's overflowed by 1 in run 018). The incremental route after the repair leaves no
+  gcell over capacity, and detailed routing is clean, but the structure stays. Only mirrored east
+  words would remove it, which the tile's orientation rule does not allow.
 * The derivative reuses A0's stage scripts through ``flow/compact/stage.tcl``, which wraps the
   settings and the constraints file as the grade's runner does, and its step after global routing
   repeats about fifteen lines of the grade's (the incremental session, hold and transition
@@ -604,17 +623,20 @@ E1
 --
 
 .. image:: layout_e1.png
-   :alt: E1 at the derivative's scale, placed cells only, with the 39 spare cells that E1 uses outlined in red in the north-east
+   :alt: E1 at the derivative's scale, placed cells only, with the 40 spare cells that E1 uses outlined in red in the north-east
    :height: 354
 
 E1 is the metal-only ECO on the derivative's routed database, at the derivative's limits (B0's, with
 the derivative's outline goals). It adds ``AGE_CMD`` at 0x044 and raises
 ``TABLE_CTRL.REVISION`` to 2. Its edit and ECO are in ``flow/e1/``, its patches in ``eco/`` and its
-description (E1's sources and twelve runs) in ``designs/``. The layout figures come from run 022
-(``runs/022-e1-eco.rst``) and the sign-off figures from the release run 023
-(``runs/023-release-excerpt.txt``), which rebuilt run 022's layout. The release 1.5 run (run 026)
-gave the same figures, and E1's recorded sign-off run now passes too (run 022). The derivative's
-figures (run 021) follow in parentheses.
+description (E1's sources and twelve runs) in ``designs/``. Run 022 (``runs/022-e1-eco.rst``)
+records how the ECO was made. In run 030 it was applied to the derivative of the same run, on the
+RTL of commit 49201fe. Its first sign-off there failed on transition (124.4 ps at SS against 120 ps
+at the spare NOR2 of the ``AGE_CMD`` write term, ``spare_c089_nor1/B``, driven by the QN of
+``u_apb.wdata_q[0]``), and write data bit 0 now reaches that gate through a spare buffer (commit
+5291e72). Every figure below comes from its second recorded sign-off run and own checks in run 030,
+on the layout that commit b70e6cd builds, where every own check passed. The derivative's figures
+of the same run follow in parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -627,17 +649,17 @@ figures (run 021) follow in parentheses.
    * - metal only against the derivative's routed database
      - no instance added, removed, moved, resized or turned; layers below M1 XOR-equal; pins,
        abstract and outline equal
-     - 288,067 components, 1,096 pins, 1,767 rows and the die equal, 18 layers below M1 XOR-empty,
-       pins and abstract of the views equal
-     - metal-only check, hand-off check, sign-off frozen
+     - 289,977 components, 1,096 pins, 1,767 rows and the die equal, 18 layers below M1 XOR-empty;
+       pins, pin order, abstract and outline equal in the hand-off comparison
+     - metal-only check, sign-off frozen
    * - mask count
      - recorded
-     - 10: V1 to M6; M1, V6 and M7 unchanged
+     - 12: V1 to M7; M1 unchanged; 75 nets rerouted
      - metal-only check
    * - spares
      - every E1 gate a spare, listed by type and region
-     - 39 of 1,500 in 11 north-east clusters (11 NAND2, 11 NOR2, 13 INV, 2 BUF, 1 AOI22, 1 flop);
-       1,461 left
+     - 40 of 1,500 in 10 north-east clusters (11 NAND2, 11 NOR2, 13 INV, 3 BUF, 1 AOI22, 1 flop);
+       1,460 left
      - binding report
    * - function
      - twelve runs on the E1 patched RTL and the routed netlist; routed netlist proved equal to the
@@ -646,28 +668,28 @@ figures (run 021) follow in parentheses.
      - sign-off bench and gatesim, own proof
    * - setup at SS (func)
      - 1176 ps
-     - +85.3 ps WNS (+85.3 ps); +101.8 ps through E1's nets in the router's timing
+     - +67.9 ps WNS (+68.1 ps); +118.8 ps through E1's nets in the router's timing
      - sign-off, ECO report
    * - hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +8.3 ps WNS at FF (+8.0 ps)
+     - +12.5 ps WNS at FF (+12.5 ps)
      - sign-off
    * - data transition
      - 120 ps
-     - 111.5 ps at SS (111.5 ps)
+     - 111.2 ps at SS (111.2 ps)
      - sign-off
    * - clock insertion and skew over every sink, clock transition
      - 350 ps, 80 ps; 80 ps
-     - 267.7 ps, 47.9 ps at SS over 10,709 sinks with the added sink ``spare_c081_flop0`` at 244.5 ps
-       (TT 35.8, FF 32.0 ps skew); 71.0 ps
+     - 259.4 ps, 35.9 ps at SS over 10,709 sinks with the added sink ``spare_c081_flop0`` at 235.9 ps
+       (TT 26.2, FF 21.5 ps skew); 59.0 ps
      - clock check
    * - scan chains
      - 16, within 10%, shift through every chain
-     - 16 of 672 or 673 flops, the used spare in chain 7, the other 124 on tie nets
+     - 16 of 672 or 673 flops with the used spare, the other 124 on tie nets
      - shift simulation
    * - SLVT share, hold buffers
      - at most 28%, under 10% of cell area
-     - 0.6%, 5.75%
+     - 0.6%, 5.26%
      - own checks
    * - static IR drop
      - 3%
@@ -687,14 +709,14 @@ figures (run 021) follow in parentheses.
      - sign-off
    * - power on the workload
      - recorded against the derivative's
-     - 102.51 mW (102.51 mW)
+     - 102.85 mW (102.85 mW)
      - sign-off
 
 Open at E1:
 
-* E1's hold margin at FF is the derivative's, +8.3 ps on a fetch input of lane 5, against +15.4 ps
-  before the spares (run 018). The path does not pass E1's logic, since the spares moved the
-  lane's cells.
+* E1's hold margin at FF is the derivative's, +12.5 ps from the fetch input ``pred_idx[34]`` to an
+  index register of lane 4 (run 030), against +8.3 ps on the layout of the earlier RTL (run 023).
+  The path does not pass E1's logic.
 * Synthesis keeps a kept wire's name but may give it any value where none of its loads reads it.
   The kept ``issue_block`` is high while no block is decoded, so E1 takes the trained block that
   issues from ``u_train.ev_trained`` and reads bit 0 by a choice (run 020). A later metal-only
@@ -707,8 +729,14 @@ Open at E1:
   buffers and a second inverter closed (run 022). That failing run had written E1's figures in
   ``runs/signoff.csv``. They are now those of a passing recorded run of the repaired layout (run
   022's record says which two figures moved).
-* E1 changes ten mask layers (V1 to M6), because its rerouted nets take whichever layers the router
-  chooses. Holding upper layers as they are was not tried.
+* On the derivative of run 030 the first sign-off failed on transition again, with 4 pins over at
+  SS and 124.4 ps at ``spare_c089_nor1/B``, where the QN of ``u_apb.wdata_q[0]`` drove the write
+  term's spare NOR2 over about 12 um. A spare buffer on write data bit 0 (``spare_c097_buf0``)
+  closed it, and the second sign-off passed. Each new base can move the spares' distances, so a
+  metal-only change must expect a repair round of this kind.
+* E1 changes twelve mask layers in run 030 (V1 to M7) and changed ten in runs 022 and 023 (V1 to
+  M6), because its rerouted nets take whichever layers the router chooses. Holding upper layers as
+  they are was not tried.
 
 The next base with gated SRAM clocks
 ------------------------------------
@@ -722,11 +750,12 @@ clock gate and a buffer in front of each of the 24 SRAM clock pins, synthesized 
 out in the derivative's die with its pins and spares. It is signed off at the derivative's limits
 and a power goal of 85 mW. Its settings, its substitutions on the derivative's stages and its steps
 (the macro clock gates and their buffers, their hook-up to the tree) are in ``flow/lp/``, and its
-description (its sources and E1's twelve runs) is in ``designs/``. The figures come from its
-recorded sign-off run, run 025 (``runs/025-lp-closure.rst``, with ``runs/025-signoff-excerpt.txt``),
-in which every own check also passed. The derivative's figures (run 021) follow in parentheses. The
-release 1.5 run (run 026) rebuilt run 025's layout, its final DEF byte for byte, and gave the same
-figures.
+description (its sources and E1's twelve runs) is in ``designs/``. It is laid out from its sources
+on the RTL of commit 49201fe, and the figures come from its recorded sign-off run and own checks in
+run 030, where every own check also passed, and ``make power-groups-lp`` compared its sign-off
+power with the derivative's in the same run. The derivative's figures of the same run follow in
+parentheses. The path classes and the wrong gating variants were not run on this layout, and their
+figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL.
 
 .. list-table::
    :header-rows: 1
@@ -738,38 +767,39 @@ figures.
      - from
    * - power on the workload at TT
      - at most 85 mW, by group against the derivative's
-     - 76.72 mW (102.51 mW); the 24 clock pins 29.21 mW (54.90 mW), toggling at the RTL duty of
-       each pin
+     - 79.01 mW (102.85 mW); the 24 clock pins 31.07 mW (54.90 mW), each toggling at its RTL
+       duty
      - sign-off goal, ``make power-groups-lp``
    * - function
      - E1's twelve runs on the level's RTL with the gating assertions, and on its netlists; the
        routed netlist proved equal to the level's RTL
-     - all pass; proved; every run fails on a gating assertion with either wrong variant
+     - all pass; proved; every run fails on a gating assertion with either wrong variant (run 025)
      - sign-off bench and gatesim, own proof, ``make lp-bench-bad``
    * - die, pins, spares
      - the derivative's die and pin order; spares about 2% on its grid and mix
-     - 120.53 x 241.11 um; pin order and abstract equal; 125 clusters, 187.72 um2
-     - floorplan check, hand-off check, spare report
+     - 120.53 x 241.11 um, the derivative's die; 125 clusters, 187.72 um2; pin order, abstract
+       and outline equal to the derivative's in the hand-off comparison
+     - floorplan check, spare report
    * - setup at SS (func)
      - 1176 ps
-     - +93.4 ps WNS (+85.3 ps); the gate enables +218.1 ps at global routing
+     - +40.6 ps WNS (+68.1 ps); the gate enables +218.1 ps at global routing (run 025)
      - sign-off, path classes
    * - hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +10.1 ps WNS at FF (+8.0 ps)
+     - +15.4 ps WNS at FF (+12.5 ps)
      - sign-off
    * - data transition
      - 120 ps
-     - 90.9 ps at SS (111.5 ps)
+     - 118.9 ps at SS (111.2 ps)
      - sign-off
    * - clock insertion and skew over every sink, the 24 macro clock pins behind their gates
      - 350 ps, 80 ps at every corner
-     - 264.7 ps, 29.8 ps at SS over 10,709 sinks, the macro pins at 237.2 to 253.3 ps (TT 23.9,
-       FF 20.8 ps skew)
+     - 277.2 ps, 43.4 ps at SS over 10,709 sinks, the macro pins at 233.8 to 277.2 ps (TT 34.2,
+       FF 29.7 ps skew)
      - clock check, ``make lp-gated-clock-pins``
    * - clock transition
      - 80 ps
-     - 58.7 ps (71.0 ps)
+     - 79.6 ps at SS (59.0 ps)
      - clock check
    * - scan chains
      - 16, within 10%, shift through every chain
@@ -777,12 +807,11 @@ figures.
      - shift simulation
    * - SLVT share, hold buffers
      - at most 28%, under 10% of cell area
-     - 0.6%, 4.95% (5.75%; fewer hold buffers into the SRAM inputs, whose clocks now arrive
-       near the registers' median)
+     - 0.6%, 5.24% (5.26%)
      - own checks
    * - static IR drop
      - 3%
-     - 1.18% VDD, 1.04% VSS (1.59%, 1.40%)
+     - 1.24% VDD, 1.09% VSS (1.59%, 1.40%)
      - sign-off
    * - DRC, LVS, router
      - as at A0
@@ -807,18 +836,22 @@ Open at the next base:
   property only through its proof against that RTL, since the flat netlist has no wrapper to bind
   to.
 * The gates tap leaf nets of the built tree, chosen by arrival, so the tree builder does not balance
-  the 24 gated pins itself. The tap choice left them within 12.6 ps of their target, and the skew
-  check covers them at every corner.
+  the 24 gated pins itself. The tap choice left them within 19.7 ps of their target, and the skew
+  check covers them at every corner. The two gated pins of table 1 are the latest sinks of the tree
+  (277.2 and 274.4 ps at SS).
+* The clock transition at SS is 79.6 ps at the clock input of table 4's first bank gate, against
+  the 80 ps limit, and the worst data transition 118.9 ps, against 120 ps (run 030).
 * The saving rests on the clock-pin energy of the kit's abstract SRAM views and so is an estimate,
   as is every SRAM power figure. The 1,911 registers clocked in every cycle and the clock tree
   (together about 1.3 mW of possible saving) were left as they are.
 * The next base's kept-net list is empty, so a later metal-only change on it needs its own dry run
   to find its insertion nets.
-* The next base's hold margin at FF is +10.1 ps, on a fetch input of lane 4.
-* The next base's first global route has 15 tracks over capacity on 15 gcell edges after its
-  second extra round, all on M6 over the east upper queue word, and its third round clears them
-  (the derivative's 4 on 4 after its first round, in lane channels). The incremental route after
-  the repair leaves none (run 025).
+* The next base's hold margin at FF is +15.4 ps, on the scan input of a slot register of lane 4.
+* The next base's first global route has 79 tracks over capacity on 79 gcell edges after its
+  second extra round and 1 after its third, and its fourth round clears them (the derivative's
+  first route ends with 4 on 4 at the east queue words). The incremental route after the repair
+  leaves none (run 030). The router wrote no congestion report for a route that ends clean, so
+  these were not located.
 
 The wide derivative
 -------------------
@@ -827,12 +860,67 @@ The wide derivative
 120.42 um) for a core that places the block below its fetch unit (Oder-BTQ specification, section
 Wide derivative). Its settings, runner and floorplan step are in ``flow/wide/``, its
 description is ``designs/oder_btq_wide.json`` and its sign-off configuration
-``signoff/oder_btq_wide.toml``. Run 027 holds its floorplan study, layout and recorded sign-off
-(SIGNOFF PASS, 28 checks, every own check passed): setup +79.1 ps at SS, hold +12.8 ps at FF,
-76.85 mW, IR 1.06%, clock skew 42.8 ps at SS with the 24 gated pins, SLVT 0.5%, hold buffers 5.38%.
-The release 1.6 run (run 028) rebuilt that layout, its final DEF byte for byte, and gave the same
-figures, with IR 1.03% on VDD and 1.06% on VSS, 102.1 ps of worst transition, and power by group
-against the next base of 76.85 mW against 76.72 mW.
+``signoff/oder_btq_wide.toml``. Run 027 holds its floorplan study and first layout. The level was
+laid out again from the next base's sources on the RTL of commit 49201fe, with the queue inputs
+split at a bus boundary (commit 8a6c8b7), and its recorded sign-off run in run 030 gave SIGNOFF PASS
+(28 checks) with every own check passed. Its netlist equals the next base's synthesis. The figures
+of that run are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 27 23 28 22
+
+   * - target
+     - limit
+     - result (the next base)
+     - from
+   * - die and starting utilization
+     - at most 29,100 um2, aspect 1.98 to 2.02
+     - 241.164 x 120.42 um, 29,041 um2, 2.0027; 67.52% of the logic and 68.17% with the spares
+     - sign-off goals, floorplan check
+   * - setup at SS (func)
+     - 1176 ps
+     - +81.4 ps WNS (+40.6 ps)
+     - sign-off
+   * - hold at every corner, 10 ps uncertainty
+     - 0 ps
+     - +3.0 ps WNS at FF, from ``md_uzero[22]`` to a queue input register (+15.4 ps)
+     - sign-off
+   * - data transition
+     - 120 ps
+     - 101.8 ps at SS (118.9 ps)
+     - sign-off
+   * - clock insertion and skew over every sink, the 24 macro clock pins behind their gates
+     - 350 ps, 80 ps at every corner
+     - 251.2 ps, 60.9 ps at SS over 10,709 sinks (TT 47.6, FF 41.0 ps skew), the macro pins at
+       190.4 to 251.2 ps
+     - clock check, ``make wide-gated-clock-pins``
+   * - clock transition
+     - 80 ps
+     - 67.0 ps at SS (79.6 ps)
+     - clock check
+   * - power on the workload at TT
+     - at most 85 mW, by group against the next base's
+     - 79.26 mW (79.01 mW), +0.26 mW in the tree and the logic; the 24 clock pins 31.07 mW at both
+     - sign-off goal, ``make power-groups-wide``
+   * - static IR drop
+     - 3%
+     - 1.08% VDD, 1.11% VSS (1.24%, 1.09%)
+     - sign-off
+   * - SLVT share, hold buffers
+     - at most 28%, under 10% of cell area
+     - 0.6%, 5.13% (5.24%)
+     - own checks
+   * - global-route overflow
+     - none before detailed routing
+     - 4 tracks on 4 gcell edges at the end of the first route, 3 gcells over capacity after the
+       incremental route
+     - router log
+   * - DRC, LVS, router, coverage, mutants
+     - as at A0
+     - 0 markers, pass, 0 violations; 100% and 99.72%; 29 of 30 and 18 of 20
+     - sign-off
+
 ``make wide-STAGE`` runs any target for it, ``make wide-regions`` and ``make wide-groute-overflow``
 give its region densities and first-route overflow, ``make wide-floorplan-bad`` and ``make
 handoff-wide-bad`` show its floorplan and view checks failing on bad inputs, and ``make
@@ -841,7 +929,7 @@ wide-netlist`` compares its netlist with the next base's synthesis.
 .. image:: layout_wide.png
    :alt: routed wide derivative, tables 1 to 4 along the south edge, the queue column and tables 5 to 7 above them, the base tile in the north-east
 
-``doc/layout_wide.png`` is drawn from run 027's final DEF by ``make wide-pictures``, at the scale of
+``doc/layout_wide.png`` is drawn from run 030's final DEF by ``make wide-pictures``, at the scale of
 the other levels' pictures. ``doc/layout_wide_regions.png`` (``make wide-regions-picture``, from the
 same DEF, at twice that scale) outlines the regions of the floorplan study: the lane channels in
 yellow, the queue channel in cyan, the north strip in magenta, the strip above the queue column in
@@ -853,12 +941,10 @@ orange and the one above the base tile in green.
 
 Open at the wide derivative:
 
-* Its hand-off pin order fails its plan check (run 028). The pin step splits the queue's inputs
-  by count on either side of table 1's lane channel, where the queue outputs stand, and the split
-  falls inside ``md_pc``. The fix is to split at a bus boundary, lay the level out again and sign
-  it off, and then make release 1.6 again.
-* Its first global route ends with 10 tracks over on 10 gcell edges on M6 over the east queue words,
-  and the incremental route leaves 4 gcells over capacity. Detailed routing ends clean.
+* Hold at FF leaves +3.0 ps, on the path from ``md_uzero[22]`` to a queue input register (run 030).
+* Its first global route ends with 4 tracks over on 4 gcell edges on M6 over the east upper queue
+  word, and the incremental route leaves 3 gcells over capacity (run 030). Detailed routing ends
+  clean.
 
 Open at every level
 -------------------
@@ -872,6 +958,9 @@ Open at every level
   bit 8 of the AGING_PERIOD write in its compare with the 4,096 floor, which depends only on bits
   16 to 12, so it is equivalent, although the sign-off command did not prove it.
 * One branch is not covered (the ``else`` at ``rtl/btq_train.sv`` line 385).
+* The entry Murphi model with omitted closing records was not run with the record queue of four.
+  With the record register of two it had about 3.5 times the states of the entry model, and with
+  the queue it would need about 45 GB here (run 029).
 * The clock tree is the tree builder's, rooted at the north-east pin. The hand-built trunk that
   the plan describes in the lane channels was not built, since this tree met the limits at every
   level.
@@ -882,7 +971,7 @@ Open at every level
   ``btq_retire``. The specification (Speed grade at 1.0 GHz, Synthesis warnings) says why
   neither changes the netlist, and the RTL was left as it is.
 * ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
-  grade, the derivative and E1 in the other. A sign-off run took up to about 15 GB here, and two
+  grade, the derivative, E1 and the wide derivative in the other. A sign-off run took up to about 15 GB here, and two
   together left about 24 GB free.
 * CI takes about 27 minutes on a clean clone here (1636 to 1717 s in three runs), close to its
   30-minute bound, so a further level's steps would need a third lane or shorter bench runs.
@@ -945,14 +1034,16 @@ level, and those that show a check failing on a bad input.
      - any target above for the 1.0 GHz grade, in ``build/flow_1g``: ``make grade-gds``,
        ``make grade-equivalence``, ``make grade-final-checks``, ``make grade-pictures``
    * - ``make signoff``
-     - the seven levels, outside CI: A0 to GDS with its own checks and sign-off run, then the B0
+     - the eight levels, outside CI: A0 to GDS with its own checks and sign-off run, then the B0
        ECO on that database with its own checks, its equivalence with A0 and its sign-off run,
        then the grade to GDS with its own checks and sign-off run, then the C0 ECO on the B0
        database with its own checks and sign-off run, then the compact derivative with its spares
        to GDS with its own checks and sign-off run, then the E1 ECO on its routed database with
        its own checks and sign-off run, then the next base to GDS with its own checks and sign-off
-       run and its power by group against the derivative's. It ends with each level's verdict (in
-       ``build/signoff/verdicts.txt``) and fails unless all seven say SIGNOFF PASS and every own
+       run and its power by group against the derivative's, then the wide derivative to GDS with
+       its own checks and sign-off run, its power by group against the next base's and its netlist
+       compared with the next base's synthesis. It ends with each level's verdict (in
+       ``build/signoff/verdicts.txt``) and fails unless all eight say SIGNOFF PASS and every own
        check passes (``SIGNOFF_FLAGS=--release`` makes each a release run)
    * - ``make signoff-a0``, ``make b0``, ``make signoff-b0``, ``make signoff-1g``, ``make c0``
        and ``make signoff-c0``

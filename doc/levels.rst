@@ -973,15 +973,15 @@ Open at every level
 * ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
   grade, the derivative, E1 and the wide derivative in the other. A sign-off run took up to about 15 GB here, and two
   together left about 24 GB free.
-* CI takes about 27 minutes on a clean clone here (1636 to 1717 s in three runs), close to its
-  30-minute bound, so a further level's steps would need a third lane or shorter bench runs.
+* CI takes about 27 minutes on a clean clone here (1600 s on b70e6cd with two sign-off runs
+  beside it), close to its 30-minute bound, so a further level's steps would need another lane or
+  shorter bench runs.
 
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of 1c3add9 it took 2447 s
-with nothing else running, over its 30-minute bound, and on 7ab94bf 2810 s beside the release run.
-On the machine before, the same steps took 1388 s on 683b055. The goals
+``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of b70e6cd it passed in
+1600 s while two sign-off runs shared the machine, and on 6b86ba8 in 1653 s in the same way. The goals
 need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
 from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 

@@ -103,8 +103,16 @@ pins of the next base and the wide derivative. The power by group (``make power-
 training is busier on the mended RTL. ``make wide-netlist`` finds the wide netlist equal to the
 next base's synthesis.
 
-CI passed on a clean clone of 6b86ba8, the RTL mends, with 50 steps in 1653 s while two sign-off
-streams shared the machine.
+CI passed on clean clones of 6b86ba8, the RTL mends, and of b70e6cd, the last code commit, with 50
+steps in 1653 s and 1600 s while sign-off runs shared the machine.
+
+The bad-input targets were run in the clean clone of b70e6cd and each failed its bad input as it
+must: ``grade-checks-bad``, ``c0-design-bad``, ``c0-frozen-except-bad``, ``compact-checks-bad``,
+``congestion-map-bad``, ``c0-bench-bad``, ``metal-only-bad``, ``spare-checks-bad``,
+``e1-bench-bad``, ``lp-bench-bad``, ``macro-duty-bad`` and ``wide-floorplan-bad``.
+``lp-gated-clock-pins-bad`` needs the clock check's reports, which only a sign-off run writes, so it
+failed there on the missing report; on the reports of the next base's recorded run it failed both
+bad settings as it must.
 
 Hand-off and views
 ------------------
@@ -121,9 +129,8 @@ obstruction shapes) and outline are equal, so the core's floorplan needs no chan
 Not run
 -------
 
-The release run of these layouts (release 1.6) was not made. The bad-input targets other than the two
-of the hand-off were not run on these layouts. The derivative's region report, the grade's path
-classes and the next base's gate-enable report were not run again.
+The release run of these layouts (release 1.6) was not made. The derivative's region report, the
+grade's path classes and the next base's gate-enable report were not run again.
 
 Final DEFs of the clean clone of b70e6cd (sha256, first 16 digits), each equal to the DEF of the
 level's recorded run:

@@ -78,5 +78,5 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 030-relayout,b70e6cd,7,sign-off of the wide derivative laid out from the mended RTL,81.4,0,3.0,,0,66981,9063,73.7,SIGNOFF PASS with --record and every own check; 79.26 mW; train rate 0.80586; 79.264 mW; plan check of the views passes
 030-relayout,6b86ba8,7,first sign-off of A0 from the mended RTL (outline not kept),,,,,,,,,SIGNOFF PASS but the die was sized again from 46736 cells to 136.188 um wide and 79 north pins moved; A0 keeps its released die since ec85645 and B0 and C0 followed
 030-relayout,6b86ba8,7,first C0 edit on the rebuilt B0 (failed),,,,,,,,,the edit was not proved in four rounds (15 registers different each round); the patch stopped at a routed net that no pattern exercised; mended in 3a0a3a3
-030-relayout,5056fdc,7,first sign-off of the grade from the mended RTL (own check failed),,,,,,,,,SIGNOFF PASS with the own clock check failed: 93.0 ps clock transition at SS on clkbuf_sram_11/A against 80 ps; two SRAM buffers a net since c34abf4
+030-relayout,6b86ba8,7,first sign-off of the grade from the mended RTL (own check failed),,,,,,,,,SIGNOFF PASS with the own clock check failed: 93.0 ps clock transition at SS on clkbuf_sram_11/A against 80 ps; two SRAM buffers a net since c34abf4
 030-relayout,5056fdc,7,first sign-off of E1 from the mended RTL (failed),,,,,,,,,SIGNOFF FAIL on electrical: 4 pins over 120 ps at SS (spare_c089_nor1/B 124.4 ps) on the QN of u_apb.wdata_q[0]; spare buffer since 5291e72

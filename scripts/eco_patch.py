@@ -422,11 +422,10 @@ def main():
                 if cells[master]["pins"][base_pin(pin)][0] == "output":
                     new_register_outputs[net] = instance
 
-    # Routed nets fed by a term that the patterns never or seldom exercise, such as a wide address
-    # decode that stays 0 on every pattern. Such a net can agree with a new net on every pattern and
-    # still differ from it, so it is never a match, as a tainted new net is never matched.
-    def unexercised(netlist, order, values):
-        result = set()
+    # Nets that a start net or a net marked by the test reaches through logic, in the netlist's order.
+    # Tie cells start nothing.
+    def reached(netlist, order, starts, marked):
+        result = set(starts)
         for instance in order:
             master, pins = netlist.instances[instance]
             if master.startswith(("TIEHI", "TIELO")):
@@ -435,13 +434,17 @@ def main():
             inputs = [net for pin, net in pins.items() if cell["pins"][base_pin(pin)][0] != "output"]
             fed = any(input_net in result for input_net in inputs)
             for pin, net in pins.items():
-                if cell["pins"][base_pin(pin)][0] == "output" and (fed or not informative(values[net])):
+                if cell["pins"][base_pin(pin)][0] == "output" and (fed or marked(net)):
                     result.add(net)
         return result
 
+    # Routed nets fed by a term that the patterns never or seldom exercise, such as a wide address
+    # decode that stays 0 on every pattern. Such a net can agree with a new net on every pattern and
+    # still differ from it, so it is never a match, as a tainted new net is never matched.
+    unexercised = reached(routed, routed_order, (), lambda net: not informative(routed_values[net]))
+
     # Routed nets by value
-    by_value = index_values(routed, routed_driver, routed_values,
-                            unexercised(routed, routed_order, routed_values))
+    by_value = index_values(routed, routed_driver, routed_values, unexercised)
     constants = {}
     for net, (instance, pin) in routed_driver.items():
         if instance != "port" and routed.instances[instance][0].startswith(("TIEHI", "TIELO")):
@@ -461,22 +464,8 @@ def main():
     # Tainted nets of the new netlist: those that no routed net matches, and every net that they reach
     # through logic. A tainted net may agree with a routed net on every pattern and still differ where
     # the patterns seldom go (a new address decode, say), so it is never taken from the routed netlist.
-    def taint(starts):
-        result = set(starts)
-        for instance in new_order:
-            master, pins = new.instances[instance]
-            cell = cells[master]
-            inputs = [net for pin, net in pins.items() if cell["pins"][base_pin(pin)][0] != "output"]
-            for pin, net in pins.items():
-                if cell["pins"][base_pin(pin)][0] != "output" or master.startswith(("TIEHI", "TIELO")):
-                    continue
-                value = new_values[net]
-                if any(input_net in result for input_net in inputs) or not informative(value) \
-                        or routed_match(value)[0] is None:
-                    result.add(net)
-        return result
-
-    tainted = taint(new_register_outputs)
+    tainted = reached(new, new_order, new_register_outputs,
+                      lambda net: not informative(new_values[net]) or routed_match(new_values[net])[0] is None)
 
     # Sinks of the new netlist and their routed counterparts
     def sinks(netlist, driver, loads):

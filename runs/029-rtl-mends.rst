@@ -80,8 +80,8 @@ data 0, and the registers are compared with the scoreboard.
 
 The port check passes on the earlier RTL too, because in a simulation without delays the APB side
 takes either the old response or the refused one, both allowed. It was seen to fail on a copy whose
-response error was tied to 0 (22 errors). Reads refused with ``apb_pslverr`` after the mend were 19
-of 125, and writes 16 of 125.
+response error was tied to 0 (22 errors). With the mend, ``test=core_reset`` in Verilator
+ends 18 of the 125 reads and 17 of the 125 writes with ``apb_pslverr``.
 
 The crossing waiver of ``u_apb.response_rdata`` and ``u_apb.response_error`` now gives the reason
 that holds: they load only on a start, which needs a fresh request and, after a core reset, the end of

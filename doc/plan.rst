@@ -1144,14 +1144,13 @@ Model checking
 The queue's entry life and the lane's read-modify-write pipeline are the
 ordering rules that this block exists to keep. Both are model-checked in
 Murphi, at the smallest size at which requests collide. ``make model`` generates each verifier with rumur, compiles it with
-``-O2 -mcx16`` and fails when a model reports an error or runs past its time
-limit. The lane model runs on two threads with a limit of 300 s, and the two
-entry models run on four threads with limits of 4 h and 12 h. It runs outside continuous integration.
-The entry figures below come from the verifier that ``make model`` generates
-(``rumur --threads 4 --deadlock-detection stuttering --value-type int16_t``),
-run directly in run 029. The lane figures are from run 008, and the lane model gave the
-same state count again in 107 s. Idle fields are
-undefined, so equal queues and buffers count as one state.
+``-O2 -mcx16`` and fails when a model reports an error or runs past 300 s.
+The lane model runs on two threads and the two entry models on four. It runs
+outside continuous integration. The entry figures below come from ``make
+model`` in run 031, with a sign-off run sharing the machine. The lane figures
+are from run 008, and the lane model gave the same state count again in 110 s
+in run 031. Idle fields are undefined, so equal queues and buffers count as one
+state.
 
 .. list-table::
    :header-rows: 1
@@ -1162,25 +1161,33 @@ undefined, so equal queues and buffers count as one state.
      - States
      - Time
    * - Entry
-     - 4 entries, 3-bit IDs with phase bit, 2 upper-PC entries and 3 upper PC
+     - 3 entries, 6 IDs (two for each entry), 1 upper-PC entry and 2 upper PC
        values, read-ahead of 2, record queue of 4, training queue of 1
-     - 206,529,312
-     - 3,709 s (4 threads)
+     - 2,380,512
+     - 28 s (4 threads)
    * - Entry, omitted closing records
-     - as above, with the ROB leaving out a closing record (at most one
-       omitted block live)
-     - not run
-     -
+     - as above, with the ROB leaving out closing records (at most two
+       omitted blocks live)
+     - 11,645,256
+     - 157 s (4 threads)
    * - Lane
      - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
      - 2,094,950
      - 70 s (2 threads, run 008)
 
+The entry model's size is the smallest at which its rules still meet. With
+three entries the read-ahead buffer of two can hold open blocks while a record
+names the third. Six IDs give each entry two, so an ID is reused while a
+record for its released block can still wait. One upper-PC entry with two
+values lets two writes share the entry, and lets a write stall while the entry
+holds the other value. The record queue of four and the transfer rule of
+``ret_ready`` are those of the RTL.
+
 Entry model
 -----------
 
 The entry model sends one message at a time. The messages are a metadata
-write, a redirect to any of the 8 IDs (live, released or unwritten), the start
+write, a redirect to any of the 6 IDs (live, released or unwritten), the start
 and the data of a read-ahead, the transfer of one or two retire records into
 the record queue, the pairing of the oldest record, completion and release
 of the head, and training. A record can be a branch record, a closing record
@@ -1210,7 +1217,7 @@ allows every order of the RTL and adds only orders in which the ROB waits a
 cycle. With the input register left out of the count (a pair may transfer
 while two or fewer records wait), a copy of the model lost a record after
 three writes and three transfers of one, two and two records, before any entry
-was read ahead (5,850 states, one thread).
+was read ahead (810 states, one thread).
 
 The model keeps, for each upper-PC entry, the ID of its youngest user, and a
 live redirect moves every stored ID younger than the named entry back to it.
@@ -1285,13 +1292,15 @@ between, which covers the same-cycle cases and more. The read-back and the
 write in the cycles after a redirect are not timed, and the read-back's upper
 PC is checked when the redirect is applied. It also leaves out more than one
 branch slot, the taken and mispredicted bits, a training queue deeper than
-one, the counters, reset and clearing. ``make model`` checks it twice, as
-written and with omitted closing records allowed (``OMIT_CLOSING``, at most
-one omitted block live at a time), which checks the skip rule of
-counterexample 2. With the record queue of four, only the first configuration
-has been checked to the end. It needed 13 GB of memory, and the second, which
-had about 3.5 times as many states with the record register of two, has not
-been run.
+one, the counters, reset and clearing. At its size it has no fourth entry,
+and with one upper-PC entry a write never chooses between a held entry and a
+free one. ``make model`` checks it twice, as written and with omitted closing
+records allowed (``OMIT_CLOSING``, at most two omitted blocks live at a time),
+which checks the skip rule of counterexample 2. With that rule removed, the
+second configuration deadlocks after two omitted closing records and a branch
+record for the third entry (103,474 states, one thread). Two omitted blocks
+are needed for this, because with one the record at the front never names an
+entry beyond a full buffer.
 
 The lane model leaves out the row contents (a row holds the sequence number of
 its last changing update, so counters, tags and allocation are left to the

@@ -1,15 +1,16 @@
 -- Life of a metadata queue entry, one message at a time
 
 const
-  ENTRIES: 4;
-  IDS: 8;
-  UPPERS: 2;
-  UPPER_VALUES: 3;
+  ENTRIES: 3;
+  IDS: 6;
+  UPPERS: 1;
+  UPPER_VALUES: 2;
   AHEAD_DEPTH: 2;
   RECORD_DEPTH: 4;
   TRAIN_DEPTH: 1;
   BRANCH_SLOTS: 1;
   OMIT_CLOSING: false;
+  OMITTED_LIVE: 2;
 
 type
   Id: 0..IDS-1;
@@ -142,6 +143,18 @@ end;
 function block_live(id: Id): boolean;
 begin
   return block[slot_of(id)].live & block[slot_of(id)].id = id;
+end;
+
+function omitted_live(): Count;
+var count: Count;
+begin
+  count := 0;
+  for s: Slot do
+    if block[s].live & block[s].omitted then
+      count := count + 1;
+    endif;
+  end;
+  return count;
 end;
 
 function record_ok(sent: Outcome; kind: RecordKind; branch_slot: BranchSlot): boolean;
@@ -489,9 +502,12 @@ end;
 
 -- The ROB loses a closing record, which the next closing record makes up for
 
+-- Two such blocks may be live at once. With only one, a record never names an entry beyond a
+-- read-ahead buffer full of open blocks, and the skip rule for that case goes unchecked.
+
 rule "closing record omitted"
   OMIT_CLOSING & !quiet & block_live(rob) & !block[slot_of(rob)].closed &
-  !exists s: Slot do block[s].live & block[s].omitted end
+  omitted_live() < OMITTED_LIVE
 ==>
 begin
   block[slot_of(rob)].closed := true;

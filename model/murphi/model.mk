@@ -6,12 +6,7 @@ MODEL_RUMUR ?= rumur
 MODEL_THREADS := 2
 MODEL_TIME_LIMIT := 300
 MODEL_NAMES := btq_entry btq_entry_omit btq_lane
-
-# The record queue of four makes the entry models far larger, so they run on four threads with
-# limits of their own
 MODEL_ENTRY_THREADS := 4
-MODEL_ENTRY_TIME_LIMIT := 14400
-MODEL_OMIT_TIME_LIMIT := 43200
 
 .PHONY: model model-tools
 .PRECIOUS: $(MODEL_OUT)/%.c $(MODEL_OUT)/%.verifier
@@ -26,10 +21,8 @@ $(MODEL_OUT)/btq_entry.c: MODEL_DEADLOCK := stuttering
 $(MODEL_OUT)/btq_lane.c: MODEL_DEADLOCK := off
 $(MODEL_OUT)/btq_entry_omit.c: MODEL_DEADLOCK := stuttering
 
-# Entry model limits
+# Entry model threads
 $(MODEL_OUT)/btq_entry.c $(MODEL_OUT)/btq_entry_omit.c: MODEL_THREADS := $(MODEL_ENTRY_THREADS)
-$(MODEL_OUT)/btq_entry.result: MODEL_TIME_LIMIT := $(MODEL_ENTRY_TIME_LIMIT)
-$(MODEL_OUT)/btq_entry_omit.result: MODEL_TIME_LIMIT := $(MODEL_OMIT_TIME_LIMIT)
 
 # The entry model again, with the ROB allowed to leave out closing records (generated here from
 # btq_entry.m; the build fails if the switch is not found)

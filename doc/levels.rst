@@ -958,9 +958,6 @@ Open at every level
   bit 8 of the AGING_PERIOD write in its compare with the 4,096 floor, which depends only on bits
   16 to 12, so it is equivalent, although the sign-off command did not prove it.
 * One branch is not covered (the ``else`` at ``rtl/btq_train.sv`` line 385).
-* The entry Murphi model with omitted closing records was not run with the record queue of four.
-  With the record register of two it had about 3.5 times the states of the entry model, and with
-  the queue it would need about 45 GB here (run 029).
 * The clock tree is the tree builder's, rooted at the north-east pin. The hand-built trunk that
   the plan describes in the lane channels was not built, since this tree met the limits at every
   level.

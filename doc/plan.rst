@@ -1147,9 +1147,8 @@ Murphi, at the smallest size at which requests collide. ``make model`` generates
 ``-O2 -mcx16`` and fails when a model reports an error or runs past 300 s.
 The lane model runs on two threads and the two entry models on four. It runs
 outside continuous integration. The entry figures below come from ``make
-model`` in run 031, with a sign-off run sharing the machine. The lane figures
-are from run 008, and the lane model gave the same state count again in 110 s
-in run 031. Idle fields are undefined, so equal queues and buffers count as one
+model`` in run 031. The lane figures are from run 008, and the lane model gave
+the same state count again in 101 s in run 031. Idle fields are undefined, so equal queues and buffers count as one
 state.
 
 .. list-table::
@@ -1164,12 +1163,12 @@ state.
      - 3 entries, 6 IDs (two for each entry), 1 upper-PC entry and 2 upper PC
        values, read-ahead of 2, record queue of 4, training queue of 1
      - 2,380,512
-     - 28 s (4 threads)
+     - 26 s (4 threads)
    * - Entry, omitted closing records
      - as above, with the ROB leaving out closing records (at most two
        omitted blocks live)
      - 11,645,256
-     - 157 s (4 threads)
+     - 143 s (4 threads)
    * - Lane
      - 2 banks of 2 rows, 2 buffer slots, input queue of 2, 5 requests
      - 2,094,950

@@ -5,7 +5,7 @@ With the record queue of four (run 029) the entry Murphi model found no error in
 in 3,709 s, and the configuration with omitted closing records was not run. ``make model`` had been
 given limits of 4 h and 12 h for them, against the 300 s that every model must finish within. This
 run cuts the entry model down to a size that finishes, and checks that the smaller model still fails
-on each rule that its counterexamples decided.
+on each rule that its counterexamples decided. The model as committed is that of commit ec9482f.
 
 Size
 ----
@@ -87,13 +87,15 @@ Each copy below changes one rule of the committed model and was run on one threa
 Result
 ------
 
-``make model`` with the 300 s limit for every model, run with a sign-off run sharing the machine:
+``make model`` with the 300 s limit for every model, on an otherwise idle machine, took 4 min 36 s:
 
 .. code-block:: text
 
-   btq_entry: 2380512 states, 15412110 rules fired in 28s.
-   btq_entry_omit: 11645256 states, 82185006 rules fired in 157s.
-   btq_lane: 2094950 states, 7142758 rules fired in 110s.
+   btq_entry: 2380512 states, 15412110 rules fired in 26s.
+   btq_entry_omit: 11645256 states, 82185006 rules fired in 143s.
+   btq_lane: 2094950 states, 7142758 rules fired in 101s.
+
+An earlier ``make model`` with a sign-off run sharing the machine took 28 s, 157 s and 110 s.
 
 Left out at this size: a fourth entry, and the choice between a held upper-PC entry and a free one.
 The specification's Model checking section gives the rest of what the models leave out.

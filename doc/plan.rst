@@ -1143,13 +1143,14 @@ Model checking
 
 The queue's entry life and the lane's read-modify-write pipeline are the
 ordering rules that this block exists to keep. Both are model-checked in
-Murphi, at the smallest size at which requests collide. ``make model`` generates each verifier with rumur, compiles it with
-``-O2 -mcx16`` and fails when a model reports an error or runs past 300 s.
-The lane model runs on two threads and the two entry models on four. It runs
-outside continuous integration. The entry figures below come from ``make
-model`` in run 031. The lane figures are from run 008, and the lane model gave
-the same state count again in 101 s in run 031. Idle fields are undefined, so equal queues and buffers count as one
-state.
+Murphi, at the smallest size at which requests collide. ``make model``
+generates each verifier with rumur, compiles it with ``-O2 -mcx16`` and fails
+when a model reports an error or runs past 300 s. The lane model runs on two
+threads and the two entry models on four. It runs outside continuous
+integration. The entry figures below come from ``make model`` in run 031. The
+lane figures are from run 008, and the lane model gave the same state count
+again in 101 s in run 031. Idle fields are undefined, so equal queues and
+buffers count as one state.
 
 .. list-table::
    :header-rows: 1

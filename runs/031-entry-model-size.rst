@@ -96,6 +96,9 @@ Result
    btq_lane: 2094950 states, 7142758 rules fired in 101s.
 
 An earlier ``make model`` with a sign-off run sharing the machine took 28 s, 157 s and 110 s.
+The make rule failed, as it must, on the first wrong rule above given as the entry model
+(``btq_entry: failed, trace in ...``) and on the model with omitted closing records given a limit of
+5 s (``btq_entry_omit: no result within 5 s``).
 
 Left out at this size: a fourth entry, and the choice between a held upper-PC entry and a free one.
 The specification's Model checking section gives the rest of what the models leave out.

@@ -81,7 +81,7 @@ Each copy below changes one rule of the committed model and was run on one threa
      - live entries keep their upper PC, after two writes sharing the entry and a redirect to the first
    * - no skip beyond a full read-ahead buffer, omitted closing records allowed
      - 103,474
-     - deadlock, after two omitted closing records and a branch record for the third entry
+     - deadlock, after two omitted closing records and the third entry's branch and closing records
        (counterexample 2)
 
 Result

@@ -1298,9 +1298,9 @@ free one. ``make model`` checks it twice, as written and with omitted closing
 records allowed (``OMIT_CLOSING``, at most two omitted blocks live at a time),
 which checks the skip rule of counterexample 2. With that rule removed, the
 second configuration deadlocks after two omitted closing records and the
-third entry's branch and closing records (103,474 states, one thread). Two omitted blocks
-are needed for this, because with one the record at the front never names an
-entry beyond a full buffer.
+third entry's branch and closing records (103,474 states, one thread). Two
+omitted blocks are needed for this, because with one the record at the front
+never names an entry beyond a full buffer.
 
 The lane model leaves out the row contents (a row holds the sequence number of
 its last changing update, so counters, tags and allocation are left to the

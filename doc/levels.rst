@@ -970,16 +970,16 @@ Open at every level
 * ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
   grade, the derivative, E1 and the wide derivative in the other. A sign-off run took up to about 15 GB here, and two
   together left about 24 GB free.
-* CI takes 27 to 30 minutes on a clean clone here (1816 s on c52fb98 alone, 1600 s on b70e6cd
-  beside two sign-off runs), at its 30-minute bound, so a further level's steps would need another
-  lane or shorter bench runs.
+* CI takes 25 to 30 minutes on a clean clone here (1816 s on c52fb98 and 1479 s on 3ce21e3 alone,
+  1600 s on b70e6cd beside two sign-off runs), near its 30-minute bound, so a further level's steps
+  would need another lane or shorter bench runs.
 
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs the landing checks in 50 steps. On a clean clone of c52fb98 it passed in
-1816 s with nothing else running, on b70e6cd in 1600 s and on 6b86ba8 in 1653 s while two sign-off
-runs shared the machine. The goals
+``bash .ci/run`` runs the landing checks in 50 steps. On clean clones with nothing else running it
+passed in 1479 s at 3ce21e3 and in 1816 s at c52fb98, and with two sign-off runs sharing the machine
+in 1600 s at b70e6cd and in 1653 s at 6b86ba8. The goals
 need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
 from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 

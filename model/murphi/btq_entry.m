@@ -574,7 +574,7 @@ end;
 
 rule "quiet"
   !quiet &
-  (block_live(rob) | !exists s: Slot do block[s].live & block[s].omitted end)
+  (block_live(rob) | omitted_live() = 0)
 ==>
 begin
   quiet := true;

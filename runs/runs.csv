@@ -81,3 +81,4 @@ run,commit,tables,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells
 030-relayout,6b86ba8,7,first sign-off of the grade from the mended RTL (own check failed),,,,,,,,,SIGNOFF PASS with the own clock check failed: 93.0 ps clock transition at SS on clkbuf_sram_11/A against 80 ps; two SRAM buffers a net since c34abf4
 030-relayout,5056fdc,7,first sign-off of E1 from the mended RTL (failed),,,,,,,,,SIGNOFF FAIL on electrical: 4 pins over 120 ps at SS (spare_c089_nor1/B 124.4 ps) on the QN of u_apb.wdata_q[0]; spare buffer since 5291e72
 031-entry-model-size,ec9482f,7,make model with the entry model at 3 entries 6 IDs and one upper-PC entry,,,,,,,,,entry 2380512 states 26 s; with up to two omitted closing records 11645256 states 143 s; lane 2094950 states 101 s; with one omitted block live the skip clause was never reached (8560560 states); four wrong rules fail in 19 to 103474 states
+032-lp-tap-slew,c17fc6b,7,recorded sign-off of the next base with the tap slew bound,71.5,0,15.8,,0,66969,9060.8,74.0,SIGNOFF PASS with --record and every own check; 79.00 mW; clock transition at SS 64.4 ps at clkbuf_4_1__f_clk/A (79.6 ps in run 030); data transition at SS 102.8 ps; table 4 first bank gate on clknet_leaf_9_clk

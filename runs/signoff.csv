@@ -114,21 +114,21 @@ oder_btq_compact_e1,wire_length_um,396382
 oder_btq_compact_lp,bench_cycles,18842
 oder_btq_compact_lp,bench_train_cycles,10178
 oder_btq_compact_lp,bench_trained_blocks,8202
-oder_btq_compact_lp,cell_area_um2,9060
+oder_btq_compact_lp,cell_area_um2,9060.78
 oder_btq_compact_lp,core_area_um2,28028.4
 oder_btq_compact_lp,die_area_um2,29060.5
 oder_btq_compact_lp,die_aspect,2.00045
 oder_btq_compact_lp,excepted_endpoints,4028
 oder_btq_compact_lp,exceptions,14
-oder_btq_compact_lp,hold_slack_ns,0.015355
+oder_btq_compact_lp,hold_slack_ns,0.015814
 oder_btq_compact_lp,max_delays_ns,11.176
 oder_btq_compact_lp,period_ns,1.176
-oder_btq_compact_lp,power_mw,79.0051
-oder_btq_compact_lp,setup_slack_ns,0.040625
+oder_btq_compact_lp,power_mw,79.0013
+oder_btq_compact_lp,setup_slack_ns,0.071543
 oder_btq_compact_lp,synth_cells,47016
 oder_btq_compact_lp,timed_endpoints,47626
 oder_btq_compact_lp,train_rate,0.805856
-oder_btq_compact_lp,wire_length_um,394280
+oder_btq_compact_lp,wire_length_um,394458
 oder_btq_wide,bench_cycles,18842
 oder_btq_wide,bench_train_cycles,10178
 oder_btq_wide,bench_trained_blocks,8202

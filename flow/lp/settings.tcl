@@ -26,8 +26,9 @@ set spare_kept_nets {}
 # is fed from the tree net whose arrival with gate, buffer and wire comes closest to the registers'
 # median less clock_sram_lead, within clock_sram_reach, and that keeps every pin of it within
 # lp_gate_tap_slew with the gate on it. That bound is the clock transition limit (ps), applied to the
-# slew estimated from placement at SS with the clock wires on M6 and M5: on the fed nets of run 030
-# that estimate lay 13% to 23% above the slew at SS on the extracted layout.
+# slew estimated from placement at SS with the clock wires on M6 and M5. On the 25 fed nets of the
+# next base and the wide derivative in run 030 that estimate lay between 1% below and 35% above the
+# slew at SS on the extracted layout, which the clock check judges after routing.
 set lp_macro_clock_pins 24
 set lp_gate_tap_slew 80.0
 set lp_gate_gap 2.0

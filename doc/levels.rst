@@ -751,11 +751,13 @@ out in the derivative's die with its pins and spares. It is signed off at the de
 and a power goal of 85 mW. Its settings, its substitutions on the derivative's stages and its steps
 (the macro clock gates and their buffers, their hook-up to the tree) are in ``flow/lp/``, and its
 description (its sources and E1's twelve runs) is in ``designs/``. It is laid out from its sources
-on the RTL of commit 49201fe, and the figures come from its recorded sign-off run and own checks in
-run 030, where every own check also passed, and ``make power-groups-lp`` compared its sign-off
-power with the derivative's in the same run. The derivative's figures of the same run follow in
+on the RTL of commit 49201fe, with the tap bound of commit c17fc6b, and the figures come from its
+recorded sign-off run and own checks in run 032, where every own check also passed. ``make
+power-groups-lp`` compared its sign-off power with the derivative's in run 030, on the layout
+before that bound, and was not run again. The derivative's figures of run 030 follow in
 parentheses. The path classes and the wrong gating variants were not run on this layout, and their
-figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL.
+figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL. The picture is drawn
+from run 032's final DEF by ``make lp-picture``.
 
 .. list-table::
    :header-rows: 1
@@ -767,8 +769,8 @@ figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL.
      - from
    * - power on the workload at TT
      - at most 85 mW, by group against the derivative's
-     - 79.01 mW (102.85 mW); the 24 clock pins 31.07 mW (54.90 mW), each toggling at its RTL
-       duty
+     - 79.00 mW (102.85 mW); the 24 clock pins 31.07 mW (54.90 mW) in run 030, each toggling at
+       its RTL duty
      - sign-off goal, ``make power-groups-lp``
    * - function
      - E1's twelve runs on the level's RTL with the gating assertions, and on its netlists; the
@@ -782,24 +784,24 @@ figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL.
      - floorplan check, spare report
    * - setup at SS (func)
      - 1176 ps
-     - +40.6 ps WNS (+68.1 ps); the gate enables +218.1 ps at global routing (run 025)
+     - +71.5 ps WNS (+68.1 ps); the gate enables +218.1 ps at global routing (run 025)
      - sign-off, path classes
    * - hold at every corner, 10 ps uncertainty
      - 0 ps
-     - +15.4 ps WNS at FF (+12.5 ps)
+     - +15.8 ps WNS at FF (+12.5 ps)
      - sign-off
    * - data transition
      - 120 ps
-     - 118.9 ps at SS (111.2 ps)
+     - 102.8 ps at SS (111.2 ps)
      - sign-off
    * - clock insertion and skew over every sink, the 24 macro clock pins behind their gates
      - 350 ps, 80 ps at every corner
-     - 277.2 ps, 43.4 ps at SS over 10,709 sinks, the macro pins at 233.8 to 277.2 ps (TT 34.2,
-       FF 29.7 ps skew)
+     - 275.8 ps, 41.2 ps at SS over 10,709 sinks, the macro pins at 234.6 to 275.8 ps (TT 33.0,
+       FF 28.7 ps skew)
      - clock check, ``make lp-gated-clock-pins``
    * - clock transition
      - 80 ps
-     - 79.6 ps at SS (59.0 ps)
+     - 64.4 ps at SS (59.0 ps); every gate's tree net within 80 ps by the placement estimate
      - clock check
    * - scan chains
      - 16, within 10%, shift through every chain
@@ -807,7 +809,7 @@ figures are those of run 025 (``runs/025-lp-closure.rst``) on the earlier RTL.
      - shift simulation
    * - SLVT share, hold buffers
      - at most 28%, under 10% of cell area
-     - 0.6%, 5.24% (5.26%)
+     - 0.6%, 5.23% (5.26%)
      - own checks
    * - static IR drop
      - 3%
@@ -835,18 +837,23 @@ Open at the next base:
 * The gating assertions sit in the SRAM wrappers of the level's RTL. The routed netlist carries the
   property only through its proof against that RTL, since the flat netlist has no wrapper to bind
   to.
-* The gates tap leaf nets of the built tree, chosen by arrival, so the tree builder does not balance
-  the 24 gated pins itself. The tap choice left them within 19.7 ps of their target, and the skew
-  check covers them at every corner. The two gated pins of table 1 are the latest sinks of the tree
-  (277.2 and 274.4 ps at SS).
-* The clock transition at SS is 79.6 ps at the clock input of table 4's first bank gate, against
-  the 80 ps limit, and the worst data transition 118.9 ps, against 120 ps (run 030).
+* The gates tap leaf nets of the built tree, chosen by arrival among the nets whose estimated slew
+  stays within 80 ps with the gate on them, so the tree builder does not balance the 24 gated pins
+  itself. The tap choice left them within 19.7 ps of their target, and the skew check covers them
+  at every corner. The two gated pins of table 1 are the latest sinks of the tree (275.8 and
+  273.0 ps at SS, run 032).
+* The tap bound works on the placement estimate, which lay up to 1% below the extracted slew on one
+  of the 25 fed nets of run 030 (run 032), so it does not by itself keep the extracted clock
+  transition within 80 ps; the clock check does that after routing. The sign-off check that found
+  80.11 ps at SS on table 4's first bank gate in run 030's layout (the own check read 79.6 ps) is not
+  on this machine, so the level's 64.4 ps rests on the own clock check alone.
 * The saving rests on the clock-pin energy of the kit's abstract SRAM views and so is an estimate,
   as is every SRAM power figure. The 1,911 registers clocked in every cycle and the clock tree
   (together about 1.3 mW of possible saving) were left as they are.
 * The next base's kept-net list is empty, so a later metal-only change on it needs its own dry run
   to find its insertion nets.
-* The next base's hold margin at FF is +15.4 ps, on the scan input of a slot register of lane 4.
+* The next base's hold margin at FF is +15.8 ps, from ``u_train.gen_out[1].out[6]`` to
+  ``gen_tag[1].up_q[2]`` (run 032).
 * The next base's first global route has 79 tracks over capacity on 79 gcell edges after its
   second extra round and 1 after its third, and its fourth round clears them (the derivative's
   first route ends with 4 on 4 at the east queue words). The incremental route after the repair
@@ -863,7 +870,9 @@ description is ``designs/oder_btq_wide.json`` and its sign-off configuration
 ``signoff/oder_btq_wide.toml``. Run 027 holds its floorplan study and first layout. The level was
 laid out again from the next base's sources on the RTL of commit 49201fe, with the queue inputs
 split at a bus boundary (commit 8a6c8b7), and its recorded sign-off run in run 030 gave SIGNOFF PASS
-(28 checks) with every own check passed. Its netlist equals the next base's synthesis. The figures
+(28 checks) with every own check passed. Its netlist equals the next base's synthesis. It runs the
+next base's tap step, and laid out again with the tap bound of commit c17fc6b its final DEF is
+byte-identical to run 030's (run 032), so no gate changed its tree net. The figures
 of that run are:
 
 .. list-table::
@@ -872,7 +881,7 @@ of that run are:
 
    * - target
      - limit
-     - result (the next base)
+     - result (the next base in run 030)
      - from
    * - die and starting utilization
      - at most 29,100 um2, aspect 1.98 to 2.02

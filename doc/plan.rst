@@ -2856,8 +2856,16 @@ to do. Once the stage has ended, ``flow/lp/cts_after.tcl`` puts the pins back
 on their buffers and feeds each gate from the tree net, within 35 um of it,
 whose arrival plus 70 ps for gate and buffer (``lp_gate_delay``) and 0.5 ps/um
 of wire comes closest to the SRAM target, the registers' median arrival less
-10 ps. In run 025 every gate took a leaf net within 12.6 ps of the target, and
-the macro pins arrived 2 to 16 ps before it at SS.
+10 ps, among the nets that keep every one of their input pins within 80 ps of
+slew at SS with the gate on them (``lp_gate_tap_slew``). That slew is estimated
+from placement with the clock wires on M6 and M5, which on the 25 fed nets of
+the next base and the wide derivative in run 030 lay between 1% below and 35%
+above the extracted slew, and each fed net is measured again once every gate is
+in. The clock check judges the extracted slew after routing. Without that bound, run 030 hung table 4's first bank
+gate on a leaf net that already fed 15 clock pins over 60 um, and its clock
+input reached 79.6 ps at SS after extraction. In run 032 that gate takes the
+next net in cost order, 9.0 ps from the target, and the level's largest clock
+transition at SS is 64.4 ps.
 
 The enable paths start at lane and queue registers and stay inside their
 channel. They lose the gate and buffer delay to the earlier clock at the gate,

@@ -854,11 +854,14 @@ Open at the next base:
   to find its insertion nets.
 * The next base's hold margin at FF is +15.8 ps, from ``u_train.gen_out[1].out[6]`` to
   ``gen_tag[1].up_q[2]`` (run 032).
-* The next base's first global route has 79 tracks over capacity on 79 gcell edges after its
-  second extra round and 1 after its third, and its fourth round clears them (the derivative's
-  first route ends with 4 on 4 at the east queue words). The incremental route after the repair
-  leaves none (run 030). The router wrote no congestion report for a route that ends clean, so
-  these were not located.
+* The next base's first global route has 33 tracks over capacity on 33 gcell edges after its
+  second extra round, 4 on 4 after its third and 2 on 2 after its fifth, and ends its sixth with 2
+  gcell edges 2 tracks over their adjusted capacity, with free tracks (the derivative's first
+  route ends with 4 on 4 at the east queue words). The incremental route after the repair leaves
+  1 gcell over capacity, and detailed routing ends with no violation (run 032). In run 030 the
+  fourth round had cleared them and the incremental route left none. The router's congestion
+  report names the gcell left over (horizontal, 7 tracks used of 6, at x = 33.6 um, y = 212.6 um);
+  the edges of the first route were not located.
 
 The wide derivative
 -------------------
@@ -979,16 +982,17 @@ Open at every level
 * ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
   grade, the derivative, E1 and the wide derivative in the other. A sign-off run took up to about 15 GB here, and two
   together left about 24 GB free.
-* CI takes 25 to 30 minutes on a clean clone here (1816 s on c52fb98 and 1479 s on 3ce21e3 alone,
-  1600 s on b70e6cd beside two sign-off runs), near its 30-minute bound, so a further level's steps
+* CI takes 25 to 30 minutes on a clean clone here (1816 s on c52fb98, 1479 s on 3ce21e3 and 1675 s
+  on d3fa661 alone, 1600 s on b70e6cd beside two sign-off runs), near its 30-minute bound, so a further level's steps
   would need another lane or shorter bench runs.
 
 Continuous integration
 ----------------------
 
-``bash .ci/run`` runs the landing checks in 50 steps. On clean clones with nothing else running it
-passed in 1479 s at 3ce21e3 and in 1816 s at c52fb98, and with two sign-off runs sharing the machine
-in 1600 s at b70e6cd and in 1653 s at 6b86ba8. The goals
+``bash .ci/run`` runs the landing checks in 50 steps. On clean clones it passed with nothing else
+running in 1675 s at d3fa661, in 1479 s at 3ce21e3 and in 1816 s at c52fb98, with one sign-off run
+beside it in 1786 s at c17fc6b, and with two sign-off runs sharing the machine in 1600 s at b70e6cd
+and in 1653 s at 6b86ba8. The goals
 need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
 from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 

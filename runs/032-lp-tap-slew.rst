@@ -112,7 +112,10 @@ digits). The run 030 figures follow in parentheses.
      - the same
 
 The setup gain comes from the repair and routing after the tree, which start from a different tree
-hook-up; no setting of theirs changed.
+hook-up; no setting of theirs changed. The global route changed too: its sixth extra round ends with
+2 gcell edges 2 tracks over their adjusted capacity, and the incremental route after the repair
+leaves 1 gcell over (horizontal, at x = 33.6 um, y = 212.6 um), where run 030's fourth round cleared
+them and its incremental route left none. Detailed routing ends with no violation.
 
 Not run
 -------

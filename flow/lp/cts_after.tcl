@@ -10,9 +10,9 @@ set dbu [$block getDbUnitsPerMicron]
 set taps_of [dict create]
 set report [open $flow_dir/reports/macro_clock_taps.txt w]
 
-# Largest slew at SS, rise or fall, over the input pins of a net, from placement estimates
+# Largest slew, rise or fall, over the input pins of a net, from the last placement estimate. The
+# stage loads SS and FF, so the largest is SS's.
 proc lp_net_slew {net} {
-  estimate_parasitics -placement
   set worst 0.0
   set worst_pin ""
   foreach iterm [$net getITerms] {
@@ -58,6 +58,7 @@ foreach entry $lp_gates {
     if {[lsearch -exact $tried [$net getName]] >= 0} continue
     lappend tried [$net getName]
     [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
     lassign [lp_net_slew $net] slew slew_pin
     if {$slew <= $lp_gate_tap_slew} {
       set best $net
@@ -83,6 +84,7 @@ foreach entry $lp_gates {
 
 # A later gate on a net upstream of an earlier one's net slows that net's driver, so every fed net
 # is measured again with all gates in
+estimate_parasitics -placement
 dict for {name net} $tapped_nets {
   lassign [lp_net_slew $net] slew slew_pin
   puts $report [format "%s with every gate in: slew %.1f ps at %s" $name $slew $slew_pin]

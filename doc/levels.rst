@@ -844,9 +844,9 @@ Open at the next base:
   273.0 ps at SS, run 032).
 * The tap bound works on the placement estimate, which lay up to 1% below the extracted slew on one
   of the 25 fed nets of run 030 (run 032), so it does not by itself keep the extracted clock
-  transition within 80 ps; the clock check does that after routing. The sign-off check that found
-  80.11 ps at SS on table 4's first bank gate in run 030's layout (the own check read 79.6 ps) is not
-  on this machine, so the level's 64.4 ps rests on the own clock check alone.
+  transition within 80 ps; the clock check does that after routing. The sign-off command here does
+  not judge clock pins against the SDC's clock-path limit, so the level's 64.4 ps rests on the own
+  clock check alone.
 * The saving rests on the clock-pin energy of the kit's abstract SRAM views and so is an estimate,
   as is every SRAM power figure. The 1,911 registers clocked in every cycle and the clock tree
   (together about 1.3 mW of possible saving) were left as they are.

@@ -2861,10 +2861,8 @@ slew at SS with the gate on them (``lp_gate_tap_slew``). That slew is estimated
 from placement with the clock wires on M6 and M5, which on the 25 fed nets of
 the next base and the wide derivative in run 030 lay between 1% below and 35%
 above the extracted slew, and each fed net is measured again once every gate is
-in. The clock check judges the extracted slew after routing. Without that bound, run 030 hung table 4's first bank
-gate on a leaf net that already fed 15 clock pins over 60 um, and its clock
-input reached 79.6 ps at SS after extraction. In run 032 that gate takes the
-next net in cost order, 9.0 ps from the target, and the level's largest clock
+in. The clock check judges the extracted slew after routing. In run 032 every
+gate took a net within 19.7 ps of the target, and the level's largest clock
 transition at SS is 64.4 ps.
 
 The enable paths start at lane and queue registers and stay inside their

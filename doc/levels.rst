@@ -982,18 +982,17 @@ Open at every level
 * ``make signoff`` runs two streams side by side, A0, B0, C0 and the next base in one and the
   grade, the derivative, E1 and the wide derivative in the other. A sign-off run took up to about 15 GB here, and two
   together left about 24 GB free.
-* CI takes 25 to 30 minutes on a clean clone here (1816 s on c52fb98, 1479 s on 3ce21e3 and 1675 s
-  on d3fa661 alone, 1600 s on b70e6cd beside two sign-off runs), near its 30-minute bound, so a further level's steps
-  would need another lane or shorter bench runs.
+* CI takes 25 to 30 minutes on a clean clone here (1816 s on c52fb98, 1479 s on 3ce21e3, 1675 s
+  on d3fa661 and 1598 s on eeb9ee4 alone, 1600 s on b70e6cd beside two sign-off runs), near its
+  30-minute bound, so a further level's steps would need another lane or shorter bench runs.
 
 Continuous integration
 ----------------------
 
 ``bash .ci/run`` runs the landing checks in 50 steps. On clean clones it passed with nothing else
-running in 1675 s at d3fa661, in 1479 s at 3ce21e3 and in 1816 s at c52fb98, with one sign-off run
-beside it in 1786 s at c17fc6b, and with two sign-off runs sharing the machine in 1600 s at b70e6cd
-and in 1653 s at 6b86ba8. The goals
-need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
+running in 1598 s at eeb9ee4, in 1675 s at d3fa661, in 1479 s at 3ce21e3 and in 1816 s at
+c52fb98, with one sign-off run beside it in 1786 s at c17fc6b, and with two sign-off runs sharing
+the machine in 1600 s at b70e6cd and in 1653 s at 6b86ba8. The goals need a placed layout's figures and are judged by the whole sign-off runs, and the C0 layout comes
 from the ECO on B0's database, which only ``make signoff`` builds. The steps run in this order:
 
 * A0 and B0: the model tests, then lock, design, bench, coverage and mutants, the flow through
